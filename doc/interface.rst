@@ -143,8 +143,9 @@ ROT_EN          87        1        Use the rotation correction
 TIMEOUT         103:88    4096     Quiet cycles before an open frame is closed
 ==============  ========  =======  =====================================================
 
-Values outside the stated ranges (W8 below 2 or above 128, R_PIX above W8) give
-no defined picture, but the block keeps running.
+W8 + 3*R_PIX must not exceed 160. Values outside the stated ranges (W8 below
+2 or above 128, R_PIX above W8, or that sum above 160) give no defined
+picture, but the block keeps running.
 
 Status word
 ~~~~~~~~~~~

@@ -360,6 +360,9 @@ pixels, and tile (tx, ty) covers columns 4tx to 4tx+3 and rows 4ty to 4ty+3.
   2m - 1. It has 8m - 4 pixels. The pixel rings cover the central
   8*R_PIX x 8*R_PIX pixels.
 
+The sequencer holds the state of at most 160 rings, so W8 + 3*R_PIX must not
+exceed 160 (R_PIX up to 10 at W = 1,024).
+
 Every ring lists its elements in counterclockwise order, in the (X, Y) frame
 with Y growing with the row. Element 0 is the one on the +X side just above
 the axis. With element coordinates (u, v) odd, from -(2m-1) to 2m-1, the

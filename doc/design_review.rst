@@ -1,0 +1,171 @@
+Pohang-DSC design review
+========================
+
+The plan was reviewed before any design work by reading it against the
+requirements and working concrete cases through it. A second round worked six
+more cases through the plan and the specification. Each row gives the failing
+case, its severity, the fix in the specification, and the test or run that
+covers it. The Status column says what has been run so far.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The correction table and a new raster setting switched at the input
+       frame start while up to 15 lines of tiles of the old frame were still
+       pending (N = 64, W = 384). The tail of the frame was drawn with the
+       next table and cut with the new W.
+     - High
+     - The mark travels with the line. The sequencer switches table and
+       settings at the new frame's first tile, every pixel carries its frame
+       context, and the lanes keep two contexts.
+     - Bench run ``rotation`` (table and W change between frames) under
+       back-pressure, pixel by pixel against the model
+   * - DR2
+     - Near the centre a 4 x 4 tile spans more than the 16-line window
+       (N = 1,000). The sequencer waited for the tile's last line while the
+       input waited for its first line to be released.
+     - High
+     - The central rings are drawn pixel by pixel (R_PIX), with a rule for
+       R_PIX in the specification, and a deadlock breaker for settings that
+       break it.
+     - Bench run ``centre`` at N = 1,000 with no dropped pixel, and the model
+       check that no piece spans more than 14 intervals
+   * - DR3
+     - With three lanes, numbering pixels within a tile left lanes idle, and
+       W = 384 could not keep three lanes busy.
+     - Medium
+     - Pixels are numbered across pieces and frames, and the workload uses
+       W = 512.
+     - Bench run ``workload``, ``pixel_duty_pct`` at least 90
+   * - DR4
+     - The last wedge of a frame needs the next frame's line 0, so the last
+       frame of a pullback never ended.
+     - Medium
+     - The workload sends the next line 0. An open frame is closed after
+       TIMEOUT quiet cycles, and its undrawable pixels are dropped.
+     - Bench run ``close``
+   * - DR5
+     - Pixels past depth 511 formed bank addresses whose word field wrapped.
+     - Medium
+     - Every pixel at depth 511 or more is zero and makes no read.
+     - Bench run ``depth``, pixels on both sides of the boundary against the
+       model
+   * - DR6
+     - A write buffer for a whole line would take 8,192 flops and break the
+       area estimate.
+     - High
+     - Writes go through a FIFO of four words per bank that wins over reads
+       at two words.
+     - First synthesis, cells per unit in the run record
+   * - DR7
+     - A root clock gate adds 35 to 50 ps to a 300 ps tree, which leaves no
+       margin under the 350 ps cap.
+     - Medium
+     - The tree is built to 320 ps including the gate level, with the gates
+       as its first level and the trunk on M6 and M7.
+     - Clock-tree run, insertion and skew over flops and the 16 macro clock
+       pins by the project's own script
+   * - DR8
+     - With the banks in R0 at the north edge, their clock pins sit 84 um up
+       the channel, which costs about 52 ps of skew.
+     - Medium
+     - The banks are mirrored (MX), so clock, address and control pins sit at
+       the channel mouth.
+     - Floorplan check of macro orientation, then the clock-tree skew and
+       the placed timing of the read path
+   * - DR9
+     - RF2 and RF3 faced the back of PS0 across a 3.6 um gap.
+     - Medium
+     - The profile store starts at least 12 um east of the register files.
+     - Floorplan check of macro spacing, then global-route congestion near
+       the register files
+   * - DR10
+     - The first rotation after reset was matched against profile entries
+       never written, so the table and the lanes' reads went unknown in
+       frame 2.
+     - Medium
+     - A lag is used only when all 17 candidates were written in the
+       previous rotation and are still held.
+     - Bench run ``rotation`` (first frames after reset), and the four-state
+       simulation with no unknown control output
+   * - DR11
+     - A toggle crossing made the outcome of a reset of one domain depend on
+       the number of earlier ring updates.
+     - Medium
+     - Request and acknowledge crossing with a confirmed load. The core asks
+       for the shadow after its reset, and a ring reset reaches the core only
+       through a later update.
+     - Bench runs ``reset_core`` and ``reset_ring``, each after one and after
+       two earlier updates
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The end-of-pullback timer ran from the last line's start, so at
+       N = 64 and W = 512 it dropped about 13 intervals of drawable tiles, and
+       at W = 1,024 it fired in mid-frame while the block itself held the
+       input.
+     - High
+     - The timer runs only while nothing can be issued, no A-scan is being
+       received and ``s_axis_tready`` is high. On expiry only pixels whose
+       lines have not arrived are dropped.
+     - Bench run ``close`` with intervals that take longer than TIMEOUT to
+       draw
+   * - R2-2
+     - A slot could be overwritten between a tile's issue and its reads, when
+       back-pressure held the tile's pixels in the lanes.
+     - High
+     - A slot is in use until every pixel issued with it has left the output
+       unit, and the input is held off on that condition.
+     - Bench run ``backpressure`` with a 2,000-cycle stall while pixels are in
+       flight
+   * - R2-3
+     - Tiles cut by the frame's start ray need both the first and the last
+       lines of the frame, which hung the ring or lost a radial streak.
+     - High
+     - Each ring's walk starts at the ray and ends there. A tile that the ray
+       cuts is split into the pixels before and after it, which are issued at
+       the end and at the start of the walk.
+     - Bench run ``rotation`` with frames starting at stamp 0x0400 and a
+       non-zero table
+   * - R2-4
+     - Neighbouring tiles near the centre overlap by more than the window, so
+       one pointer per ring of tiles hung even with pixel-by-pixel issue.
+     - High
+     - The central region is drawn as rings of pixels, each walked in order
+       of frame angle.
+     - Bench run ``centre``, and the model check of piece spans
+   * - R2-5
+     - Lags compared line numbers, so a change of motor speed was corrected
+       a second time although the stamps already placed the lines.
+     - Medium
+     - The candidates are centred on the previous rotation's line expected at
+       the same encoder angle, found from its sector boundaries.
+     - Model test with 1,000 and then 1,005 lines a turn and identical tissue,
+       which must give a zero table
+   * - R2-6
+     - One framing error on a frame's first A-scan lost the whole frame.
+     - Medium
+     - The mark of a dropped A-scan is carried to the next good one, and
+       every unit starts the frame on that line.
+     - Bench run ``framing`` with a short marked A-scan, and a model test
