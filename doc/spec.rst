@@ -280,7 +280,9 @@ bits). All shifts are arithmetic (floor).
   phi = phi mod 2^16
   R   = x
 
-T[i] = round(atan(2^-i) * 65536 / (2*pi)):
+T[i] is atan(2^-i) * 65536 / (2*pi) rounded to an integer, as tabulated
+here. The table is the definition (its entry for i = 4 is 652, one above the
+rounded value):
 
 == ===== == ===== == ===== == =====
 i  T[i]  i  T[i]  i  T[i]  i  T[i]
@@ -402,9 +404,11 @@ in each frame, and within each ring the pieces follow the frame angle.
 Piece issue
 ~~~~~~~~~~~
 
-The span of a piece is a_lo to a_hi, the smallest and largest frame angle of
-its corner pixels (of its pixels for a split tile and its pixel for a pixel
-piece). A piece can be issued when the line that ends its span is stored, that
+The span of a piece is a_lo to a_hi. They are the smallest and largest frame
+angle of its corner pixels (of its pixels for a split tile, of its pixel for a
+pixel piece), widened by 64 on each side and held within 0 to 65535. The
+widening covers the CORDIC's rounding, which can put an inner pixel of a tile
+up to about 10 units outside the angles of its corners. A piece can be issued when the line that ends its span is stored, that
 is, when a stored line of the frame has r > a_hi, or line N of the frame is
 stored. The lines that the piece needs are those from wedge lo, the wedge of
 a_lo, up to that line.
@@ -426,24 +430,30 @@ Window holds
 The oldest stored line, in slot t, is released when no piece still to be
 issued and no pixel still in a lane needs it:
 
-* it belongs to the current frame and every ring's next piece has a_lo >= r of
-  the line after it, or the line belongs to no frame and is not marked,
+* it belongs to the current frame and every ring's hold angle is at least r
+  of the line after it, or the line belongs to no frame and is not marked,
 * no pixel that was issued with line t as the first line of its piece has yet
   left the output unit.
 
 Lines of a frame that the sequencer has not started are not released.
 
+A ring's hold angle is 0 until its walk has passed step 2, because the pieces
+cut by the start ray do not follow the frame angle exactly. After that it is
+the smaller of the next piece's a_lo and the ring's tail angle, the smallest
+a_lo of the pieces that steps T to T+2 will issue, which is known once steps
+0 to 2 have been evaluated. A ring that has finished its walk holds nothing.
+
 A piece needs at most 16 lines when no tile spans more than 14 line
 intervals, and then the walk cannot deadlock. Near the centre a tile spans
 many lines, so the central rings are drawn pixel by pixel. A tile of ring m
-spans at most about 3 / (4m - 2) radians, which is 14 intervals of a turn of
-N lines when
+spans at most about 3.62 / (4m - 2) radians (the worst tile lies about 22
+degrees off an axis), which is 14 intervals of a turn of N lines when
 
 ::
 
-  R_PIX >= N / 117   (rounded up)
+  R_PIX >= N / 97 - 0.5   (rounded up)
 
-so R_PIX = 9 at N = 1,000 and R_PIX = 1 at N = 64. Uneven line spacing needs
+so R_PIX = 10 at N = 1,000 and R_PIX = 1 at N = 64. Uneven line spacing needs
 a ring or two more. If a setting breaks this and all 16 slots hold lines while
 nothing can be issued and no pixel is in a lane, the sequencer issues the next
 piece of the innermost ring that holds the oldest line as dropped, and repeats
