@@ -36,8 +36,8 @@ Port               Dir    Width  Clock    Meaning
 ``scan_out``       out    8      \-       Scan chain outputs
 =================  =====  =====  =======  ===========================================================
 
-Every input is captured in a flop behind at most one gate, and every output
-is driven from a flop. Ports of the ``clk`` domain are timed against the mean
+Every output is driven from a flop, and every input reaches its first flop
+through a few gates at most. Ports of the ``clk`` domain are timed against the mean
 clock arrival at their registers, with 400 ps outside the block on the
 ``s_axis_`` ports and 500 ps on the ``m_axis_`` ports. The ``ring_`` ports have
 4.5 ns outside the block against ``rclk``.
@@ -123,7 +123,7 @@ crossing takes at most 8 ``rclk`` cycles in functional use. An update that
 comes while a crossing is in progress is performed at the edge after it ends,
 and the chain must not be shifted until then. Status crosses the other way by
 the same scheme, continuously, so the status captured by ``ring_upd`` is at
-most 8 ``rclk`` cycles old.
+most 16 ``rclk`` cycles old.
 
 Configuration word
 ~~~~~~~~~~~~~~~~~~
@@ -202,8 +202,9 @@ A core reset against output beats                   ``m_axis_tvalid`` falls with
                                                     waiting, and the beat is lost.
 A core reset against a ring crossing                The crossing is completed after the reset, and the commit also
                                                     answers the core's own request for the shadow.
-A ring reset against a ring crossing                The crossing is abandoned without a commit. The core keeps its
-                                                    configuration.
+A ring reset against a ring crossing                The crossing is abandoned. A commit that the core has already
+                                                    begun completes with the whole word it holds, and no other
+                                                    word is committed. The core keeps its configuration.
 A ring reset against a shift or update              The chain and shadow take their reset values. ``ring_en`` and
                                                     ``ring_upd`` are ignored until the third ``rclk`` edge after
                                                     ``rrst_n`` rises.
@@ -231,7 +232,8 @@ Reset         Minimum low    Effect
                              committed.
 ``rrst_n``    4 ``rclk``     Ring held in reset from the third ``rclk`` edge after the fall.
                              Chain, shadow and status copy take their reset values and a
-                             crossing in progress is abandoned. The core is not affected, and
+                             crossing in progress is abandoned (a commit already begun
+                             completes with the whole previous word). The core is not affected, and
                              the ring's reset values reach it only through a later ``ring_upd``
                              or a core reset.
 ============  =============  ==================================================================

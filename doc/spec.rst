@@ -553,7 +553,8 @@ shadow, and ``s_axis_tready`` stays low until the shadow has been committed.
 
 Ring reset. While ``rrst_n`` is low the ring logic is held in reset from the
 third ``rclk`` edge after it falls. The chain, shadow and status copy take
-their reset values and a crossing in progress is abandoned without a commit.
+their reset values and a crossing in progress is abandoned (a commit that
+the core has already begun completes with the whole previous word).
 The core keeps its configuration and goes on. The ring's reset values reach
 the core only through a later ``ring_upd``, or a core reset. ``ring_en`` and
 ``ring_upd`` take effect from the third ``rclk`` edge after ``rrst_n`` rises.
@@ -607,5 +608,4 @@ first level of the tree, so the tree is built to 320 ps including them.
 
 Port budgets. Input ports have 1,000 - 400 = 600 ps to their capture flop
 after the mean clock arrival, outputs 500 ps from their launch flop. Every
-input is captured in a flop behind at most one gate and every output is
-driven from a flop.
+output is driven from a flop, and inputs pass a few gates at most.
