@@ -105,7 +105,7 @@ First round
      - Request and acknowledge crossing with a confirmed load. The core asks
        for the shadow after its reset, and a ring reset reaches the core only
        through a later update.
-     - Bench runs ``reset_core`` and ``reset_ring``, each after one and after
+     - Bench runs ``core_reset`` and ``ring_reset``, each after one and after
        two earlier updates
 
 Second round
