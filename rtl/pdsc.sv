@@ -3,7 +3,7 @@
 module pdsc
   import pdsc_pkg::*;
 #(
-  parameter int N_LANES = 2
+  parameter int N_LANES = 1
 ) (
   input  logic        clk,
   input  logic        rclk,

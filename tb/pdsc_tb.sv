@@ -3,7 +3,7 @@
 module pdsc_tb;
 
   // Keep equal to the default of pdsc, which the bench builds without overriding it.
-  localparam int N_LANES = 2;
+  localparam int N_LANES = 1;
 
   localparam int CORE_RESET_MIN = 8;
   localparam int RING_RESET_MIN = 4;
