@@ -413,9 +413,11 @@ is, when a stored line of the frame has r > a_hi, or line N of the frame is
 stored. The lines that the piece needs are those from wedge lo, the wedge of
 a_lo, up to that line.
 
-Among the rings whose next piece can be issued, the sequencer issues the
-piece of the innermost ring (pixel rings first, then tile rings, each from the
-centre out). The pixels of a piece go out in row-major order, one pixel per
+The ring records circulate past one service point, pixel rings first and
+then tile rings from the centre out, and the sequencer issues the next piece
+of each ring that can issue one as it passes. The order across rings is
+therefore roughly innermost first in each revolution, and the order within a
+ring is exact. The pixels of a piece go out in row-major order, one pixel per
 lane per cycle at most. Pixels are numbered continuously from reset across
 pieces and frames, and pixel k goes to lane k mod N_LANES.
 
@@ -437,11 +439,11 @@ issued and no pixel still in a lane needs it:
 
 Lines of a frame that the sequencer has not started are not released.
 
-A ring's hold angle is 0 until its walk has passed step 2, because the pieces
-cut by the start ray do not follow the frame angle exactly. After that it is
-the smaller of the next piece's a_lo and the ring's tail angle, the smallest
-a_lo of the pieces that steps T to T+2 will issue, which is known once steps
-0 to 2 have been evaluated. A ring that has finished its walk holds nothing.
+A ring's hold angle is the a_lo of its next piece, and it never moves back.
+A tile ring holds line 0 until its second piece has been decided, because the
+pieces cut by the start ray do not follow the frame angle exactly (a ring's
+first piece can start up to 570 units after its second). A pixel ring needs
+no such hold. A ring that has finished its walk holds nothing.
 
 A piece needs at most 16 lines when no tile spans more than 14 line
 intervals, and then the walk cannot deadlock. Near the centre a tile spans
@@ -453,11 +455,14 @@ degrees off an axis), which is 14 intervals of a turn of N lines when
 
   R_PIX >= N / 97 - 0.5   (rounded up)
 
-so R_PIX = 10 at N = 1,000 and R_PIX = 1 at N = 64. Uneven line spacing needs
-a ring or two more. If a setting breaks this and all 16 slots hold lines while
-nothing can be issued and no pixel is in a lane, the sequencer issues the next
-piece of the innermost ring that holds the oldest line as dropped, and repeats
-until the line is released.
+so R_PIX = 10 at N = 1,000 and R_PIX = 1 at N = 64. The rule leaves out the
+widening by 64, so at N = 1,000 a few tens of pieces a frame need 17 or 18
+lines, and uneven line spacing or a steep correction can double a tile's
+span. When all 16 slots hold lines and nothing can be issued, the sequencer
+therefore judges the pieces again on their exact spans. Only if that issues
+nothing for two revolutions of the ring records does it issue the next piece
+of the innermost ring that holds the oldest line as dropped, and it repeats
+this until the line is released.
 
 Frame close
 ~~~~~~~~~~~
@@ -465,7 +470,9 @@ Frame close
 The last frame of a pullback has no line N. A timer counts the cycles in
 which a frame is being drawn, no piece can be issued, no A-scan is being
 received and ``s_axis_tready`` is high. It restarts at zero whenever a piece
-is issued or an A-scan starts. When it reaches TIMEOUT, the frame is closed:
+is issued or an A-scan starts. Because the sequencer confirms that nothing can
+be issued once per revolution of its ring records, the timer can start up to
+about 50 cycles late. When it reaches TIMEOUT, the frame is closed:
 ``s_axis_tready`` is held low, the remaining pieces are issued at once, and a
 pixel whose lines are not all stored is dropped. When every pixel of the
 closed frame has left the output unit, the input is opened again and the
