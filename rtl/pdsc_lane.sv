@@ -45,14 +45,14 @@ module pdsc_lane
 );
 
   // Credits limit the pixels taken and not yet popped (CAP) and those taken
-  // and not yet read (REQ_CAP). CAP covers the 37-cycle loop from px_ready to
-  // the first pop with three cycles to spare. REQ_CAP equals the 29-cycle
+  // and not yet read (REQ_CAP). CAP covers the 38-cycle loop from px_ready to
+  // the first pop with two cycles to spare. REQ_CAP equals the 30-cycle
   // loop to the earliest read, so a lane that waits for a read also stops
   // taking pixels. This keeps the lanes on neighbouring pixels, which mostly
   // share bank words. With a few more credits the lanes drift apart, and
   // their read conflicts become several times more frequent.
   localparam int CAP = 40;
-  localparam int REQ_CAP = 29;
+  localparam int REQ_CAP = 30;
   localparam int QUEUE_DEPTH = REQ_CAP - 1;
 
   // frame context fields
@@ -482,17 +482,49 @@ module pdsc_lane
     frac2_depth_frac <= frac1_depth_frac;
   end
 
-  // sum and saturate
+  // sum the partial products
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0] frac_product;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [7:0]  angle_frac;
 
   assign frac_product = {12'h000, frac2_part[0]}
                       + {8'h00, frac2_part[1], 4'h0}
                       + {4'h0, frac2_part[2], 8'h00}
                       + {frac2_part[3], 12'h000};
-  assign angle_frac   = (frac2_full | (|frac_product[35:24])) ? 8'hff : frac_product[23:16];
+
+  // Register the sum before the saturation and the request queue, which
+  // together missed the cycle by 270 ps after placement.
+  logic        frac3_valid;
+  logic [19:0] frac3_sum;
+  logic        frac3_full;
+  logic        frac3_read;
+  logic        frac3_lost;
+  logic [3:0]  frac3_lo;
+  logic [8:0]  frac3_depth;
+  logic [7:0]  frac3_depth_frac;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frac3_valid <= 1'b0;
+    end else begin
+      frac3_valid <= frac2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frac3_sum        <= frac_product[35:16];
+    frac3_full       <= frac2_full;
+    frac3_read       <= frac2_read;
+    frac3_lost       <= frac2_lost;
+    frac3_lo         <= frac2_lo;
+    frac3_depth      <= frac2_depth;
+    frac3_depth_frac <= frac2_depth_frac;
+  end
+
+  // saturate
+  logic [7:0] angle_frac;
+
+  assign angle_frac = (frac3_full | (|frac3_sum[19:8])) ? 8'hff : frac3_sum[7:0];
 
   // request queue entry
   typedef struct packed {
@@ -507,11 +539,11 @@ module pdsc_lane
   request_t request;
 
   assign request = '{
-    read:       frac2_read,
-    lost:       frac2_lost,
-    line:       frac2_lo,
-    depth:      frac2_depth,
-    depth_frac: frac2_depth_frac,
+    read:       frac3_read,
+    lost:       frac3_lost,
+    line:       frac3_lo,
+    depth:      frac3_depth,
+    depth_frac: frac3_depth_frac,
     angle_frac: angle_frac
   };
 
@@ -532,8 +564,8 @@ module pdsc_lane
   assign queue_empty     = queue_count == 6'd0;
   assign head_free       = ~head_valid | pop_head;
   assign head_from_queue = head_free & ~queue_empty;
-  assign head_from_input = head_free & queue_empty & frac2_valid;
-  assign queue_push      = frac2_valid & ~head_from_input;
+  assign head_from_input = head_free & queue_empty & frac3_valid;
+  assign queue_push      = frac3_valid & ~head_from_input;
   assign head_next       = queue_empty ? request : queue_mem[queue_rptr];
 
   always_ff @(posedge clk) begin
@@ -599,8 +631,8 @@ module pdsc_lane
       head_valid <= 1'b0;
       head_read  <= 1'b0;
     end else if (head_free) begin
-      head_valid <= ~queue_empty | frac2_valid;
-      head_read  <= (~queue_empty | frac2_valid) & head_next.read;
+      head_valid <= ~queue_empty | frac3_valid;
+      head_read  <= (~queue_empty | frac3_valid) & head_next.read;
     end
   end
 

@@ -60,6 +60,18 @@ module pdsc_out
 
   // A beat closes at most once a cycle, and only while the skid register is
   // free. The pixel that would close a second beat waits for the next cycle.
+  // Lanes and beat positions are picked by comparison with constant indices,
+  // because the synthesis front end mis-builds a part-select written at a
+  // variable offset inside a structure.
+  logic               pick_valid;
+  logic               pick_blast;
+  logic [15:0]        pick_data;
+  logic [COORD_W-1:0] pick_col;
+  logic [COORD_W-1:0] pick_row;
+  logic               pick_first;
+  logic               pick_drop;
+  logic               pick_last;
+
   always_comb begin
     work       = assembly;
     work_count = assembly_count;
@@ -69,30 +81,61 @@ module pdsc_out
     blocked    = 1'b0;
     op_pop     = '0;
     for (int step = 0; step < N_LANES; step++) begin
-      if (blocked | ~op_valid[lane] | (op_blast[lane] & (beat_valid | skid_valid))) begin
+
+      // select the lane in turn
+      pick_valid = 1'b0;
+      pick_blast = 1'b0;
+      pick_data  = '0;
+      pick_col   = '0;
+      pick_row   = '0;
+      pick_first = 1'b0;
+      pick_drop  = 1'b0;
+      pick_last  = 1'b0;
+      for (int l = 0; l < N_LANES; l++) begin
+        if (lane == LANE_W'(l)) begin
+          pick_valid = op_valid[l];
+          pick_blast = op_blast[l];
+          pick_data  = op_data[l*16 +: 16];
+          pick_col   = op_col[l*COORD_W +: COORD_W];
+          pick_row   = op_row[l*COORD_W +: COORD_W];
+          pick_first = op_ffirst[l];
+          pick_drop  = op_drop[l];
+          pick_last  = op_flast[l];
+        end
+      end
+
+      if (blocked | ~pick_valid | (pick_blast & (beat_valid | skid_valid))) begin
         blocked = 1'b1;
       end else begin
-        op_pop[lane] = 1'b1;
+        for (int l = 0; l < N_LANES; l++) begin
+          if (lane == LANE_W'(l)) begin
+            op_pop[l] = 1'b1;
+          end
+        end
 
         // start or extend the beat
         if (work_count == 2'd0) begin
-          work.data  = {48'd0, op_data[lane*16 +: 16]};
+          work.data  = {48'd0, pick_data};
           work.keep  = 4'b0001;
-          work.col   = op_col[lane*COORD_W +: COORD_W];
-          work.row   = op_row[lane*COORD_W +: COORD_W];
-          work.first = op_ffirst[lane];
-          work.drop  = op_drop[lane];
-          work.last  = op_flast[lane];
+          work.col   = pick_col;
+          work.row   = pick_row;
+          work.first = pick_first;
+          work.drop  = pick_drop;
+          work.last  = pick_last;
         end else begin
-          work.data[work_count*16 +: 16] = op_data[lane*16 +: 16];
-          work.keep[work_count]          = 1'b1;
-          work.first                     = work.first | op_ffirst[lane];
-          work.drop                      = work.drop | op_drop[lane];
-          work.last                      = work.last | op_flast[lane];
+          for (int position = 1; position < 4; position++) begin
+            if (work_count == 2'(position)) begin
+              work.data[position*16 +: 16] = pick_data;
+              work.keep[position]          = 1'b1;
+            end
+          end
+          work.first = work.first | pick_first;
+          work.drop  = work.drop | pick_drop;
+          work.last  = work.last | pick_last;
         end
 
         // close it on the beat's last pixel
-        if (op_blast[lane]) begin
+        if (pick_blast) begin
           beat       = work;
           beat_valid = 1'b1;
           work_count = 2'd0;
