@@ -1,0 +1,133 @@
+# Pohang-DSC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# ---------------------------------------------------------------------------
+# Settings
+# ---------------------------------------------------------------------------
+
+BLOCK := pdsc
+BUILD := build/$(BLOCK)
+TECH := build/tech
+THREADS ?= 8
+N_LANES ?=
+DESIGN_JSON ?= design.json
+GPL_TIMING ?= 1
+
+export FLOW_BLOCK := $(BLOCK)
+export FLOW_BUILD := $(BUILD)
+export FLOW_TECH := $(TECH)
+export FLOW_THREADS := $(THREADS)
+export DESIGN_JSON
+export N_LANES
+export FLOW_GPL_TIMING := $(GPL_TIMING)
+# Yosys's ABC hangs with a long TMPDIR.
+export TMPDIR := /tmp
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+HASH := flow/lib/hash.sh
+STAGE := flow/lib/run_stage.sh
+FLOW_COMMON := flow/lib/flow.tcl flow/$(BLOCK)/setup.tcl $(TECH)/platform.tcl
+SDC := flow/sdc/pdsc_func.sdc flow/sdc/pdsc_shift.sdc
+
+.PHONY: tech synth floorplan scan global_place place cts route finish flow ci-flow fpcheck clean-flow
+
+# ---------------------------------------------------------------------------
+# Technology set-up, derived from the installed kit at every build
+# ---------------------------------------------------------------------------
+
+tech: $(TECH)/platform.tcl
+
+$(TECH)/platform.tcl: FORCE
+	tclsh flow/tech/make_tech.tcl -out $(TECH)
+
+# ---------------------------------------------------------------------------
+# Synthesis and physical flow
+# ---------------------------------------------------------------------------
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/1_floorplan.odb
+scan: $(BUILD)/2_scan.odb
+global_place: $(BUILD)/3_1_global_place.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.odb
+flow: finish
+
+$(BUILD)/synth.hash: FORCE $(TECH)/platform.tcl
+	@$(HASH) $@ flow/synth/synth.tcl $(TECH)/platform.tcl $(DESIGN_JSON) $(RTL_FILES) -- N_LANES=$(N_LANES)
+
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	@mkdir -p $(BUILD)/logs
+	@echo "synth: yosys, log $(BUILD)/logs/synth.log"
+	yosys -q -l $(BUILD)/logs/synth.log -c flow/synth/synth.tcl
+	@cat $(BUILD)/reports/synth_units.txt
+
+$(BUILD)/1_floorplan.hash: FORCE $(BUILD)/synth.v
+	@$(HASH) $@ $(BUILD)/synth.v flow/lib/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(FLOW_COMMON) $(SDC)
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/1_floorplan.hash
+	$(STAGE) 1_floorplan flow/lib/floorplan.tcl
+
+$(BUILD)/2_scan.hash: FORCE $(BUILD)/1_floorplan.odb
+	@$(HASH) $@ $(BUILD)/1_floorplan.odb flow/lib/scan.tcl $(FLOW_COMMON)
+
+$(BUILD)/2_scan.odb: $(BUILD)/2_scan.hash
+	$(STAGE) 2_scan flow/lib/scan.tcl
+
+$(BUILD)/3_1_global_place.hash: FORCE $(BUILD)/2_scan.odb
+	@$(HASH) $@ $(BUILD)/2_scan.odb flow/lib/global_place.tcl $(FLOW_COMMON) $(SDC) -- GPL_TIMING=$(GPL_TIMING)
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.hash
+	$(STAGE) 3_1_global_place flow/lib/global_place.tcl
+
+$(BUILD)/3_place.hash: FORCE $(BUILD)/3_1_global_place.odb
+	@$(HASH) $@ $(BUILD)/3_1_global_place.odb flow/lib/place.tcl $(FLOW_COMMON) $(SDC)
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.hash
+	$(STAGE) 3_place flow/lib/place.tcl
+
+$(BUILD)/4_cts.hash: FORCE $(BUILD)/3_place.odb
+	@$(HASH) $@ $(BUILD)/3_place.odb flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON) $(SDC)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
+	$(STAGE) 4_cts flow/lib/cts.tcl
+
+$(BUILD)/5_route.hash: FORCE $(BUILD)/4_cts.odb
+	@$(HASH) $@ $(BUILD)/4_cts.odb flow/lib/route.tcl $(FLOW_COMMON) $(SDC)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.hash
+	$(STAGE) 5_route flow/lib/route.tcl
+
+$(BUILD)/6_final.hash: FORCE $(BUILD)/5_route.odb
+	@$(HASH) $@ $(BUILD)/5_route.odb flow/lib/finish.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.hash
+	$(STAGE) 6_final flow/lib/finish.tcl
+
+clean-flow:
+	rm -rf $(BUILD) $(TECH)
+
+# ---------------------------------------------------------------------------
+# Checks of the flow
+# ---------------------------------------------------------------------------
+
+# CI: the flow through global placement, which stops on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro placement or
+# an unconnected supply. Global placement runs without timing here.
+ci-flow:
+	$(MAKE) global_place GPL_TIMING=0
+	@echo "ci-flow: $(BUILD)/3_1_global_place.odb is placed, constrained and supplied"
+
+# floorplan and scan targets on a placed database, 3_place unless named
+FPCHECK_STAGE ?= 3_place
+fpcheck: $(BUILD)/$(FPCHECK_STAGE).odb
+	python3 -c 'import tomllib; power = tomllib.load(open("signoff/pdsc.toml", "rb"))["power"]["sources"]; \
+	    print("\n".join(f"{net} {layer} {x} {y}" for net in power for layer, x, y in power[net]))' \
+	    > $(BUILD)/reports/power_sources.txt
+	FPCHECK_STAGE=$(FPCHECK_STAGE) $(STAGE) fpcheck flow/check/fpcheck.tcl
+	@grep -E '^fpcheck' $(BUILD)/logs/fpcheck.log

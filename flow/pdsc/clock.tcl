@@ -1,0 +1,17 @@
+# Pohang-DSC clock tree settings
+
+# The root clock gates of u_clkrst are the first level of the tree, so the
+# tree below them is built to 320 ps of insertion, within the 350 ps target
+# with room for the gate level's spread, and to 80 ps of skew.
+set clock(insertion_target) 320
+set clock(skew_target) 80
+
+# LVT buffers from the platform, a strong root, and wire estimated on M5
+set clock(buffers) $tech(cts_buffers)
+set clock(root_buffer) [lindex $tech(cts_root) 0]
+set clock(wire_layer) M5
+
+# The 16 macro clock pins are taken off the tree before it is built and hung
+# on the register tree after it, so that the tool does not give the macros a
+# tree of their own with a different latency.
+set clock(macro_pins) {clk rclk wclk}

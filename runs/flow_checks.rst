@@ -1,0 +1,47 @@
+The flow's own checks on bad inputs
+===================================
+
+Two checks of the flow are scripts of this repository: the technology set-up
+(``flow/tech/make_tech.tcl``), which holds its cell lists and layers against
+the installed kit, and the floorplan check (``flow/check/fpcheck.tcl``), which
+holds a placed database to the floorplan and scan targets. Each was run once
+on a bad input to see it fail.
+
+Technology set-up
+-----------------
+
+A copy of the ASAP7 platform was made as a tree of links, with the LVT cell
+LEF replaced by one that lacks the ``TAPCELL_ASAP7_75t_L`` macro, and the
+script was pointed at it with ``-kit``::
+
+  make_tech: checking 606 cells and 10 routing layers
+  make_tech: FAULT tap cell TAPCELL_ASAP7_75t_L is not in the LVT cell LEF
+  make_tech: 1 faults, no platform written
+
+It exited with code 1 and left no platform behind. On the installed kit the
+same script writes the platform with 240 cells barred, 18 flops paired with
+their scan twins and 122 usable cells in each of LVT, RVT and SLVT.
+
+Floorplan check
+---------------
+
+A copy of a globally placed database was edited: RF0 was turned to R0, PS1
+was moved 5.3 um west, and ``s_axis_tvalid`` was moved to the south edge.
+``fpcheck.tcl`` then reported::
+
+  fpcheck: FAIL orientation:u_comp/u_rf0.u_macro (R0, planned MY)
+  fpcheck: FAIL edge:u_comp/u_rf0.u_macro (flush with the west edge)
+  fpcheck: FAIL channel:u_rot*u_ps0*u_macro (6.708 um to its pair)
+  fpcheck: FAIL keep_out (441 rows inside a macro halo of 1.08 x 0.54 um)
+  fpcheck: FAIL pin_sides (s_axis_tvalid {{inside, planned west}})
+  fpcheck: 88 passed, 5 failed
+
+and exited with code 1. The unedited database passed all 93 rules.
+
+What was not tried
+------------------
+
+No bad input was given to the checks that the stage scripts make on their
+own (the macro legality and supply checks of the floorplan, and the
+constraint check after global placement). Each of them stops the stage with
+an error and was seen to pass only.

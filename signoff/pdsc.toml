@@ -1,0 +1,121 @@
+# Pohang-DSC sign-off configuration
+
+include = "signoff/pdsc.limits.toml"
+design = "design.json"
+
+# The database defaults to the routed block. CI points it at the placed one
+# with -D stage=3_1_global_place.
+[vars]
+build = "build/pdsc"
+stage = "6_final"
+
+[files]
+synth = "$build/synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/pdsc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/pdsc_shift.sdc"]
+
+# port drivers and loads of the SDC
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# scan shift budgets at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# typical-only views of the kit, with our own simulation models
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and stitched after it, and the clock gates' test pins join scan_en there"
+
+# Reset synchronisers. In shift mode both resets are held inactive, and in
+# capture the tester drives them through the bypass.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rrst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchroniser of its own clock"
+
+# request and acknowledge pairs between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req*", "u_cfg.ack*", "u_cfg.pull*", "u_cfg.status_req*", "u_ring.status_ack*"]
+reason = "single-bit levels of the four-phase handshakes, each into a two-flop synchroniser"
+
+# data words that the handshakes qualify
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow*", "u_cfg.status*"]
+reason = "the shadow and the status word are held stable from before the request until after the acknowledge"
+
+# Bumps on a regular 37.8 um array over the block, in columns that alternate
+# VDD and VSS and rows 21.06 um plus multiples of 37.8 um up from the die's
+# origin. Each bump sits over one M9 strap of its net (VDD straps at
+# x = 9.56 + 10.8k um, VSS at 4.16 + 10.8k um), and its 16 um pad is fed at
+# five points along the strap under it.
+[power]
+sources.VDD = [
+  ["M9", 9.56, 13.06], ["M9", 9.56, 17.06], ["M9", 9.56, 21.06], ["M9", 9.56, 25.06], ["M9", 9.56, 29.06],
+  ["M9", 9.56, 50.86], ["M9", 9.56, 54.86], ["M9", 9.56, 58.86], ["M9", 9.56, 62.86], ["M9", 9.56, 66.86],
+  ["M9", 9.56, 88.66], ["M9", 9.56, 92.66], ["M9", 9.56, 96.66], ["M9", 9.56, 100.66], ["M9", 9.56, 104.66],
+  ["M9", 9.56, 126.46], ["M9", 9.56, 130.46], ["M9", 9.56, 134.46], ["M9", 9.56, 138.46], ["M9", 9.56, 142.46],
+  ["M9", 9.56, 164.26], ["M9", 9.56, 168.26], ["M9", 9.56, 172.26], ["M9", 9.56, 176.26], ["M9", 9.56, 180.26],
+  ["M9", 85.16, 13.06], ["M9", 85.16, 17.06], ["M9", 85.16, 21.06], ["M9", 85.16, 25.06], ["M9", 85.16, 29.06],
+  ["M9", 85.16, 50.86], ["M9", 85.16, 54.86], ["M9", 85.16, 58.86], ["M9", 85.16, 62.86], ["M9", 85.16, 66.86],
+  ["M9", 85.16, 88.66], ["M9", 85.16, 92.66], ["M9", 85.16, 96.66], ["M9", 85.16, 100.66], ["M9", 85.16, 104.66],
+  ["M9", 85.16, 126.46], ["M9", 85.16, 130.46], ["M9", 85.16, 134.46], ["M9", 85.16, 138.46], ["M9", 85.16, 142.46],
+  ["M9", 85.16, 164.26], ["M9", 85.16, 168.26], ["M9", 85.16, 172.26], ["M9", 85.16, 176.26], ["M9", 85.16, 180.26],
+  ["M9", 160.76, 13.06], ["M9", 160.76, 17.06], ["M9", 160.76, 21.06], ["M9", 160.76, 25.06], ["M9", 160.76, 29.06],
+  ["M9", 160.76, 50.86], ["M9", 160.76, 54.86], ["M9", 160.76, 58.86], ["M9", 160.76, 62.86], ["M9", 160.76, 66.86],
+  ["M9", 160.76, 88.66], ["M9", 160.76, 92.66], ["M9", 160.76, 96.66], ["M9", 160.76, 100.66], ["M9", 160.76, 104.66],
+  ["M9", 160.76, 126.46], ["M9", 160.76, 130.46], ["M9", 160.76, 134.46], ["M9", 160.76, 138.46], ["M9", 160.76, 142.46],
+  ["M9", 160.76, 164.26], ["M9", 160.76, 168.26], ["M9", 160.76, 172.26], ["M9", 160.76, 176.26], ["M9", 160.76, 180.26],
+  ["M9", 236.36, 13.06], ["M9", 236.36, 17.06], ["M9", 236.36, 21.06], ["M9", 236.36, 25.06], ["M9", 236.36, 29.06],
+  ["M9", 236.36, 50.86], ["M9", 236.36, 54.86], ["M9", 236.36, 58.86], ["M9", 236.36, 62.86], ["M9", 236.36, 66.86],
+  ["M9", 236.36, 88.66], ["M9", 236.36, 92.66], ["M9", 236.36, 96.66], ["M9", 236.36, 100.66], ["M9", 236.36, 104.66],
+  ["M9", 236.36, 126.46], ["M9", 236.36, 130.46], ["M9", 236.36, 134.46], ["M9", 236.36, 138.46], ["M9", 236.36, 142.46],
+  ["M9", 236.36, 164.26], ["M9", 236.36, 168.26], ["M9", 236.36, 172.26], ["M9", 236.36, 176.26], ["M9", 236.36, 180.26],
+]
+sources.VSS = [
+  ["M9", 47.36, 13.06], ["M9", 47.36, 17.06], ["M9", 47.36, 21.06], ["M9", 47.36, 25.06], ["M9", 47.36, 29.06],
+  ["M9", 47.36, 50.86], ["M9", 47.36, 54.86], ["M9", 47.36, 58.86], ["M9", 47.36, 62.86], ["M9", 47.36, 66.86],
+  ["M9", 47.36, 88.66], ["M9", 47.36, 92.66], ["M9", 47.36, 96.66], ["M9", 47.36, 100.66], ["M9", 47.36, 104.66],
+  ["M9", 47.36, 126.46], ["M9", 47.36, 130.46], ["M9", 47.36, 134.46], ["M9", 47.36, 138.46], ["M9", 47.36, 142.46],
+  ["M9", 47.36, 164.26], ["M9", 47.36, 168.26], ["M9", 47.36, 172.26], ["M9", 47.36, 176.26], ["M9", 47.36, 180.26],
+  ["M9", 122.96, 13.06], ["M9", 122.96, 17.06], ["M9", 122.96, 21.06], ["M9", 122.96, 25.06], ["M9", 122.96, 29.06],
+  ["M9", 122.96, 50.86], ["M9", 122.96, 54.86], ["M9", 122.96, 58.86], ["M9", 122.96, 62.86], ["M9", 122.96, 66.86],
+  ["M9", 122.96, 88.66], ["M9", 122.96, 92.66], ["M9", 122.96, 96.66], ["M9", 122.96, 100.66], ["M9", 122.96, 104.66],
+  ["M9", 122.96, 126.46], ["M9", 122.96, 130.46], ["M9", 122.96, 134.46], ["M9", 122.96, 138.46], ["M9", 122.96, 142.46],
+  ["M9", 122.96, 164.26], ["M9", 122.96, 168.26], ["M9", 122.96, 172.26], ["M9", 122.96, 176.26], ["M9", 122.96, 180.26],
+  ["M9", 198.56, 13.06], ["M9", 198.56, 17.06], ["M9", 198.56, 21.06], ["M9", 198.56, 25.06], ["M9", 198.56, 29.06],
+  ["M9", 198.56, 50.86], ["M9", 198.56, 54.86], ["M9", 198.56, 58.86], ["M9", 198.56, 62.86], ["M9", 198.56, 66.86],
+  ["M9", 198.56, 88.66], ["M9", 198.56, 92.66], ["M9", 198.56, 96.66], ["M9", 198.56, 100.66], ["M9", 198.56, 104.66],
+  ["M9", 198.56, 126.46], ["M9", 198.56, 130.46], ["M9", 198.56, 134.46], ["M9", 198.56, 138.46], ["M9", 198.56, 142.46],
+  ["M9", 198.56, 164.26], ["M9", 198.56, 168.26], ["M9", 198.56, 172.26], ["M9", 198.56, 176.26], ["M9", 198.56, 180.26],
+]
