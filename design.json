@@ -69,6 +69,7 @@
       "+test=centre",
       "+test=close",
       "+test=depth",
+      "+test=contrast",
       "+test=core_reset +seed=4",
       "+test=ring_reset +seed=5",
       "+test=crossing +seed=6",

@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reading it against the
 requirements and working concrete cases through it. A second round worked six
 more cases through the plan and the specification. Each row gives the failing
 case, its severity, the fix in the specification, and the test or run that
-covers it. The Status column says what has been run so far.
+covers it. Where the table stands now is given after it.
 
 First round
 -----------
@@ -169,3 +169,17 @@ Second round
      - The mark of a dropped A-scan is carried to the next good one, and
        every unit starts the frame on that line.
      - Bench run ``framing`` with a short marked A-scan, and a model test
+
+Status
+------
+
+Every bench run named in the tables passes (``make test``), and so do the
+model tests named there (``python3 model/test_model.py``). The first
+synthesis put the line memory, write FIFOs included, at 8,250 cells
+(``runs/synth_first.rst``, DR6). The floorplan check holds the banks'
+orientation and the 12 um channels (DR8, DR9) on the placed block.
+
+Still open: the clock-tree runs that cover DR7 and the skew part of DR8, the
+global-route congestion near the register files for DR9, and the four-state
+simulation for DR10, because the clock tree, routing and a valid four-state
+check do not exist yet.

@@ -94,6 +94,27 @@ class Tissue:
         return np.clip(np.rint(level + speckle), 0, 65535).astype(np.int64)
 
 
+class Haze:
+    def __init__(self, seed, base):
+        self.rng = np.random.default_rng(seed)
+        self.base = base
+        self.phase = self.rng.uniform(0.0, 2.0 * math.pi)
+        self.depth = np.arange(model.SAMPLES, dtype=np.float64)
+
+    def scan(self, turns):
+        z = self.depth
+        angle = 2.0 * math.pi * turns
+
+        # Lay the bands a few hundred units above the base
+        level = self.base + 200.0 + 260.0 * np.sin(2.0 * math.pi * z / 96.0)
+        level += 30.0 * np.sin(angle + self.phase) + 420.0 * np.exp(-((z - 300.0) / 6.0) ** 2)
+
+        # Grow the speckle with depth so that the variance sweeps its whole byte
+        spread = 6.0 + 30.0 * z / model.SAMPLES
+        speckle = self.rng.normal(0.0, 1.0, model.SAMPLES) * spread
+        return np.clip(np.rint(level + speckle), 0, 65535).astype(np.int64)
+
+
 def lag_bump(first_sector, sectors, amplitude):
     start = first_sector * model.SECTOR_SIZE
     length = sectors * model.SECTOR_SIZE
@@ -109,10 +130,10 @@ def lag_bump(first_sector, sectors, amplitude):
 # Case builder
 
 class Case:
-    def __init__(self, name, summary, seed):
+    def __init__(self, name, summary, seed, tissue=None):
         self.name = name
         self.summary = summary
-        self.tissue = Tissue(seed)
+        self.tissue = tissue or Tissue(seed)
         self.rng = np.random.default_rng(seed + 1000)
         self.commands = []
         self.notes = []
@@ -343,7 +364,32 @@ def ring_two():
     return small_run(case)
 
 
-BUILDERS = (workload, backpressure, rotation, framing, centre, close, depth, resets, ring_one, ring_two)
+HAZE_BASE = 0x5000
+
+
+def contrast():
+    case = Case("contrast", "Low-contrast compounding on a 48 x 48 raster: two frames of 16 lines "
+                "and the next line 0, with samples from about 200 units below to 900 units above "
+                f"{HAZE_BASE:#06x}. The first frame uses MEAN_SHIFT = 1 and VAR_SHIFT = 2, the "
+                "second MEAN_SHIFT = 0 and VAR_SHIFT = 0, so the low bits of the mean and the "
+                "variance reach the pixels. Both frames start at stamp 0xa000, so the start "
+                "search of rings 5 and 6 ends past element 16.", 19, tissue=Haze(19, HAZE_BASE))
+    first = case_config(r_pix=1, mean_offset=HAZE_BASE, mean_shift=1, var_offset=48, var_shift=2,
+                        **raster(48, 1, 24))
+    second = dataclasses.replace(first, mean_offset=HAZE_BASE + 100, mean_shift=0, var_offset=100,
+                                 var_shift=0)
+    stamps = even_stamps(0xA000, 16)
+    case.configure(first)
+    case.rotation(stamps)
+    case.configure(second)
+    case.rotation(stamps)
+    case.ascan(0xA000, mark=True)
+    case.wait_frames(2)
+    return case
+
+
+BUILDERS = (workload, backpressure, rotation, framing, centre, close, depth, resets, ring_one, ring_two,
+            contrast)
 
 
 # Cycle estimate

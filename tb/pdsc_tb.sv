@@ -1695,7 +1695,7 @@ module pdsc_tb;
     idle_source();
 
     case (test_name)
-      "workload", "framing", "centre", "close", "depth": begin
+      "workload", "framing", "centre", "close", "depth", "contrast": begin
         ready_pct = 100;
         load_case();
         test_case_run();
