@@ -131,3 +131,29 @@ fpcheck: $(BUILD)/$(FPCHECK_STAGE).odb
 	    > $(BUILD)/reports/power_sources.txt
 	FPCHECK_STAGE=$(FPCHECK_STAGE) $(STAGE) fpcheck flow/check/fpcheck.tcl
 	@grep -E '^fpcheck' $(BUILD)/logs/fpcheck.log
+
+# ---------------------------------------------------------------------------
+# Tests
+# ---------------------------------------------------------------------------
+
+.PHONY: test model-test bench
+
+# the reference model's own tests and the generated cases against it
+model-test:
+	python3 model/test_model.py
+	python3 model/make_cases.py --check
+
+# the testbench on the RTL, with coverage and mutants
+bench:
+	signoff run signoff/pdsc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+test: model-test bench
+
+# ---------------------------------------------------------------------------
+# Layout picture
+# ---------------------------------------------------------------------------
+
+PICTURE_STAGE ?= 3_place
+picture: $(BUILD)/$(PICTURE_STAGE).odb
+	FLOW_PICTURE_STAGE=$(PICTURE_STAGE) $(STAGE) picture flow/lib/picture.tcl
+	FLOW_PICTURE_STAGE=$(PICTURE_STAGE) $(PYTHON_EXE) flow/lib/picture.py runs/pdsc_placed.png

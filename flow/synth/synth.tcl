@@ -9,7 +9,9 @@ if {[info exists ::env(N_LANES)] && $::env(N_LANES) ne ""} {
     lappend parameters -G N_LANES=$::env(N_LANES)
 }
 set out $::env(FLOW_BUILD)
-set period_ps 1000
+# Map for 750 ps: clock-to-output, setup, the 30 ps uncertainty and wires
+# take the rest of the 1.0 ns cycle.
+set period_ps 750
 source $::env(FLOW_TECH)/platform.tcl
 file mkdir $out/reports
 
@@ -74,8 +76,13 @@ puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $channel "set_load 3.9"
 close $channel
 set liberty_args {}
+# Map logic to LVT with SLVT where needed. RVT is left to power recovery,
+# because ABC otherwise takes it for two thirds of the cells and misses the
+# cycle by 270 ps after placement.
 foreach lib $tech(synth_libs) {
-    lappend liberty_args -liberty $lib
+    if {![string match *_RVT_* $lib]} {
+        lappend liberty_args -liberty $lib
+    }
 }
 abc -D $period_ps {*}$liberty_args {*}$dont_use_args -constr $constraints
 

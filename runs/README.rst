@@ -1,0 +1,19 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup
+uncertainty, with ideal clocks before the clock tree. Figures name the commit
+or working tree they came from in their record.
+
+==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
+Run                 Stage reached       WNS (ps)    TNS (ps)      Hold (ps)   Overflow    DRC        Area (um2)      Record
+==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
+synth_first         synthesis, 2 lanes  \-          \-            \-          \-          \-         16,492 cells    ``synth_first.rst``
+place_first         placement, 1 lane   -266.8      -62,324       not run     not run     not run    27,239 with     ``place_first.rst``
+                                                                                                     taps
+place_lvt           placement, 1 lane   +31.8       0             not run     not run     not run    26,768 with     ``place_lvt.rst``
+                                                                                                     taps
+==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
+
+The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

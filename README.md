@@ -1,0 +1,76 @@
+# Pohang-DSC
+
+Pohang-DSC is the B-scan assembler of an intravascular OCT processor. It
+takes A-scans of log intensity on a 64-bit AXI4-Stream, compounds each one
+with the three before it into a mean and a speckle variance per depth, keeps
+the latest 16 compounded lines, measures the catheter's rotation from the
+A-scans themselves, and draws a W x W Cartesian raster of {variance,
+intensity} pixels onto a second AXI4-Stream. It is one flat block, `pdsc`, on
+ASAP7 at a 1.0 GHz core clock, with 12 SRAM macros and one interpolator lane.
+
+![Placed block](runs/pdsc_placed.png)
+
+The placed block, 271.6 x 182.5 um, drawn by `make picture` with one colour
+per unit: compounding blue, rotation green, line memory purple, sequencer
+orange, lane red, output brown, and the SRAM macros hatched.
+
+The block is **not signed off**. The RTL, testbench, reference model,
+constraints and the flow through placement exist; the clock tree, routing,
+GDS and the full sign-off run do not yet. Open items are listed in
+`signoff/pending`.
+
+## Targets
+
+| Target | Bar | Measured | Run and commit |
+|---|---|---|---|
+| Core clock | 1.0 GHz; setup WNS after placement within 50 ps | +31.8 ps placed (slow corner, ideal clocks) | `runs/place_lvt.rst`, `make place` at 61375d7 |
+| Workload pixel duty | at least 90% | 97.7% | `make test` at 61375d7 |
+| Input stall inside an A-scan | 0 cycles | 0 | `make test` at 61375d7 |
+| Testbench | every run passes | 12 of 12 | `make test` at 61375d7 |
+| Coverage | 90% of lines and branches | 99.6% lines, 98.2% branches | `make test` at d25ffd4 |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (five survivors change no output), 18 of 20 | `make test` at 61375d7 |
+| Size | about 50,000 instances (limit 100,000) | 87,602 cells synthesised, 86,610 placed, one lane | `runs/synth_first.rst`, `runs/place_lvt.rst` |
+| Starting utilization | 53% in a 3:2 outline | 52.8%, core 267.3 x 178.2 um | `runs/place_lvt.rst` |
+| SLVT share | at most 35% of instances | 3.6% after placement | `runs/place_lvt.rst` |
+| Clock insertion and skew | 350 ps and 80 ps | not built yet | |
+| Flops behind clock gates | at least 90% | not measured yet | |
+| Idle power | at most 15% of full load | not measured yet | |
+| Static IR drop | at most 2% per rail | not measured by sign-off yet | |
+| Correlation and stage margins | capacitance 10%, slack 20 ps RMS, margins 30 ps | not measured yet | |
+
+## Using it
+
+The documents are in `doc/`: the specification (`doc/spec.rst`), the
+interface with the ring's register map (`doc/interface.rst`) and the design
+review (`doc/design_review.rst`). Run records are in `runs/`.
+
+The test command is
+
+    make test
+
+It runs the reference model's tests and checks the generated cases, then the
+sign-off's lock, design, bench, coverage and mutant checks on the RTL. The
+physical flow runs stage by stage (`make synth`, `make floorplan`,
+`make place`), and `make ci-flow` and `make fpcheck` are the flow checks that
+CI runs. Everything is built under `build/`, and each stage reruns when the
+content of its inputs changes.
+
+## Tools
+
+The project needs the installed `signoff` command (its verdict is the
+project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
+Verilog, KLayout, Python 3 with NumPy, Tcl with tcllib, and the ASAP7 kit in
+`$FLOW_HOME/platforms/asap7`. No kit file is copied into the repository.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, with the macro, clock-gate and synchroniser wrappers |
+| `tb/` | Top-level testbench, macro simulation models |
+| `model/` | Reference model, its tests and the case generator |
+| `tests/cases/` | Generated bench cases with expected frames |
+| `flow/` | Technology set-up, constraints, synthesis, the flow library and the block's own scripts |
+| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `doc/` | Specification, interface and design review |
+| `runs/` | Run table, run records and the layout picture |
