@@ -157,3 +157,20 @@ PICTURE_STAGE ?= 3_place
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	FLOW_PICTURE_STAGE=$(PICTURE_STAGE) $(STAGE) picture flow/lib/picture.tcl
 	FLOW_PICTURE_STAGE=$(PICTURE_STAGE) $(PYTHON_EXE) flow/lib/picture.py runs/pdsc_placed.png
+
+# ---------------------------------------------------------------------------
+# Targets that the sign-off does not measure, on a stage (3_place unless named)
+# ---------------------------------------------------------------------------
+
+.PHONY: gating vt
+CHECK_STAGE ?= 3_place
+
+# at least 90% of flops behind clock gates
+gating: $(BUILD)/$(CHECK_STAGE).odb
+	GATING_STAGE=$(CHECK_STAGE) $(STAGE) gating flow/check/gating.tcl
+	@grep -E '^gating' $(BUILD)/logs/gating.log
+
+# SLVT at most 35% of the instances
+vt: $(BUILD)/$(CHECK_STAGE).odb
+	VT_STAGE=$(CHECK_STAGE) $(STAGE) vt flow/check/vt.tcl
+	@grep -E '^vt' $(BUILD)/logs/vt.log

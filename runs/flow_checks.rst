@@ -38,6 +38,24 @@ was moved 5.3 um west, and ``s_axis_tvalid`` was moved to the south edge.
 
 and exited with code 1. The unedited database passed all 93 rules.
 
+Clock gating and SLVT share
+---------------------------
+
+Two more checks hold a placed or routed database to targets that the sign-off
+does not measure: ``make gating`` (``flow/check/gating.tcl``) follows each
+flop's clock pin back through buffers and inverters and counts the flops that
+reach a clock gate, and ``make vt`` (``flow/check/vt.tcl``) counts the cells by
+Vt flavour. On ``build/pdsc/3_place.odb`` of commit 054dc55 they gave::
+
+  gating: 19981 of 20105 flops (99.4%) behind clock gates in 3_place, target 90%
+  gating:   124 flops clocked from port
+  vt: LVT 83248 RVT 227 SLVT 3135 of 86610 cells in 3_place, SLVT 3.6% (limit 35%)
+
+Each was run once on a broken copy of that database. With every flop's clock
+pin moved onto ``clk``, the gating check reported 0 of 20105 flops behind
+gates and exited with code 1. With every LVT cell swapped for its SLVT twin,
+the Vt check reported 99.7% SLVT and exited with code 1.
+
 What was not tried
 ------------------
 

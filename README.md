@@ -23,17 +23,17 @@ GDS and the full sign-off run do not yet. Open items are listed in
 
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz; setup WNS after placement within 50 ps | +31.8 ps placed (slow corner, ideal clocks) | `runs/place_lvt.rst`, `make place` at 61375d7 |
-| Workload pixel duty | at least 90% | 97.7% | `make test` at 61375d7 |
-| Input stall inside an A-scan | 0 cycles | 0 | `make test` at 61375d7 |
-| Testbench | every run passes | 12 of 12 | `make test` at 61375d7 |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.2% branches | `make test` at d25ffd4 |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (five survivors change no output), 18 of 20 | `make test` at 61375d7 |
+| Core clock | 1.0 GHz; setup WNS after placement within 50 ps | +31.8 ps placed (slow corner, ideal clocks) | `runs/place_lvt.rst`, `make place` at 054dc55 |
+| Workload pixel duty | at least 90% | 97.7% | `make test` at 054dc55 (CI run) |
+| Input stall inside an A-scan | 0 cycles | 0 | `make test` at 054dc55 (CI run) |
+| Testbench | every run passes | 12 of 12 | `make test` at 054dc55 (CI run) |
+| Coverage | 90% of lines and branches | 99.6% lines, 97.9% branches | `make test` at 054dc55 (CI run) |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (five survivors change no output), 18 of 20 | `make test` at 054dc55 (CI run) |
 | Size | about 50,000 instances (limit 100,000) | 87,602 cells synthesised, 86,610 placed, one lane | `runs/synth_first.rst`, `runs/place_lvt.rst` |
 | Starting utilization | 53% in a 3:2 outline | 52.8%, core 267.3 x 178.2 um | `runs/place_lvt.rst` |
-| SLVT share | at most 35% of instances | 3.6% after placement | `runs/place_lvt.rst` |
+| SLVT share | at most 35% of instances | 3.6% after placement | `make vt` on the placed block, `runs/flow_checks.rst` |
 | Clock insertion and skew | 350 ps and 80 ps | not built yet | |
-| Flops behind clock gates | at least 90% | not measured yet | |
+| Flops behind clock gates | at least 90% | 99.4% after placement | `make gating` on the placed block, `runs/flow_checks.rst` |
 | Idle power | at most 15% of full load | not measured yet | |
 | Static IR drop | at most 2% per rail | not measured by sign-off yet | |
 | Correlation and stage margins | capacitance 10%, slack 20 ps RMS, margins 30 ps | not measured yet | |
