@@ -14,6 +14,7 @@ place_first         placement, 1 lane   -266.8      -62,324       not run     no
                                                                                                      taps
 place_lvt           placement, 1 lane   +31.8       0             not run     not run     not run    26,768 with     ``place_lvt.rst``
                                                                                                      taps
+cts_first           clock tree, 1 lane  +1.4        0             +6.8 fast   not run     not run    28,023          ``cts_first.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

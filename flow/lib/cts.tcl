@@ -1,8 +1,189 @@
 # Clock tree stage
 
-# This stage is not built yet. It opens the database of the stage before and
-# stops, so that make fails here instead of handing on an unfinished block.
 source flow/lib/flow.tcl
 flow_open 3_place
 source flow/$flow(block)/clock.tcl
-error "cts: the stage that writes 4_cts.odb is not written yet"
+set db_block [ord::get_db_block]
+
+# Nets of the tree below a root net that clock registers directly, found by
+# walking down through the tree's buffers. Nets that feed only clock gates
+# are passed over, because their arrival is set by the gated branch below.
+proc clock_leaf_nets {root} {
+    global clock tech
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set output [$inst getFirstOutput]
+            if {$master in $clock(buffers) && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            } elseif {$master ni $tech(clock_gates)} {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# take the macro clock pins off their nets
+set macro_clock_pins {}
+foreach inst [$db_block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $clock(macro_pins) && [$iterm getNet] ne "NULL"} {
+            lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+            $iterm disconnect
+        }
+    }
+}
+if {[llength $macro_clock_pins] != $clock(macro_pin_count)} {
+    error "cts: found [llength $macro_clock_pins] macro clock pins, expected $clock(macro_pin_count)"
+}
+flow_log "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# Build the tree without dummy loads, because the tool finds no layout for
+# the SLVT inverter that it picks as one (CTS-0118).
+clock_tree_synthesis \
+    -buf_list $clock(buffers) \
+    -root_buf $clock(root_buffer) \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -dont_use_dummy_load \
+    -apply_ndr $clock(ndr)
+
+# Hang each macro clock pin on the nearest leaf net below its own root gate,
+# so that the macro sees the latency of the registers beside it.
+foreach entry $macro_clock_pins {
+    lassign $entry iterm root_name
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach net [clock_leaf_nets [$db_block findNet $root_name]] {
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no register leaf below $root_name for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+}
+flow_log "cts: macro clock pins hung on the register tree"
+
+# legalize the tree
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+# Source the constraints again with the tree built, so that clocks are
+# propagated and port delays follow the mean register latency.
+set ::clock_tree_built 1
+flow_read_sdc
+estimate_parasitics -placement
+flow_report_timing 4_cts_before_repair
+
+# repair setup, then hold at both corners
+repair_timing -setup -setup_margin [dict get $block(margin,cts) setup]
+repair_timing -hold -hold_margin [dict get $block(margin,cts) hold]
+
+# legalize the repairs
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# report setup at slow, hold at both corners
+flow_check_constraints 4_cts
+flow_report_timing 4_cts
+set report $flow(reports)/4_cts_clock.txt
+set channel [open $report w]
+foreach corner $block(corners) {
+    set path_ends [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1]
+    set slack [sta::time_sta_ui [[lindex $path_ends 0] slack]]
+    puts $channel [format "hold WNS at %s %.1f ps" $corner $slack]
+    flow_log [format "4_cts: hold WNS at %s %.1f ps" $corner $slack]
+}
+
+# Report latency and skew over flops and macro clock pins. The macro pins
+# are measured one by one, because a register file has two clock pins.
+set groups {}
+dict for {clock_name pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+        dict for {corner time} $corners {
+            dict lappend groups [list $clock_name $corner flop] [sta::time_sta_ui $time]
+            dict lappend groups [list $clock_name $corner all] [sta::time_sta_ui $time]
+        }
+    }
+}
+foreach entry $macro_clock_pins {
+    set iterm [lindex $entry 0]
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    dict for {clock_name corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        dict for {corner time} $corners {
+            dict lappend groups [list $clock_name $corner macro] [sta::time_sta_ui $time]
+            dict lappend groups [list $clock_name $corner all] [sta::time_sta_ui $time]
+        }
+    }
+}
+puts $channel "\nclock latency (mean of early and late arrival) in ps"
+puts $channel [format "%-6s %-6s %-6s %6s %8s %8s %8s %8s" clock corner sinks count min max mean skew]
+dict for {key times} $groups {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set line [format "%-6s %-6s %-6s %6d %8.1f %8.1f %8.1f %8.1f" {*}$key [llength $times] $low $high $mean [expr {$high - $low}]]
+    puts $channel $line
+    flow_log "4_cts: $line"
+}
+
+# count the tree's buffers from the clock ports down
+set buffers 0
+set pending [lmap clock_object [all_clocks] {$db_block findNet [get_property $clock_object name]}]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output [$inst getFirstOutput]
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        if {$master in $clock(buffers)} {
+            incr buffers
+            lappend pending [$output getNet]
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pending [$output getNet]
+        }
+    }
+}
+
+# count the cells
+set cells 0
+foreach inst [$db_block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match TAPCELL* $master] && ![string match FILLER* $master] && ![string match DECAP* $master]} {
+        incr cells
+    }
+}
+puts $channel "\nclock buffers $buffers\ncells $cells"
+close $channel
+flow_log "4_cts: $buffers clock buffers, $cells cells ($report)"
+flow_vt_share 4_cts
+report_design_area
+flow_save 4_cts

@@ -15,3 +15,8 @@ set clock(wire_layer) M5
 # on the register tree after it, so that the tool does not give the macros a
 # tree of their own with a different latency.
 set clock(macro_pins) {clk rclk wclk}
+set clock(macro_pin_count) 16
+
+# Build the tree without a non-default rule, because repair_timing after the
+# tree can stop on one (ODB-0445).
+set clock(ndr) none

@@ -32,7 +32,7 @@ GDS and the full sign-off run do not yet. Open items are listed in
 | Size | about 50,000 instances (limit 100,000) | 87,602 cells synthesised, 86,610 placed, one lane | `runs/synth_first.rst`, `runs/place_lvt.rst` |
 | Starting utilization | 53% in a 3:2 outline | 52.8%, core 267.3 x 178.2 um | `runs/place_lvt.rst` |
 | SLVT share | at most 35% of instances | 3.6% after placement | `make vt` on the placed block, `runs/flow_checks.rst` |
-| Clock insertion and skew | 350 ps and 80 ps | not built yet | |
+| Clock insertion and skew | 350 ps and 80 ps | 446 to 587 ps, skew 141 ps (first tree, missed) | `runs/cts_first.rst` |
 | Flops behind clock gates | at least 90% | 99.4% after placement | `make gating` on the placed block, `runs/flow_checks.rst` |
 | Idle power | at most 15% of full load | not measured yet | |
 | Static IR drop | at most 2% per rail | not measured by sign-off yet | |
