@@ -15,9 +15,9 @@ per unit: compounding blue, rotation green, line memory purple, sequencer
 orange, lane red, output brown, and the SRAM macros hatched.
 
 The block is **not signed off**. The RTL, testbench, reference model,
-constraints and the flow through placement exist; the clock tree, routing,
-GDS and the full sign-off run do not yet. Open items are listed in
-`signoff/pending`.
+constraints and the flow through placement exist, with a first clock tree
+that misses its insertion and skew targets. Routing, GDS and the full
+sign-off run do not exist yet. Open items are listed in `signoff/pending`.
 
 ## Targets
 
