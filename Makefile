@@ -31,9 +31,9 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 HASH := flow/lib/hash.sh
 STAGE := flow/lib/run_stage.sh
 FLOW_COMMON := flow/lib/flow.tcl flow/$(BLOCK)/setup.tcl $(TECH)/platform.tcl
-SDC := flow/sdc/pdsc_func.sdc flow/sdc/pdsc_shift.sdc
+SDC := flow/sdc/pdsc_flow.sdc flow/sdc/pdsc_func.sdc flow/sdc/pdsc_shift.sdc
 
-.PHONY: tech synth floorplan scan global_place place cts route finish flow ci-flow fpcheck clean-flow
+.PHONY: tech synth floorplan scan global_place place cts route finish gds flow ci-flow fpcheck clean-flow
 
 # ---------------------------------------------------------------------------
 # Technology set-up, derived from the installed kit at every build
@@ -56,7 +56,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.odb
-flow: finish
+flow: gds
 
 $(BUILD)/synth.hash: FORCE $(TECH)/platform.tcl
 	@$(HASH) $@ flow/synth/synth.tcl $(TECH)/platform.tcl $(DESIGN_JSON) $(RTL_FILES) -- N_LANES=$(N_LANES)
@@ -86,7 +86,7 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.hash
 	$(STAGE) 3_1_global_place flow/lib/global_place.tcl
 
 $(BUILD)/3_place.hash: FORCE $(BUILD)/3_1_global_place.odb
-	@$(HASH) $@ $(BUILD)/3_1_global_place.odb flow/lib/place.tcl $(FLOW_COMMON) $(SDC)
+	@$(HASH) $@ $(BUILD)/3_1_global_place.odb flow/lib/place.tcl flow/lib/stitch.tcl $(FLOW_COMMON) $(SDC)
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 	$(STAGE) 3_place flow/lib/place.tcl
@@ -108,6 +108,12 @@ $(BUILD)/6_final.hash: FORCE $(BUILD)/5_route.odb
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(STAGE) 6_final flow/lib/finish.tcl
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/lib/gds.tcl
+	tclsh flow/lib/gds.tcl $(BUILD) $(TECH) > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
+	@grep '^gds:' $(BUILD)/logs/6_gds.log
 
 clean-flow:
 	rm -rf $(BUILD) $(TECH)
@@ -174,3 +180,31 @@ gating: $(BUILD)/$(CHECK_STAGE).odb
 vt: $(BUILD)/$(CHECK_STAGE).odb
 	VT_STAGE=$(CHECK_STAGE) $(STAGE) vt flow/check/vt.tcl
 	@grep -E '^vt' $(BUILD)/logs/vt.log
+
+# ---------------------------------------------------------------------------
+# Sign-off: the whole flow from a clean checkout, the sign-off command on the
+# routed block, then the project's own checks. Every check runs, and the
+# target fails at the end if any failed.
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff signoff-run idle-power
+SIGNOFF_OUT := build/signoff/$(BLOCK)
+OWN_CHECKS := gating vt fpcheck idle-power
+
+signoff-run:
+	signoff run signoff/$(BLOCK).toml --record --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff-$(BLOCK).log
+
+# standard-cell power in idle, at most 15% of the workload's
+idle-power:
+	signoff run signoff/$(BLOCK)_idle.toml --only power --out build/signoff/$(BLOCK)_idle 2>&1 | tee build/signoff-$(BLOCK)_idle.log
+	python3 flow/check/idle_power.py $(SIGNOFF_OUT)/report.json build/signoff/$(BLOCK)_idle/report.json 15
+
+signoff: gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    echo "signoff: own check $$check"; \
+	    $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final FPCHECK_STAGE=6_final || { echo "signoff: own check $$check failed"; status=1; }; \
+	done; \
+	tail -1 build/signoff-$(BLOCK).log; \
+	exit $$status

@@ -575,6 +575,13 @@ during reset, and by ``scan_en``. The block is idle when no A-scan is being
 received, no tile is pending and the write FIFOs are empty, and then every
 root gate is closed.
 
+Synthesis also infers clock gates from register enables inside the units.
+Before placement the flow moves each inferred gate from its unit's gated clock
+to ``clk`` and drives its enable with the AND of its own enable and the root
+gate's. Both latches sample while the clock is low and both test pins take
+``scan_en``, so every register sees the same edges as before, and the tree
+has one level of clock gates on every path.
+
 Throughput
 ----------
 

@@ -22,10 +22,11 @@ sdc = ["flow/sdc/pdsc_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/pdsc_shift.sdc"]
 
-# port drivers and loads of the SDC
+# Port drivers and loads of the SDC. The clocks have the strongest driver,
+# and data inputs a BUFx2.
 [[timing.port]]
 name = "*"
-driver = "BUFx2_ASAP7_75t_L"
+driver = "BUFx8_ASAP7_75t_L"
 load_ff = 4.0
 
 # scan shift budgets at 100 MHz
@@ -53,6 +54,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched after it, and the clock gates' test pins join scan_en there"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch where the last scan chain passes from the core clock to the ring clock"
 
 # Reset synchronisers. In shift mode both resets are held inactive, and in
 # capture the tester drives them through the bypass.

@@ -233,8 +233,46 @@ foreach source $sources {
 rule bumps [expr {[llength $sources] && ![llength $astray]}] \
     [expr {[llength $astray] ? "off their straps: [lrange $astray 0 3]" : "[llength $sources] feed points on their nets' straps"}]
 
+# Loads reached from a net through buffers alone, since placement buffers
+# scan_en and hold repair puts delay cells on scan paths.
+proc buffered_loads {net} {
+    set loads {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend loads [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB)} $master]} {
+                set output [[$inst getFirstOutput] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } else {
+                lappend loads [list $iterm [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $loads
+}
+
 # scan flops and clock-gate test pins on scan_en
 set scan_enable [[$db_block findBTerm scan_en] getNet]
+set enabled {}
+foreach load [buffered_loads $scan_enable] {
+    lassign $load iterm pin
+    if {$iterm ne "port"} {
+        dict set enabled [[$iterm getInst] getName] $pin
+    }
+}
 set plain 0
 set scan 0
 set loose 0
@@ -244,15 +282,78 @@ foreach inst [$db_block getInsts] {
         incr plain
     } elseif {[string match SDFH* $master]} {
         incr scan
-        if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+        if {![dict exists $enabled [$inst getName]] || [dict get $enabled [$inst getName]] ne "SE"} {
             incr loose
         }
-    } elseif {$master in $tech(clock_gates) && [[$inst findITerm SE] getNet] ne $scan_enable} {
+    } elseif {$master in $tech(clock_gates) && (![dict exists $enabled [$inst getName]] || [dict get $enabled [$inst getName]] ne "SE")} {
         incr loose
     }
 }
 rule scan_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops"
-rule scan_enable [expr {$loose == 0}] "$loose scan or test pins off scan_en"
+rule scan_enable [expr {$loose == 0}] "$loose scan or test pins not reached from scan_en through buffers"
+
+# Trace every chain from its scan input to its scan output, through
+# buffers, scan inputs and the lockup latch.
+set chain_lengths {}
+set lockups {}
+set on_chain {}
+set broken {}
+set crossings {}
+set ends {}
+for {set chain 0} {$chain < $block(scan_chains)} {incr chain} {
+    set net [[$db_block findBTerm [format $block(scan_in) $chain]] getNet]
+    set length 0
+    set clocks {}
+    set last ""
+    while 1 {
+        set next [lmap load [buffered_loads $net] {
+            lassign $load iterm pin
+            expr {$iterm eq "port" || $pin eq "SI" || ([[[$iterm getInst] getMaster] getName] eq $tech(lockup) && $pin eq "D") ? $load : [continue]}
+        }]
+        if {[llength $next] != 1} {
+            lappend broken "chain $chain after $length cells reaches [llength $next] scan loads"
+            break
+        }
+        lassign [lindex $next 0] iterm pin
+        if {$iterm eq "port"} {
+            if {$pin ne [format $block(scan_out) $chain]} {
+                lappend broken "chain $chain ends on $pin"
+            }
+            break
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $on_chain [$inst getName]]} {
+            lappend broken "chain $chain meets [$inst getName] twice"
+            break
+        }
+        dict set on_chain [$inst getName] $chain
+        if {$pin eq "SI"} {
+            incr length
+            set last [$inst getName]
+            set net [[$inst findITerm QN] getNet]
+        } else {
+            lappend clocks lockup
+            set net [[$inst findITerm Q] getNet]
+        }
+        if {$net eq "NULL"} {
+            lappend broken "chain $chain stops at [$inst getName]"
+            break
+        }
+    }
+    lappend chain_lengths $length
+    lappend lockups [llength $clocks]
+    if {[string match $block(sync_first_stage) $last]} {
+        lappend ends "chain $chain ends on $last"
+    }
+}
+set missing [expr {$scan - [llength [lmap name [dict keys $on_chain] {expr {[string match $tech(lockup)* [[[$db_block findInst $name] getMaster] getName]] ? [continue] : $name}}]]}]
+rule scan_chains [expr {![llength $broken] && [llength $chain_lengths] == 8}] \
+    [expr {[llength $broken] ? [lrange $broken 0 2] : "chains of $chain_lengths flops"}]
+rule scan_coverage [expr {$missing == 0}] "$missing scan flops on no chain"
+rule scan_balance [expr {[llength $chain_lengths] && [tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] <= 1}] \
+    "longest and shortest chain differ by [expr {[llength $chain_lengths] ? [tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] : "?"}] flops"
+rule scan_lockup [expr {$lockups eq [concat [lrepeat [expr {$block(scan_chains) - 1}] 0] 1]}] "lockup latches on the chains: $lockups"
+rule scan_ends [expr {![llength $ends]}] [expr {[llength $ends] ? $ends : "no chain ends on a synchroniser's first stage"}]
 
 puts "fpcheck: $passed passed, $failed failed"
 if {$failed} {

@@ -1,8 +1,39 @@
 # Finishing stage
 
-# This stage is not built yet. It opens the database of the stage before and
-# stops, so that make fails here instead of handing on an unfinished block.
 source flow/lib/flow.tcl
 flow_open 5_route
 source flow/$flow(block)/eco.tcl
-error "finish: the stage that writes 6_final.odb is not written yet"
+set db_block [ord::get_db_block]
+
+# Write the database and the DEF before extraction, which drops the
+# router's patches.
+flow_save 6_final
+write_def $flow(build)/6_final.def
+
+# extract with the kit's rules and annotate both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
+write_spef $flow(build)/6_final.spef
+foreach corner $block(corners) {
+    read_spef -corner $corner $flow(build)/6_final.spef
+}
+
+# report setup at slow and hold at both corners
+flow_report_timing 6_final
+set report $flow(reports)/6_final_timing.txt
+set channel [open $report a]
+foreach corner $block(corners) {
+    set path_ends [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1]
+    set slack [sta::time_sta_ui [[lindex $path_ends 0] slack]]
+    puts $channel [format "hold WNS at %s %.1f ps" $corner $slack]
+    flow_log [format "6_final: hold WNS at %s %.1f ps" $corner $slack]
+}
+close $channel
+report_design_area
+flow_vt_share 6_final
+
+# write the hand-off netlist and constraints
+write_verilog -remove_cells [concat $tech(tap) $tech(fill)] $flow(build)/6_final.v
+write_sdc -no_timestamp $flow(build)/6_final.sdc
+write_abstract_lef -bloat_occupied_layers $flow(build)/6_final.lef
+flow_log "6_final: wrote the netlist, SDC, LEF and SPEF"

@@ -1,7 +1,80 @@
 # Routing stage
 
-# This stage is not built yet. It opens the database of the stage before and
-# stops, so that make fails here instead of handing on an unfinished block.
 source flow/lib/flow.tcl
 flow_open 4_cts
-error "route: the stage that writes 5_route.odb is not written yet"
+set db_block [ord::get_db_block]
+
+# set the routing layers and the global-route capacity
+set_routing_layers -signal $block(signal_layers) -clock $block(clock_layers)
+foreach {layers adjustment} $block(route_adjustment) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# Give the clock trunk, every tree net that drives no register, twice the
+# width and spacing, so that its delay and coupling stay as estimated.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk 0
+foreach clock_object [all_clocks] {
+    set pending [list [$db_block findNet [get_property $clock_object name]]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set leaf 0
+        set below {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [$inst getFirstOutput]
+            if {[[$inst getMaster] getName] in [concat $tech(cts_buffers) $tech(cts_root)] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend below [$output getNet]
+            } else {
+                set leaf 1
+            }
+        }
+        if {!$leaf && [llength $below]} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr trunk
+        }
+        lappend pending {*}$below
+    }
+}
+flow_log "5_route: $trunk clock trunk nets on double width and spacing"
+
+# route globally and report the congestion
+global_route -congestion_iterations 100 -congestion_report_file $flow(reports)/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+flow_report_timing 5_1_global_route
+
+# repair what the routed estimate shows, then legalize and reroute
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [dict get $block(margin,route) setup]
+repair_timing -hold -hold_margin [dict get $block(margin,route) hold]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+flow_report_timing 5_2_global_route_repaired
+
+# Fill every gap before detailed routing, with decaps where they fit, so the
+# router sees the final rows.
+filler_placement $tech(fill)
+check_placement -verbose
+flow_check_supplies 5_route
+
+# route in detail
+detailed_route \
+    -output_drc $flow(reports)/5_route_drc.rpt \
+    -bottom_routing_layer [lindex [split $block(signal_layers) -] 0] \
+    -top_routing_layer [lindex [split $block(signal_layers) -] 1] \
+    -verbose 1
+set violations [detailed_route_num_drvs]
+flow_log "5_route: $violations violations after detailed routing ($flow(reports)/5_route_drc.rpt)"
+
+# check antennas against the technology rules
+check_antennas -report_file $flow(reports)/5_route_antenna.rpt
+
+# report with the router's wires estimated
+estimate_parasitics -global_routing
+flow_report_timing 5_route
+flow_save 5_route

@@ -81,6 +81,55 @@ foreach inst [$db_block getInsts] {
 }
 flow_log "scan: tied the test pin of $gates clock gates to scan_en"
 
+# Merge the two levels of clock gates into one. Synthesis infers gates from
+# register enables below the root gates of the unit clocks, which puts two
+# gates and the tree levels after each on every path and breaks the insertion
+# budget. Each inferred gate is moved to the root gate's own clock and takes
+# the AND of both enables. Both latches sample while the clock is low and
+# both test pins take scan_en, so every register sees the same edges.
+set and_master [$db findMaster $block(gate_merge_and)]
+set merged 0
+foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] ni $tech(clock_gates)} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tech(clock_gates)} {
+        continue
+    }
+    set root [$driver getInst]
+    set root_driver [[[$root findITerm CLK] getNet] getFirstOutput]
+    if {$root_driver ne "NULL" && [[[$root_driver getInst] getMaster] getName] in $tech(clock_gates)} {
+        error "scan: [$root getName] is itself behind a clock gate"
+    }
+    set name [$inst getName]
+    set enable [odb::dbNet_create $db_block "${name}_merged_enable"]
+    set gate [odb::dbInst_create $db_block $and_master "${name}_merged_and"]
+    [$gate findITerm A] connect [[$root findITerm ENA] getNet]
+    [$gate findITerm B] connect [[$inst findITerm ENA] getNet]
+    [$gate findITerm Y] connect $enable
+    [$inst findITerm ENA] disconnect
+    [$inst findITerm ENA] connect $enable
+    $clock_pin disconnect
+    $clock_pin connect [[$root findITerm CLK] getNet]
+    incr merged
+}
+flow_log "scan: merged $merged inferred clock gates with their root gates"
+
+# remove root gates that drive nothing now
+foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] ni $tech(clock_gates)} {
+        continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+        flow_log "scan: removed [$inst getName], whose registers are all behind merged gates"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+}
+
 # remove tie cells that drive nothing now
 set removed 0
 foreach inst [$db_block getInsts] {

@@ -2,7 +2,7 @@
 
 set block(top) pdsc
 set block(corners) {slow fast}
-set block(sdc) {flow/sdc/pdsc_func.sdc}
+set block(sdc) {flow/sdc/pdsc_flow.sdc}
 set block(async_inputs) {rst_n rrst_n}
 
 # macros, with their typical-only views
@@ -54,3 +54,19 @@ set block(tap_distance) 25
 
 # placement
 set block(place_density) 0.62
+
+# gate that joins a root clock gate's enable with an inferred gate's
+set block(gate_merge_and) AND2x2_ASAP7_75t_L
+
+# scan chains
+set block(scan_chains) 8
+set block(scan_clocks) {clk rclk}
+set block(scan_in) {scan_in[%d]}
+set block(scan_out) {scan_out[%d]}
+set block(sync_first_stage) {*_sync.meta*}
+set block(scan_band) 5.4
+
+# routing
+set block(signal_layers) M2-M7
+set block(clock_layers) M4-M7
+set block(route_adjustment) {M2-M7 0.25}

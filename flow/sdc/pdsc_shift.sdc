@@ -39,6 +39,8 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The clocks arrive from the chip's clock tree, which ends in a strong buffer.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk rclk}]
 set_load 4.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -233,6 +233,10 @@ set role_cells(tap) {TAPCELL_ASAP7_75t_L}
 set role_cells(fill) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 set physical_roles {tap fill}
 
+# Lockup latch between scan chains of the two clocks, transparent while its
+# clock is low. Latches are barred from synthesis, so it is placed by name.
+set lockup DLLx1_ASAP7_75t_L
+
 # pair every usable plain flop with its scan twin
 set scan_map {}
 foreach name $all_cells {
@@ -307,6 +311,9 @@ foreach name {DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_SL} {
     if {$name ni $dont_use} {
         fault "$name must be barred"
     }
+}
+if {![info exists cell_kind($lockup)] || $cell_kind($lockup) ne "latch" || [lsort $cell_pins($lockup)] ne {CLK D Q}} {
+    fault "lockup latch $lockup is not a latch with CLK, D and Q"
 }
 foreach {flavour tag} $flavours {
     if {[llength $vt($flavour)] < 100} {
@@ -383,6 +390,7 @@ foreach role [lsort [array names role_cells]] {
     puts $channel [list set tech($role) $role_cells($role)]
 }
 puts $channel [list set tech(scan_map) $scan_map]
+puts $channel [list set tech(lockup) $lockup]
 foreach {flavour tag} $flavours {
     puts $channel [list set tech(vt,$flavour) $vt($flavour)]
 }

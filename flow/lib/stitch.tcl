@@ -1,0 +1,257 @@
+# Scan chain stitching
+
+# Sourced by the placement stage on the globally placed block, before ports
+# are buffered. The chains are balanced to within one flop, and each is
+# ordered along a snake over a strip of the core so that its scan wires stay
+# short. The ring-clock flops close the last chain behind a lockup latch,
+# because the tester pulses both clocks in phase. Each synchroniser's second
+# stage follows its first, so no chain ends on a first stage and a first
+# stage never drives a flop of another synchroniser or a port.
+
+set db_block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $block(scan_chains)
+set band [expr {int($block(scan_band) * [$db_block getDbUnitsPerMicron])}]
+
+# find the clock port behind a net, through clock gates and buffers
+proc stitch_clock_root {net} {
+    global stitch_root
+    set start $net
+    while {![info exists stitch_root($net)]} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            set stitch_root($net) [[lindex $ports 0] getName]
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "stitch: clock net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "stitch: cannot trace the clock through [$inst getName]"
+        }
+        set net [$input getNet]
+    }
+    set stitch_root($start) $stitch_root($net)
+    return $stitch_root($net)
+}
+
+# the scan flops of each clock
+set flops {}
+foreach inst [$db_block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni [dict values $tech(scan_map)]} {
+        continue
+    }
+    set clock [stitch_clock_root [[$inst findITerm CLK] getNet]]
+    dict lappend flops $clock $inst
+}
+if {[lsort [dict keys $flops]] ne [lsort $block(scan_clocks)]} {
+    error "stitch: scan flops are clocked from [dict keys $flops], expected $block(scan_clocks)"
+}
+
+# Pair every synchroniser's first stage with the flop that its output
+# reaches, directly or through one inverter.
+set follower {}
+set second_stage {}
+foreach inst [$db_block getInsts] {
+    if {![string match $block(sync_first_stage) [$inst getName]]} {
+        continue
+    }
+    set loads {}
+    set output [[$inst findITerm QN] getNet]
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "D"} {
+            lappend loads $load
+        } elseif {$pin eq "A" && [[$load getFirstOutput] getNet] ne "NULL"} {
+            foreach next [[[$load getFirstOutput] getNet] getITerms] {
+                if {[$next isInputSignal] && [[$next getMTerm] getName] eq "D"} {
+                    lappend loads [$next getInst]
+                }
+            }
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "stitch: synchroniser stage [$inst getName] reaches [llength $loads] flops, expected 1"
+    }
+    dict set follower $inst [lindex $loads 0]
+    dict set second_stage [lindex $loads 0] 1
+}
+flow_log "stitch: [dict size $follower] synchronisers keep their two stages together"
+
+# sizes of the chains, the last one ending on the ring-clock flops
+set ring_flops [dict get $flops rclk]
+set core_flops [dict get $flops clk]
+set total [expr {[llength $ring_flops] + [llength $core_flops]}]
+set sizes {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend sizes [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+}
+set core_sizes [lreplace $sizes end end [expr {[lindex $sizes end] - [llength $ring_flops]}]]
+
+# Order a list of flops along a snake: bands of rows from south to north,
+# west to east in even bands and back in odd ones. A second stage is left
+# out and put straight after its first stage.
+proc stitch_snake {insts band} {
+    global follower second_stage
+    set keyed {}
+    foreach inst $insts {
+        if {[dict exists $second_stage $inst]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $band}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        set inst [lindex $entry 2]
+        lappend order $inst
+        if {[dict exists $follower $inst]} {
+            lappend order [dict get $follower $inst]
+        }
+    }
+    return $order
+}
+
+# Cut the core flops into strips from west to east, one a chain, and
+# snake through each strip. A synchroniser pair stays in one strip.
+set by_x {}
+foreach inst $core_flops {
+    if {![dict exists $second_stage $inst]} {
+        lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+    }
+}
+set chains {}
+set strip {}
+set chain 0
+set placed 0
+set target [lindex $core_sizes 0]
+foreach entry [lsort -integer -index 0 $by_x] {
+    set inst [lindex $entry 1]
+    lappend strip $inst
+    incr placed
+    if {[dict exists $follower $inst]} {
+        lappend strip [dict get $follower $inst]
+        incr placed
+    }
+    if {$chain < $chain_count - 1 && $placed >= $target} {
+        lappend chains [stitch_snake $strip $band]
+        set strip {}
+        incr chain
+        incr target [lindex $core_sizes $chain]
+    }
+}
+lappend chains [stitch_snake $strip $band]
+
+# connect a pin to a net, first taking it off its old one
+proc stitch_connect {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# the output net of a flop or latch, made if it has none
+proc stitch_output {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# a port's net, made if it has none
+proc stitch_port_net {name} {
+    set db_block [ord::get_db_block]
+    set port [$db_block findBTerm $name]
+    if {$port eq "NULL"} {
+        error "stitch: no port $name"
+    }
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $db_block $name]
+        $port connect $net
+    }
+    return $net
+}
+
+# stitch each chain from its scan input to its scan output
+set lockup_master [$db findMaster $tech(lockup)]
+set report [open $flow(reports)/scan_chains.txt w]
+puts $report "# chain, position, instance, clock; written by flow/lib/stitch.tcl"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    set net [stitch_port_net [format $block(scan_in) $chain]]
+    set position 0
+    set last [expr {$chain == $chain_count - 1}]
+
+    # the last chain crosses to the ring clock behind a lockup latch
+    if {$last} {
+        set tail [lindex $members end]
+        set latch [odb::dbInst_create $db_block $lockup_master scan_lockup]
+        $latch setLocation {*}[$tail getLocation]
+        $latch setPlacementStatus PLACED
+        [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
+        lappend members $latch {*}[stitch_snake $ring_flops $band]
+    }
+
+    foreach inst $members {
+        if {[[$inst getMaster] getName] eq $tech(lockup)} {
+            stitch_connect [$inst findITerm D] $net
+            set net [stitch_output $inst Q]
+            puts $report "$chain $position [$inst getName] lockup"
+        } else {
+            stitch_connect [$inst findITerm SI] $net
+            set net [stitch_output $inst QN]
+            puts $report "$chain $position [$inst getName] [stitch_clock_root [[$inst findITerm CLK] getNet]]"
+        }
+        incr position
+    }
+
+    # Hand the scan output port to the last flop, and remove the tie cell
+    # and buffer that held it low.
+    set port [$db_block findBTerm [format $block(scan_out) $chain]]
+    set old [$port getNet]
+    if {$old ne "NULL"} {
+        $port disconnect
+    }
+    $port connect $net
+    while {$old ne "NULL" && ![llength [$old getBTerms]] && [llength [$old getITerms]] == 1} {
+        set driver [[lindex [$old getITerms] 0] getInst]
+        set master [[$driver getMaster] getName]
+        if {$master ni $tech(tie) && ![string match BUF* $master]} {
+            error "stitch: [format $block(scan_out) $chain] was driven by $master [$driver getName]"
+        }
+        set input [$driver findITerm A]
+        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        set old $next
+    }
+    flow_log "stitch: chain $chain has [llength $members] cells"
+}
+close $report
+
+# every scan flop must be on exactly one chain
+set stitched 0
+foreach members $chains {
+    incr stitched [llength $members]
+}
+incr stitched [llength $ring_flops]
+if {$stitched != $total} {
+    error "stitch: $stitched flops stitched, $total scan flops in the block"
+}
+flow_log "stitch: $total flops in $chain_count chains ($flow(reports)/scan_chains.txt)"
