@@ -80,13 +80,13 @@ $(BUILD)/2_scan.odb: $(BUILD)/2_scan.hash
 	$(STAGE) 2_scan flow/lib/scan.tcl
 
 $(BUILD)/3_1_global_place.hash: FORCE $(BUILD)/2_scan.odb
-	@$(HASH) $@ $(BUILD)/2_scan.odb flow/lib/global_place.tcl $(FLOW_COMMON) $(SDC) -- GPL_TIMING=$(GPL_TIMING)
+	@$(HASH) $@ $(BUILD)/2_scan.odb flow/lib/global_place.tcl flow/lib/stitch.tcl $(FLOW_COMMON) $(SDC) -- GPL_TIMING=$(GPL_TIMING)
 
 $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.hash
 	$(STAGE) 3_1_global_place flow/lib/global_place.tcl
 
 $(BUILD)/3_place.hash: FORCE $(BUILD)/3_1_global_place.odb
-	@$(HASH) $@ $(BUILD)/3_1_global_place.odb flow/lib/place.tcl flow/lib/stitch.tcl $(FLOW_COMMON) $(SDC)
+	@$(HASH) $@ $(BUILD)/3_1_global_place.odb flow/lib/place.tcl $(FLOW_COMMON) $(SDC)
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 	$(STAGE) 3_place flow/lib/place.tcl

@@ -56,6 +56,26 @@ pin moved onto ``clk``, the gating check reported 0 of 20105 flops behind
 gates and exited with code 1. With every LVT cell swapped for its SLVT twin,
 the Vt check reported 99.7% SLVT and exited with code 1.
 
+Scan chains
+-----------
+
+The floorplan check also traces every chain from its ``scan_in`` port through
+buffers, scan inputs and the lockup latch to its ``scan_out`` port. A globally
+placed database of an earlier floorplan was stitched by
+``flow/lib/stitch.tcl`` and passed::
+
+  fpcheck: PASS scan_chains (chains of 2514 2513 2513 2513 2513 2513 2513 2513 flops)
+  fpcheck: PASS scan_lockup (lockup latches on the chains: 0 0 0 0 0 0 0 1)
+  fpcheck: PASS scan_ends (no chain ends on a synchroniser's first stage)
+
+In a copy, the scan input of the 101st flop of chain 3 was moved onto
+``scan_en``. The check then reported::
+
+  fpcheck: FAIL scan_chains ({chain 3 after 100 cells reaches 0 scan loads})
+  fpcheck: FAIL scan_coverage (2413 scan flops on no chain)
+  fpcheck: FAIL scan_balance (longest and shortest chain differ by 2414 flops)
+  fpcheck: 96 passed, 3 failed
+
 What was not tried
 ------------------
 

@@ -22,12 +22,34 @@ sdc = ["flow/sdc/pdsc_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/pdsc_shift.sdc"]
 
-# Port drivers and loads of the SDC. The clocks have the strongest driver,
-# and data inputs a BUFx2.
+# Port drivers and loads of the SDC. Every data port has a BUFx2, and the
+# clocks the strongest driver, in the entry for the remaining ports.
 [[timing.port]]
-name = "*"
-driver = "BUFx8_ASAP7_75t_L"
-load_ff = 4.0
+name = "s_axis_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "m_axis_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+# scan ports, idle in functional mode and timed like the A-scan input there
+[[timing.port]]
+name = "scan_*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 
 # scan shift budgets at 100 MHz
 [[timing.port]]
@@ -35,6 +57,11 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx8_ASAP7_75t_L"
+load_ff = 4.0
 
 # typical-only views of the kit, with our own simulation models
 [[macro]]

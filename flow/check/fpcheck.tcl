@@ -270,7 +270,7 @@ set enabled {}
 foreach load [buffered_loads $scan_enable] {
     lassign $load iterm pin
     if {$iterm ne "port"} {
-        dict set enabled [[$iterm getInst] getName] $pin
+        dict lappend enabled [[$iterm getInst] getName] $pin
     }
 }
 set plain 0

@@ -53,6 +53,79 @@ if {[llength $macro_clock_pins] != $clock(macro_pin_count)} {
 }
 flow_log "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 
+# Split every clock gate that clocks more than clock(gate_sinks) registers
+# into clones, one for each group of nearby registers, so that every path
+# has a short tree after its gate. The groups come from halving the sinks
+# along the longer side of their box until each is small enough.
+set clones 0
+set clone_nets {}
+foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] ni $tech(clock_gates)} {
+        continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] <= $clock(gate_sinks)} {
+        continue
+    }
+    set pending [list $sinks]
+    set groups {}
+    while {[llength $pending]} {
+        set pending [lassign $pending group]
+        if {[llength $group] <= $clock(gate_sinks)} {
+            lappend groups $group
+            continue
+        }
+        set points [lmap iterm $group {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
+        set half [expr {[llength $sorted] / 2}]
+        lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+
+    # The first group stays on the gate and each other one gets a clone,
+    # every gate placed at the centre of its registers.
+    set first 1
+    foreach group $groups {
+        if {$first} {
+            set gate $inst
+            set net $output
+            set first 0
+        } else {
+            set name "[$inst getName]_clone_$clones"
+            set gate [odb::dbInst_create $db_block [$inst getMaster] $name]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $db_block $name]
+            [$gate findITerm GCLK] connect $net
+            dict lappend clone_nets [$output getName] $name
+            incr clones
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            if {$gate ne $inst} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $gate setPlacementStatus PLACED
+    }
+}
+flow_log "cts: split the large clock gates into $clones more clones"
+
+# legalize the clones and repair their enables' fanout
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
 # Build the tree without dummy loads, because the tool finds no layout for
 # the SLVT inverter that it picks as one (CTS-0118).
 clock_tree_synthesis \
@@ -63,14 +136,22 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -apply_ndr $clock(ndr)
 
-# Hang each macro clock pin on the nearest leaf net below its own root gate,
-# so that the macro sees the latency of the registers beside it.
+# Give each macro clock pin a buffer of its own beside it, driven from the
+# net that feeds the nearest leaf buffer below its own root gate or one of
+# its clones. The macro then sees the latency of the registers beside it,
+# and its 25 fF pin does not slow their leaf.
+set macro_buffers 0
 foreach entry $macro_clock_pins {
     lassign $entry iterm root_name
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
-    foreach net [clock_leaf_nets [$db_block findNet $root_name]] {
+    set roots [list $root_name]
+    if {[dict exists $clone_nets $root_name]} {
+        lappend roots {*}[dict get $clone_nets $root_name]
+    }
+    set leaves [concat {*}[lmap root $roots {clock_leaf_nets [$db_block findNet $root]}]]
+    foreach net $leaves {
         set driver [[$net getFirstOutput] getInst]
         lassign [$driver getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -82,9 +163,23 @@ foreach entry $macro_clock_pins {
     if {$best eq ""} {
         error "cts: no register leaf below $root_name for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    if {[[$leaf_buffer getMaster] getName] ni $clock(buffers)} {
+        $iterm connect $best
+        continue
+    }
+    set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_buffer"
+    regsub -all {[/.\[\]]} $name _ name
+    set buffer [odb::dbInst_create $db_block [$leaf_buffer getMaster] $name]
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    set net [odb::dbNet_create $db_block $name]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr macro_buffers
 }
-flow_log "cts: macro clock pins hung on the register tree"
+flow_log "cts: macro clock pins on $macro_buffers buffers of their own beside the register leaves"
 
 # legalize the tree
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 # Finishing stage
 
 source flow/lib/flow.tcl
+set ::clock_tree_built 1
 flow_open 5_route
 source flow/$flow(block)/eco.tcl
 set db_block [ord::get_db_block]

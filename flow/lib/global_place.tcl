@@ -10,6 +10,9 @@ set timing_driven [expr {[info exists ::env(FLOW_GPL_TIMING)] ? $::env(FLOW_GPL_
 global_placement -density $block(place_density) {*}[expr {$timing_driven ? "-timing_driven" : ""}] \
     -pad_left 1 -pad_right 1
 
+# stitch the scan chains by location
+source flow/lib/stitch.tcl
+
 # check what CI holds the placement to
 flow_check_supplies 3_1_global_place
 estimate_parasitics -placement

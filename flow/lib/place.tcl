@@ -3,9 +3,6 @@
 source flow/lib/flow.tcl
 flow_open 3_1_global_place
 
-# stitch the scan chains by location
-source flow/lib/stitch.tcl
-
 # buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L

@@ -1,6 +1,7 @@
 # Routing stage
 
 source flow/lib/flow.tcl
+set ::clock_tree_built 1
 flow_open 4_cts
 set db_block [ord::get_db_block]
 

@@ -20,3 +20,7 @@ set clock(macro_pin_count) 16
 # Build the tree without a non-default rule, because repair_timing after the
 # tree can stop on one (ODB-0445).
 set clock(ndr) none
+
+# Registers that one clock gate may clock. Larger gates are cloned, so that
+# the tree after each gate stays at two levels or so.
+set clock(gate_sinks) 48

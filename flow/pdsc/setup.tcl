@@ -3,7 +3,8 @@
 set block(top) pdsc
 set block(corners) {slow fast}
 set block(sdc) {flow/sdc/pdsc_flow.sdc}
-set block(async_inputs) {rst_n rrst_n}
+# inputs bounded by set_max_delay alone
+set block(async_inputs) {rst_n rrst_n scan_en}
 
 # macros, with their typical-only views
 set block(macros) [dict create \

@@ -6,7 +6,10 @@
 # own file.
 source flow/sdc/pdsc_func.sdc
 
-# scan enable, set by the tester between shift and capture
+# Scan enable is held steady for several tester cycles around each capture,
+# so bound its wires to 4 ns, under half of a 100 MHz shift cycle, and time
+# no hold from it.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$core_clock -max 400 [get_ports scan_en]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en]
+# Hold does not apply to a static test input.
+set_false_path -hold -from [get_ports scan_en]
