@@ -92,7 +92,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 	$(STAGE) 3_place flow/lib/place.tcl
 
 $(BUILD)/4_cts.hash: FORCE $(BUILD)/3_place.odb
-	@$(HASH) $@ $(BUILD)/3_place.odb flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON) $(SDC)
+	@$(HASH) $@ $(BUILD)/3_place.odb flow/lib/cts.tcl flow/lib/stitch.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON) $(SDC)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
 	$(STAGE) 4_cts flow/lib/cts.tcl

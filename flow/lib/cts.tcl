@@ -181,6 +181,10 @@ foreach entry $macro_clock_pins {
 }
 flow_log "cts: macro clock pins on $macro_buffers buffers of their own beside the register leaves"
 
+# stitch the chains again, flops of one clock leaf next to each other
+set stitch_by_leaf 1
+source flow/lib/stitch.tcl
+
 # legalize the tree
 estimate_parasitics -placement
 detailed_placement

@@ -34,7 +34,13 @@ report_design_area
 flow_vt_share 6_final
 
 # write the hand-off netlist and constraints
-write_verilog -remove_cells [concat $tech(tap) $tech(fill)] $flow(build)/6_final.v
+set physical {}
+foreach name [concat $tech(tap) $tech(fill)] {
+    foreach flavour {L R SL} {
+        lappend physical [regsub {_L$} $name _$flavour]
+    }
+}
+write_verilog -remove_cells $physical $flow(build)/6_final.v
 write_sdc -no_timestamp $flow(build)/6_final.sdc
 write_abstract_lef -bloat_occupied_layers $flow(build)/6_final.lef
 flow_log "6_final: wrote the netlist, SDC, LEF and SPEF"

@@ -3,6 +3,7 @@
 source flow/lib/flow.tcl
 set ::clock_tree_built 1
 flow_open 4_cts
+source flow/$flow(block)/clock.tcl
 set db_block [ord::get_db_block]
 
 # set the routing layers and the global-route capacity
@@ -27,7 +28,7 @@ foreach clock_object [all_clocks] {
             }
             set inst [$iterm getInst]
             set output [$inst getFirstOutput]
-            if {[[$inst getMaster] getName] in [concat $tech(cts_buffers) $tech(cts_root)] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            if {[[$inst getMaster] getName] in [concat $clock(buffers) $clock(root_buffer)] && $output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend below [$output getNet]
             } else {
                 set leaf 1
@@ -58,8 +59,14 @@ estimate_parasitics -global_routing
 flow_report_timing 5_2_global_route_repaired
 
 # Fill every gap before detailed routing, with decaps where they fit, so the
-# router sees the final rows.
-filler_placement $tech(fill)
+# router sees the final rows. Each row takes fill of its own Vt implant.
+set fillers {}
+foreach name $tech(fill) {
+    foreach flavour {L R SL} {
+        lappend fillers [regsub {_L$} $name _$flavour]
+    }
+}
+filler_placement $fillers
 check_placement -verbose
 flow_check_supplies 5_route
 

@@ -1,7 +1,9 @@
 # Scan chain stitching
 
-# Sourced by the placement stage on the globally placed block, before ports
-# are buffered. The chains are balanced to within one flop, and each is
+# Sourced on the globally placed block, before ports are buffered, and again
+# after the clock tree with stitch_by_leaf set to 1, when flops that share a
+# clock leaf are put next to each other so that few scan paths cross between
+# branches of the tree and need hold buffers. The chains are balanced to within one flop, and each is
 # ordered along a snake over a strip of the core so that its scan wires stay
 # short. The ring-clock flops close the last chain behind a lockup latch,
 # because the tester pulses both clocks in phase. Each synchroniser's second
@@ -10,6 +12,7 @@
 
 set db_block [ord::get_db_block]
 set db [ord::get_db]
+set by_leaf [expr {[info exists stitch_by_leaf] && $stitch_by_leaf}]
 set chain_count $block(scan_chains)
 set band [expr {int($block(scan_band) * [$db_block getDbUnitsPerMicron])}]
 
@@ -45,11 +48,11 @@ proc stitch_clock_root {net} {
 set flops {}
 foreach inst [$db_block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master ni [dict values $tech(scan_map)]} {
+    if {![string match SDFH* $master]} {
         continue
     }
-    set clock [stitch_clock_root [[$inst findITerm CLK] getNet]]
-    dict lappend flops $clock $inst
+    set root_clock [stitch_clock_root [[$inst findITerm CLK] getNet]]
+    dict lappend flops $root_clock $inst
 }
 if {[lsort [dict keys $flops]] ne [lsort $block(scan_clocks)]} {
     error "stitch: scan flops are clocked from [dict keys $flops], expected $block(scan_clocks)"
@@ -103,7 +106,7 @@ set core_sizes [lreplace $sizes end end [expr {[lindex $sizes end] - [llength $r
 # west to east in even bands and back in odd ones. A second stage is left
 # out and put straight after its first stage.
 proc stitch_snake {insts band} {
-    global follower second_stage
+    global follower second_stage by_leaf
     set keyed {}
     foreach inst $insts {
         if {[dict exists $second_stage $inst]} {
@@ -111,11 +114,26 @@ proc stitch_snake {insts band} {
         }
         lassign [$inst getLocation] x y
         set row [expr {$y / $band}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+        set group_row $row
+        set group_key [expr {$row % 2 ? -$x : $x}]
+        set group ""
+        if {$by_leaf} {
+            set leaf [[$inst findITerm CLK] getNet]
+            set group [$leaf getName]
+            lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+            set group_row [expr {$leaf_y / $band}]
+            set group_key [expr {$group_row % 2 ? -$leaf_x : $leaf_x}]
+        }
+        lappend keyed [list $group_row $group_key $group $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
+    set sorted [lsort -integer -index 4 $keyed]
+    set sorted [lsort -integer -index 3 $sorted]
+    set sorted [lsort -index 2 $sorted]
+    set sorted [lsort -integer -index 1 $sorted]
+    set sorted [lsort -integer -index 0 $sorted]
     set order {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        set inst [lindex $entry 2]
+    foreach entry $sorted {
+        set inst [lindex $entry 5]
         lappend order $inst
         if {[dict exists $follower $inst]} {
             lappend order [dict get $follower $inst]
@@ -129,7 +147,11 @@ proc stitch_snake {insts band} {
 set by_x {}
 foreach inst $core_flops {
     if {![dict exists $second_stage $inst]} {
-        lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+        set where $inst
+        if {$by_leaf} {
+            set where [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+        }
+        lappend by_x [list [lindex [$where getLocation] 0] $inst]
     }
 }
 set chains {}
@@ -173,7 +195,7 @@ proc stitch_output {inst pin} {
     return $net
 }
 
-# a port's net, made if it has none
+# a port's net, made if it has none, or the output of the port's buffer
 proc stitch_port_net {name} {
     set db_block [ord::get_db_block]
     set port [$db_block findBTerm $name]
@@ -184,6 +206,10 @@ proc stitch_port_net {name} {
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $db_block $name]
         $port connect $net
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
     }
     return $net
 }
@@ -201,9 +227,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # the last chain crosses to the ring clock behind a lockup latch
     if {$last} {
         set tail [lindex $members end]
-        set latch [odb::dbInst_create $db_block $lockup_master scan_lockup]
-        $latch setLocation {*}[$tail getLocation]
-        $latch setPlacementStatus PLACED
+        set latch [$db_block findInst scan_lockup]
+        if {$latch eq "NULL"} {
+            set latch [odb::dbInst_create $db_block $lockup_master scan_lockup]
+            $latch setLocation {*}[$tail getLocation]
+            $latch setPlacementStatus PLACED
+        } else {
+            [$latch findITerm CLK] disconnect
+        }
         [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
         lappend members $latch {*}[stitch_snake $ring_flops $band]
     }
@@ -221,14 +252,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr position
     }
 
-    # Hand the scan output port to the last flop, and remove the tie cell
-    # and buffer that held it low.
+    # Hand the scan output port, or the buffer that drives it, to the last
+    # flop, and remove the tie cell and buffer that held it low.
     set port [$db_block findBTerm [format $block(scan_out) $chain]]
     set old [$port getNet]
-    if {$old ne "NULL"} {
-        $port disconnect
+    set port_driver [expr {$old eq "NULL" ? "NULL" : [$old getFirstOutput]}]
+    if {$by_leaf && $port_driver ne "NULL" && [string match BUF* [[[$port_driver getInst] getMaster] getName]]} {
+        set input [[$port_driver getInst] findITerm A]
+        set old [$input getNet]
+        stitch_connect $input $net
+    } else {
+        if {$old ne "NULL"} {
+            $port disconnect
+        }
+        $port connect $net
     }
-    $port connect $net
     while {$old ne "NULL" && ![llength [$old getBTerms]] && [llength [$old getITerms]] == 1} {
         set driver [[lindex [$old getITerms] 0] getInst]
         set master [[$driver getMaster] getName]
@@ -255,3 +293,26 @@ if {$stitched != $total} {
     error "stitch: $stitched flops stitched, $total scan flops in the block"
 }
 flow_log "stitch: $total flops in $chain_count chains ($flow(reports)/scan_chains.txt)"
+
+# remove buffers that the old chains left driving nothing
+set removed 1
+set dangling 0
+while {$removed} {
+    set removed 0
+    foreach inst [$db_block getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr removed
+        incr dangling
+    }
+}
+flow_log "stitch: removed $dangling buffers that drove nothing"

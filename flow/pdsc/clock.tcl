@@ -6,9 +6,12 @@
 set clock(insertion_target) 320
 set clock(skew_target) 80
 
-# LVT buffers from the platform, a strong root, and wire estimated on M5
-set clock(buffers) $tech(cts_buffers)
-set clock(root_buffer) [lindex $tech(cts_root) 0]
+# The platform's clock buffers in their SLVT flavour, a strong root, and
+# wire estimated on M5. With LVT buffers the tree reached 388 ps over the
+# flops against 350. Buffers below a closed clock gate leak but do not
+# switch in idle.
+set clock(buffers) [lmap name $tech(cts_buffers) {regsub {_L$} $name _SL}]
+set clock(root_buffer) [regsub {_L$} [lindex $tech(cts_root) 0] _SL]
 set clock(wire_layer) M5
 
 # The 16 macro clock pins are taken off the tree before it is built and hung
