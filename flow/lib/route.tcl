@@ -73,8 +73,6 @@ flow_check_supplies 5_route
 # route in detail
 detailed_route \
     -output_drc $flow(reports)/5_route_drc.rpt \
-    -bottom_routing_layer [lindex [split $block(signal_layers) -] 0] \
-    -top_routing_layer [lindex [split $block(signal_layers) -] 1] \
     -verbose 1
 set violations [detailed_route_num_drvs]
 flow_log "5_route: $violations violations after detailed routing ($flow(reports)/5_route_drc.rpt)"
