@@ -33,7 +33,7 @@ STAGE := flow/lib/run_stage.sh
 FLOW_COMMON := flow/lib/flow.tcl flow/$(BLOCK)/setup.tcl $(TECH)/platform.tcl
 SDC := flow/sdc/pdsc_flow.sdc flow/sdc/pdsc_func.sdc flow/sdc/pdsc_shift.sdc
 
-.PHONY: tech synth floorplan scan global_place place cts route finish gds flow ci-flow fpcheck clean-flow
+.PHONY: tech synth floorplan scan global_place place cts route eco finish gds flow ci-flow fpcheck clean-flow
 
 # ---------------------------------------------------------------------------
 # Technology set-up, derived from the installed kit at every build
@@ -55,6 +55,7 @@ global_place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_1_eco.odb
 finish: $(BUILD)/6_final.odb
 flow: gds
 
@@ -103,8 +104,14 @@ $(BUILD)/5_route.hash: FORCE $(BUILD)/4_cts.odb
 $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 	$(STAGE) 5_route flow/lib/route.tcl
 
-$(BUILD)/6_final.hash: FORCE $(BUILD)/5_route.odb
-	@$(HASH) $@ $(BUILD)/5_route.odb flow/lib/finish.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON)
+$(BUILD)/5_1_eco.hash: FORCE $(BUILD)/5_route.odb
+	@$(HASH) $@ $(BUILD)/5_route.odb flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON) $(SDC)
+
+$(BUILD)/5_1_eco.odb: $(BUILD)/5_1_eco.hash
+	$(STAGE) 5_1_eco flow/lib/eco.tcl
+
+$(BUILD)/6_final.hash: FORCE $(BUILD)/5_1_eco.odb
+	@$(HASH) $@ $(BUILD)/5_1_eco.odb flow/lib/finish.tcl $(FLOW_COMMON) $(SDC)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(STAGE) 6_final flow/lib/finish.tcl
@@ -187,9 +194,17 @@ vt: $(BUILD)/$(CHECK_STAGE).odb
 # target fails at the end if any failed.
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff signoff-run idle-power
+.PHONY: signoff signoff-run idle-power scan-shift scan-shift-selftest
 SIGNOFF_OUT := build/signoff/$(BLOCK)
-OWN_CHECKS := gating vt fpcheck idle-power
+OWN_CHECKS := gating vt fpcheck scan-shift idle-power
+
+# scan shift through every chain of the final netlist
+scan-shift: $(BUILD)/6_final.odb
+	python3 flow/check/scan_shift.py $(BUILD)/6_final.odb $(BUILD)/6_final_scan_chains.txt
+
+# the scan shift check on bad copies of the final block, each of which must fail
+scan-shift-selftest: $(BUILD)/6_final.odb
+	python3 flow/check/scan_shift.py --selftest $(BUILD)/6_final.odb $(BUILD)/6_final_scan_chains.txt
 
 signoff-run:
 	signoff run signoff/$(BLOCK).toml --record --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff-$(BLOCK).log

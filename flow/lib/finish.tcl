@@ -2,9 +2,22 @@
 
 source flow/lib/flow.tcl
 set ::clock_tree_built 1
-flow_open 5_route
-source flow/$flow(block)/eco.tcl
+flow_open 5_1_eco
 set db_block [ord::get_db_block]
+
+# Rename every net that shares its name with a cell, such as the nets of
+# cloned clock gates, because Verilog keeps both in one name space.
+set renamed 0
+foreach net [$db_block getNets] {
+    if {[$db_block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+flow_log "6_final: renamed $renamed nets that shared a cell's name"
+
+# keep the chain order that belongs to this database
+file copy -force $flow(reports)/scan_chains.txt $flow(build)/6_final_scan_chains.txt
 
 # Write the database and the DEF before extraction, which drops the
 # router's patches.

@@ -1,7 +1,6 @@
 # Pohang-DSC ECO settings
 
-# An ECO round reads the sign-off parasitics of each corner, repairs against
-# the routing margins and reroutes only the nets that it touched.
-set eco(corners) $block(corners)
-set eco(setup_margin) [dict get $block(margin,route) setup]
-set eco(hold_margin) [dict get $block(margin,route) hold]
+# The ECO round repairs against extracted parasitics, the same that the
+# sign-off reads, so its margins only cover the reroute of what it touched.
+set eco(setup_margin) 5
+set eco(hold_margin) 5

@@ -1,0 +1,75 @@
+# ECO stage
+
+source flow/lib/flow.tcl
+set ::clock_tree_built 1
+flow_open 5_route
+source flow/$flow(block)/eco.tcl
+set db_block [ord::get_db_block]
+
+# extract the routed block and annotate both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
+write_spef $flow(build)/5_route.spef
+foreach corner $block(corners) {
+    read_spef -corner $corner $flow(build)/5_route.spef
+}
+flow_report_timing 5_1_eco_before
+
+# note each cell's master and place before the repairs
+set before {}
+foreach inst [$db_block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair with the extracted parasitics. Placed cells are locked around the
+# legalisation, so that only new and resized cells move.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco(setup_margin)
+repair_timing -hold -hold_margin $eco(hold_margin)
+set locked {}
+foreach inst [$db_block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# drop the wires of every net on a new, resized or moved cell
+set touched {}
+foreach inst [$db_block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] 1
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+}
+flow_log "5_1_eco: rerouting [dict size $touched] nets"
+global_route -end_incremental -allow_congestion
+
+# route the touched nets and fill again
+detailed_route -output_drc $flow(reports)/5_1_eco_drc.rpt -verbose 1
+flow_log "5_1_eco: [detailed_route_num_drvs] violations after detailed routing"
+set fillers {}
+foreach name $tech(fill) {
+    foreach flavour {L R SL} {
+        lappend fillers [regsub {_L$} $name _$flavour]
+    }
+}
+filler_placement $fillers
+flow_check_supplies 5_1_eco
+flow_save 5_1_eco
