@@ -110,8 +110,13 @@ $(BUILD)/5_1_eco.hash: FORCE $(BUILD)/5_route.odb
 $(BUILD)/5_1_eco.odb: $(BUILD)/5_1_eco.hash
 	$(STAGE) 5_1_eco flow/lib/eco.tcl
 
-$(BUILD)/6_final.hash: FORCE $(BUILD)/5_1_eco.odb
-	@$(HASH) $@ $(BUILD)/5_1_eco.odb flow/lib/finish.tcl $(FLOW_COMMON) $(SDC)
+# ECO=0 finishes from the routed block without the ECO round.
+ECO ?= 1
+FINISH_FROM := $(if $(filter 0,$(ECO)),5_route,5_1_eco)
+export FLOW_FINISH_FROM := $(FINISH_FROM)
+
+$(BUILD)/6_final.hash: FORCE $(BUILD)/$(FINISH_FROM).odb
+	@$(HASH) $@ $(BUILD)/$(FINISH_FROM).odb flow/lib/finish.tcl $(FLOW_COMMON) $(SDC) -- FINISH_FROM=$(FINISH_FROM)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(STAGE) 6_final flow/lib/finish.tcl

@@ -2,7 +2,7 @@
 
 source flow/lib/flow.tcl
 set ::clock_tree_built 1
-flow_open 5_1_eco
+flow_open $::env(FLOW_FINISH_FROM)
 set db_block [ord::get_db_block]
 
 # Rename every net that shares its name with a cell, such as the nets of
