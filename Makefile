@@ -199,9 +199,29 @@ vt: $(BUILD)/$(CHECK_STAGE).odb
 # target fails at the end if any failed.
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff signoff-run idle-power scan-shift scan-shift-selftest
+.PHONY: signoff signoff-run idle-power scan-shift scan-shift-selftest correlation clock-budget stage-margins stage-margins-check
 SIGNOFF_OUT := build/signoff/$(BLOCK)
-OWN_CHECKS := gating vt fpcheck scan-shift idle-power
+OWN_CHECKS := gating vt fpcheck scan-shift clock-budget correlation stage-margins idle-power
+
+# estimate against extraction on the final block, slow corner
+correlation: $(BUILD)/6_final.odb
+	$(STAGE) correlation flow/check/correlation.tcl
+	@grep -E '^correlation' $(BUILD)/logs/correlation.log
+
+# clock insertion and skew, one session per corner, limits judged at slow
+CLOCK_STAGE ?= 6_final
+clock-budget: $(BUILD)/$(CLOCK_STAGE).odb
+	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=fast $(STAGE) clock_budget_fast flow/check/clock_budget.tcl
+	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=slow $(STAGE) clock_budget_slow flow/check/clock_budget.tcl
+	@grep -E '^clock_budget' $(BUILD)/logs/clock_budget_fast.log $(BUILD)/logs/clock_budget_slow.log
+
+# record one full run (after correlation), then judge the last three
+stage-margins: correlation
+	python3 flow/check/stage_margins.py
+
+# judge the last three recorded runs without adding one
+stage-margins-check:
+	python3 flow/check/stage_margins.py --check
 
 # scan shift through every chain of the final netlist
 scan-shift: $(BUILD)/6_final.odb
