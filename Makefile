@@ -199,9 +199,17 @@ vt: $(BUILD)/$(CHECK_STAGE).odb
 # target fails at the end if any failed.
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff signoff-run idle-power scan-shift scan-shift-selftest correlation clock-budget stage-margins stage-margins-check
+.PHONY: signoff signoff-run idle-power scan-shift scan-shift-selftest fourstate fourstate-selftest correlation clock-budget stage-margins stage-margins-check
 SIGNOFF_OUT := build/signoff/$(BLOCK)
-OWN_CHECKS := gating vt fpcheck scan-shift clock-budget correlation stage-margins idle-power
+OWN_CHECKS := gating vt fpcheck scan-shift clock-budget correlation stage-margins idle-power fourstate
+
+# no control output unknown after reset, in a four-state simulation of the netlist
+fourstate: $(BUILD)/synth.v
+	python3 flow/check/fourstate.py
+
+# the four-state check on bad copies, each of which must fail
+fourstate-selftest: $(BUILD)/synth.v
+	python3 flow/check/fourstate.py --selftest
 
 # estimate against extraction on the final block, slow corner
 correlation: $(BUILD)/6_final.odb

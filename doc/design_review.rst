@@ -71,8 +71,11 @@ First round
      - A root clock gate adds 35 to 50 ps to a 300 ps tree, which leaves no
        margin under the 350 ps cap.
      - Medium
-     - The tree is built to 320 ps including the gate level, with the gates
-       as its first level and the trunk on M6 and M7.
+     - The gates are the first level of the tree and the tree is built to
+       320 ps including them. As built, every register sits behind one gate
+       (inferred gates are merged with the root gates), gates with more than
+       48 registers are cloned at their registers' centre, and the 98 trunk
+       nets are routed at twice the width and spacing on M4 to M7.
      - Clock-tree run, insertion and skew over flops and the 16 macro clock
        pins by the project's own script
    * - DR8
@@ -169,6 +172,64 @@ Second round
      - The mark of a dropped A-scan is carried to the next good one, and
        every unit starts the frame on that line.
      - Bench run ``framing`` with a short marked A-scan, and a model test
+
+Clock and scan structure
+------------------------
+
+The clock and scan structure changed after the plan was fixed: inferred clock
+gates were merged with the root gates, large gates are cloned, the macro
+clock pins have buffers of their own, and the chains are stitched again by
+clock leaf after the tree. This change was read in the same way, against the
+requirements and the specification only. The merge was simulated without
+delays over 171,137 clock edges with the enables and ``scan_en`` changing in
+both phases, with no mismatch, and the lockup latch, the synchronisers on the
+chains, the gating share and the clock budget showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - In shift mode the SDC timed ``rclk`` to ``clk`` as synchronous, so the
+       paths from ``u_ring/req`` and ``u_ring/status_ack`` into the core's
+       synchronisers missed hold by 89 ps at the fast corner (the ``rclk``
+       tree is 120 ps shorter), and the flow, which reads the functional
+       constraints, never repaired them.
+     - High
+     - The shift constraints bound both crossings with ``set_max_delay``
+       and time no hold on them, as functional mode does. The scan path
+       through the lockup latch stays timed as synchronous. A capture pulses
+       one clock only.
+     - Sign-off timing in shift mode, hold at both corners (open until the
+       next full run)
+   * - R3-2
+     - The finishing stage copied the stitching report as the chain order,
+       but a rerun of global placement that left the database unchanged had
+       rewritten that report, so it no longer matched the routed block at
+       19,925 of 20,106 positions.
+     - Medium
+     - The finishing stage traces the chains from the database it writes.
+     - ``make scan-shift`` on the final block
+   * - R3-3
+     - The bound on ``scan_en`` (4 ns, no hold) was tied to no tester edge.
+       Switched at a clock edge, it reaches one flop 212 ps before its clock
+       and the farthest 1 ns after.
+     - Low
+     - The interface states the window for ``scan_en`` around a clock edge.
+     - None, a tester setting
+   * - R3-4
+     - The specification and DR7 described a tree built to 320 ps with a
+       trunk on M6 and M7, which is not what is built, and three settings of
+       the clock file are read by nothing.
+     - Low
+     - The specification and DR7 describe the tree as built. The unused
+       settings go with the next change of the clock file.
+     - None needed
 
 Status
 ------

@@ -240,3 +240,20 @@ Reset         Minimum low    Effect
 
 The two resets may be asserted and released in any order. While both are low
 nothing moves. In ``scan_mode`` the reset synchronisers are bypassed.
+
+Scan
+----
+
+The block has eight scan chains of 2,513 or 2,514 flops, ``scan_in[k]`` to
+``scan_out[k]``. Every scan flop has only an inverted output, so a chain with
+an odd number of flops inverts what passes through it. The last chain ends on
+the 322 ``rclk`` flops behind a lockup latch. The chain order of a layout is
+written beside it (``6_final_scan_chains.txt``).
+
+In shift, ``scan_mode`` and ``scan_en`` are high, both resets are held
+inactive, and ``clk`` and ``rclk`` are pulsed in phase at up to 100 MHz.
+``scan_en`` opens every clock gate. ``scan_en`` reaches its farthest flop about
+1.1 ns after it changes at the pin, so it must change no sooner than 0.5 ns
+after a clock edge at the pins and be stable 1.5 ns before the next one. In a
+capture, pulse one of the two clocks only, because a path from an ``rclk``
+flop into a ``clk`` synchroniser is timed in shift only as a crossing.

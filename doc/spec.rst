@@ -617,8 +617,12 @@ derate of a typical-only view). The remaining 1,000 - 30 (uncertainty) - 240 =
 bank select, an 8:1 depth select and the capture flop's setup.
 
 Clock tree. The insertion delay must stay under 350 ps and the skew under
-80 ps over every flop and the 16 macro clock pins. The root clock gates are the
-first level of the tree, so the tree is built to 320 ps including them.
+80 ps over every flop and the 16 macro clock pins. The clock gates are the
+first level of the tree, so the tree is built to 320 ps including them. Each
+gate with more than 48 registers is cloned, one clone for each group of
+nearby registers, so that the tree after a gate has two levels or so, and
+each macro clock pin gets a buffer of its own beside it, fed from the input
+net of the nearest register leaf.
 
 Port budgets. Input ports have 1,000 - 400 = 600 ps to their capture flop
 after the mean clock arrival, outputs 500 ps from their launch flop. Every

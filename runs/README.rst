@@ -15,6 +15,9 @@ place_first         placement, 1 lane   -266.8      -62,324       not run     no
 place_lvt           placement, 1 lane   +31.8       0             not run     not run     not run    26,768 with     ``place_lvt.rst``
                                                                                                      taps
 cts_first           clock tree, 1 lane  +1.4        0             +6.8 fast   not run     not run    28,023          ``cts_first.rst``
+cts_clones          clock tree, trial   -27.2       \-            -52.6 fast  not run     not run    103,624 cells   ``cts_clones.rst``
+cts_slvt            clock tree          +3.5        0             -10.2 fast  not run     not run    28,347          ``cts_slvt.rst``
+route_first         global route        -75.2       -714.1        \-          0           \-          \-               ``route_first.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

@@ -15,6 +15,7 @@ module pdsc_tb;
   localparam int MAX_PIXELS = 1024 * 1024;
   localparam int MAX_ERRORS = 10;
   localparam int END_IDLE = 300;
+  localparam int QUIET_CYCLES = 30000;
 
   // probe traffic made by the bench itself
   localparam int PROBE_LINES = 8;
@@ -1501,6 +1502,51 @@ module pdsc_tb;
     ring_same_update();
   endtask
 
+  // Load the workload's configuration, then hold both streams quiet. The power of this run is
+  // compared with the workload's, so the set-up before the quiet window is kept short.
+  task automatic test_idle();
+    longint start;
+    int     ready_misses;
+    int     valid_misses;
+    power_up(20, 5);
+    if (leading_words.size() == 0) begin
+      fatal("the case has no configuration before its first A-scan");
+    end
+    foreach (leading_words[i]) begin
+      ring_config(leading_words[i]);
+    end
+    wait_input_ready();
+    $display("pdsc_tb: configuration loaded at cycle %0d, %s", cycle, config_text(core_word));
+
+    // hold s_axis_tvalid low and m_axis_tready high
+    start = cycle;
+    ready_misses = 0;
+    valid_misses = 0;
+    $display("FIGURE idle_start_ns %.1f", $realtime);
+    repeat (QUIET_CYCLES) begin
+      @(negedge clk);
+      if (s_axis_tready !== 1'b1) begin
+        if (ready_misses == 0) begin
+          fail($sformatf("s_axis_tready is %b in an idle block", s_axis_tready));
+        end
+        ready_misses++;
+      end
+      if (m_axis_tvalid !== 1'b0) begin
+        if (valid_misses == 0) begin
+          fail($sformatf("m_axis_tvalid is %b with no A-scan received", m_axis_tvalid));
+        end
+        valid_misses++;
+      end
+    end
+    $display("FIGURE idle_end_ns %.1f", $realtime);
+    $display("pdsc_tb: idle for %0d cycles from cycle %0d, s_axis_tready low in %0d, m_axis_tvalid high in %0d",
+             cycle - start, start, ready_misses, valid_misses);
+
+    // expect a zero status, with no frame closed by the timer
+    check_status('0);
+    $display("pdsc_tb: idle run took %0d cycles", cycle);
+  endtask
+
   // A ring update in mid-frame, then resets of minimum length in each rclk cycle of a crossing.
   task automatic test_crossing();
     logic [103:0] first;
@@ -1683,6 +1729,7 @@ module pdsc_tb;
         "core_reset": case_name = "ring_one";
         "ring_reset": case_name = "ring_two";
         "rotation_reset": case_name = "rotation";
+        "idle": case_name = "workload";
         default: case_name = test_name;
       endcase
     end
@@ -1727,6 +1774,11 @@ module pdsc_tb;
       "crossing": begin
         ready_pct = 90;
         test_crossing();
+      end
+      "idle": begin
+        ready_pct = 100;
+        load_case();
+        test_idle();
       end
       default: begin
         fatal($sformatf("unknown test %s", test_name));

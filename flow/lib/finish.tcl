@@ -16,8 +16,64 @@ foreach net [$db_block getNets] {
 }
 flow_log "6_final: renamed $renamed nets that shared a cell's name"
 
-# keep the chain order that belongs to this database
-file copy -force $flow(reports)/scan_chains.txt $flow(build)/6_final_scan_chains.txt
+# Write the chain order of this database, traced from each scan input
+# through buffers, scan inputs and the lockup latch, because a rerun of an
+# earlier stage rewrites the stitching report.
+set channel [open $flow(build)/6_final_scan_chains.txt w]
+puts $channel "# chain, position, instance, clock; traced by flow/lib/finish.tcl"
+for {set chain 0} {$chain < $block(scan_chains)} {incr chain} {
+    set net [[$db_block findBTerm [format $block(scan_in) $chain]] getNet]
+    set position 0
+    while 1 {
+        set next {}
+        set pending [list $net]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            if {[llength [$net getBTerms]] > 1 || ([llength [$net getBTerms]] == 1 && [[lindex [$net getBTerms] 0] getIoType] eq "OUTPUT")} {
+                lappend next port
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[regexp {^(BUF|HB)} $master]} {
+                    lappend pending [[$inst getFirstOutput] getNet]
+                } elseif {$pin eq "SI" || ($master eq $tech(lockup) && $pin eq "D")} {
+                    lappend next $inst
+                }
+            }
+        }
+        if {[llength $next] != 1} {
+            error "finish: chain $chain after $position cells reaches [llength $next] scan loads"
+        }
+        if {$next eq "port"} {
+            break
+        }
+        set inst [lindex $next 0]
+        if {[[$inst getMaster] getName] eq $tech(lockup)} {
+            puts $channel "$chain $position [$inst getName] lockup"
+            set net [[$inst findITerm Q] getNet]
+        } else {
+            set clock_net [[$inst findITerm CLK] getNet]
+            while {![llength [$clock_net getBTerms]]} {
+                set driver [[$clock_net getFirstOutput] getInst]
+                set input [$driver findITerm CLK]
+                if {$input eq "NULL"} {
+                    set input [$driver findITerm A]
+                }
+                set clock_net [$input getNet]
+            }
+            puts $channel "$chain $position [$inst getName] [[lindex [$clock_net getBTerms] 0] getName]"
+            set net [[$inst findITerm QN] getNet]
+        }
+        incr position
+    }
+    flow_log "6_final: chain $chain traced, $position cells"
+}
+close $channel
 
 # Write the database and the DEF before extraction, which drops the
 # router's patches.
