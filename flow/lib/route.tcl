@@ -71,9 +71,16 @@ filler_placement $fillers
 check_placement -verbose
 flow_check_supplies 5_route
 
-# route in detail
+# Save the globally routed block, so that detailed routing can be run
+# again on its own.
+write_db $flow(build)/5_route_global.odb
+
+# Route in detail for at most ten passes. The first run had 330 violations
+# after ten passes and 262 after sixteen, at two to three minutes a pass,
+# so the rest is left to the ECO round.
 detailed_route \
     -output_drc $flow(reports)/5_route_drc.rpt \
+    -droute_end_iter 10 \
     -verbose 1
 set violations [detailed_route_num_drvs]
 flow_log "5_route: $violations violations after detailed routing ($flow(reports)/5_route_drc.rpt)"

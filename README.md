@@ -15,28 +15,33 @@ per unit: compounding blue, rotation green, line memory purple, sequencer
 orange, lane red, output brown, and the SRAM macros hatched.
 
 The block is **not signed off**. The RTL, testbench, reference model,
-constraints and the flow through placement exist, with a first clock tree
-that misses its insertion and skew targets. Routing, GDS and the full
-sign-off run do not exist yet. Open items are listed in `signoff/pending`.
+constraints and the whole flow to GDS exist. The clock tree meets its
+insertion and skew targets on estimated parasitics, and the block routes
+with no global overflow. The first detailed route, the sign-off run on a
+routed block and the RTL freeze are still open. Open items are listed in
+`signoff/pending`.
 
 ## Targets
 
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz; setup WNS after placement within 50 ps | +31.8 ps placed (slow corner, ideal clocks) | `runs/place_lvt.rst`, `make place` at 054dc55 |
+| Core clock | 1.0 GHz at the slow corner | setup WNS +3.5 ps after the clock tree, -75.2 ps at global route after repair | `runs/cts_slvt.rst`, `runs/route_first.rst`, 08fd8dc and 9a98cd8 |
+| Hold | met at the fast corner | -10.2 ps after the clock tree (three bank address pins) | `runs/cts_slvt.rst` |
 | Workload pixel duty | at least 90% | 97.7% | `make test` at 054dc55 (CI run) |
 | Input stall inside an A-scan | 0 cycles | 0 | `make test` at 054dc55 (CI run) |
-| Testbench | every run passes | 12 of 12 | `make test` at 054dc55 (CI run) |
+| Testbench | every run passes | 12 of 12, and the idle run | `make test` at 054dc55; idle run by hand at b895fe7 |
 | Coverage | 90% of lines and branches | 99.6% lines, 97.9% branches | `make test` at 054dc55 (CI run) |
 | Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (five survivors change no output), 18 of 20 | `make test` at 054dc55 (CI run) |
-| Size | about 50,000 instances (limit 100,000) | 87,602 cells synthesised, 86,610 placed, one lane | `runs/synth_first.rst`, `runs/place_lvt.rst` |
+| Size | about 50,000 instances (limit 100,000) | 87,602 cells synthesised, 94,566 after the clock tree, one lane | `runs/synth_first.rst`, `runs/cts_slvt.rst` |
 | Starting utilization | 53% in a 3:2 outline | 52.8%, core 267.3 x 178.2 um | `runs/place_lvt.rst` |
-| SLVT share | at most 35% of instances | 3.6% after placement | `make vt` on the placed block, `runs/flow_checks.rst` |
-| Clock insertion and skew | 350 ps and 80 ps | 446 to 587 ps, skew 141 ps (first tree, missed) | `runs/cts_first.rst` |
-| Flops behind clock gates | at least 90% | 99.4% after placement | `make gating` on the placed block, `runs/flow_checks.rst` |
-| Idle power | at most 15% of full load | not measured yet | |
+| SLVT share | at most 35% of instances | 6.8% after the clock tree | `runs/cts_slvt.rst` |
+| Clock insertion and skew | 350 ps and 80 ps | 265.8 to 344.2 ps, skew 78.4 ps over flops and macro pins (slow, estimated) | `runs/cts_slvt.rst`, `make clock-budget CLOCK_STAGE=4_cts` |
+| Flops behind clock gates | at least 90% | 99.4% | `make gating` on the placed block, `runs/flow_checks.rst` |
+| Scan | eight chains of every flop, shifted through | 2,513 or 2,514 flops a chain, shift simulation passes on the clock-tree netlist | `make scan-shift` on `4_cts`, 08fd8dc |
+| Idle power | at most 15% of full load | not measured yet | `make idle-power` |
 | Static IR drop | at most 2% per rail | not measured by sign-off yet | |
-| Correlation and stage margins | capacitance 10%, slack 20 ps RMS, margins 30 ps | not measured yet | |
+| Four-state reset | no control output unknown after reset | fails (unknown ring state and X-pessimism, see `signoff/pending`) | `make fourstate` at b895fe7 |
+| Correlation and stage margins | capacitance 10%, slack 20 ps RMS, margins 30 ps | not measured yet, needs the routed block | `make correlation`, `make stage-margins` |
 
 ## Using it
 
@@ -50,10 +55,18 @@ The test command is
 
 It runs the reference model's tests and checks the generated cases, then the
 sign-off's lock, design, bench, coverage and mutant checks on the RTL. The
-physical flow runs stage by stage (`make synth`, `make floorplan`,
-`make place`), and `make ci-flow` and `make fpcheck` are the flow checks that
-CI runs. Everything is built under `build/`, and each stage reruns when the
-content of its inputs changes.
+physical flow runs stage by stage (`make synth`, `floorplan`, `scan`,
+`global_place`, `place`, `cts`, `route`, `eco`, `finish`, `gds`), and
+`make ci-flow` and `make fpcheck` are the flow checks that CI runs.
+Everything is built under `build/`, and each stage reruns when the content
+of its inputs changes.
+
+`make signoff` builds the block from the checkout to GDS, runs the sign-off
+command on it, and then the project's own checks of what the command does
+not measure: `gating`, `vt`, `fpcheck`, `scan-shift`, `clock-budget`,
+`correlation`, `stage-margins`, `idle-power` and `fourstate`. It takes
+hours. With `ECO=0` it finishes from the routed block without the ECO
+round. One detailed route needs about 40 GB, so run one at a time.
 
 ## Tools
 
