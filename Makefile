@@ -172,9 +172,15 @@ test: model-test bench
 # ---------------------------------------------------------------------------
 
 PICTURE_STAGE ?= 3_place
+PICTURE_OUT ?= runs/pdsc_placed.png
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	FLOW_PICTURE_STAGE=$(PICTURE_STAGE) $(STAGE) picture flow/lib/picture.tcl
-	FLOW_PICTURE_STAGE=$(PICTURE_STAGE) $(PYTHON_EXE) flow/lib/picture.py runs/pdsc_placed.png
+	FLOW_PICTURE_STAGE=$(PICTURE_STAGE) $(PYTHON_EXE) flow/lib/picture.py $(PICTURE_OUT)
+
+# the routed layout from the GDS, with the kit's layer colours
+routed-picture: $(BUILD)/6_final.gds
+	klayout -zz -r flow/lib/gds_picture.py -rd gds=$(BUILD)/6_final.gds \
+	    -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=runs/pdsc_routed.png
 
 # ---------------------------------------------------------------------------
 # Targets that the sign-off does not measure, on a stage (3_place unless named)
@@ -199,7 +205,7 @@ vt: $(BUILD)/$(CHECK_STAGE).odb
 # target fails at the end if any failed.
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff signoff-run idle-power scan-shift scan-shift-selftest fourstate fourstate-selftest correlation clock-budget stage-margins stage-margins-check
+.PHONY: routed-picture signoff signoff-run idle-power scan-shift scan-shift-selftest fourstate fourstate-selftest correlation clock-budget stage-margins stage-margins-check
 SIGNOFF_OUT := build/signoff/$(BLOCK)
 OWN_CHECKS := gating vt fpcheck scan-shift clock-budget correlation stage-margins idle-power fourstate
 

@@ -240,7 +240,14 @@ synthesis put the line memory, write FIFOs included, at 8,250 cells
 (``runs/synth_first.rst``, DR6). The floorplan check holds the banks'
 orientation and the 12 um channels (DR8, DR9) on the placed block.
 
-Still open: the clock-tree runs that cover DR7 and the skew part of DR8, the
-global-route congestion near the register files for DR9, and the four-state
-simulation for DR10, because the clock tree, routing and a valid four-state
-check do not exist yet.
+The clock-tree run covers DR7 and the skew part of DR8 on estimated
+parasitics: 265.8 to 344.2 ps of insertion and 78.4 ps of skew over the flops
+and the 16 macro clock pins at the slow corner (``runs/cts_slvt.rst``). For
+DR9, the global route of the block had no overflow on any layer
+(``runs/route_first.rst``).
+
+Still open: the same clock measure on the routed block with extracted
+parasitics, the routed wire use near the register files and in the bank
+channels for DR9, and DR10, whose four-state simulation now exists and fails
+(``signoff/pending``, four_state). R3-1 is fixed in the shift constraints
+only after the first full run.

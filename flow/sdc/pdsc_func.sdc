@@ -68,8 +68,12 @@ set_output_delay {*}$ring_clock -min 0 [get_ports ring_do]
 # scan ports, idle in this mode
 set_input_delay {*}$core_clock -max 400 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_clock -max 400 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+# The last chain ends on the ring-clock flops.
+set_output_delay {*}$ring_clock -max 400 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[7]}]
 
 # The core reset is asynchronous at the pin and reaches only the first stage
 # of its synchroniser, so bound the wire to one core period and drop hold.

@@ -19,9 +19,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold scan enable high, because every register shifts in this mode.
+# Hold scan enable high, because every register shifts in this mode and
+# every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
-# Hold test mode high, which bypasses the reset synchronisers and opens every clock gate.
+# Hold test mode high, which bypasses the reset synchronisers.
 set_case_analysis 1 [get_ports scan_mode]
 # Hold the core reset inactive, because the tester never resets while it shifts.
 set_case_analysis 1 [get_ports rst_n]
@@ -50,8 +51,12 @@ set ring_clock [at_mean_arrival rclk]
 # scan chains
 set_input_delay {*}$core_clock -max 2000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_clock -max 2000 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+# The last chain ends on the ring-clock flops.
+set_output_delay {*}$ring_clock -max 2000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[7]}]
 
 # A-scan input, static while shifting
 set ascan_in [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s_axis_tlast}]
@@ -73,3 +78,11 @@ set_input_delay {*}$ring_clock -max 2000 $ring_in
 set_input_delay {*}$ring_clock -min 0 $ring_in
 set_output_delay {*}$ring_clock -max 2000 [get_ports ring_do]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_do]
+
+# ring to core crossings
+# No scan path runs from a ring-clock flop into a core flop, and the
+# synchronisers and held words that do are deselected while shifting, so
+# bound these wires to one shift cycle as functional mode does.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks clk]
+# The crossing is no scan path, so no hold relation is timed on it.
+set_false_path -hold -from [get_clocks rclk] -to [get_clocks clk]
