@@ -73,3 +73,31 @@ The first is an 18-cell adder path in the rotation unit that the placement
 estimate put at -1.1 ps, the second and third run from the write FIFO's read
 pointer to bank 3, the farthest bank, and the last are enables of cloned
 clock gates in the line memory.
+
+Routing near the register files and in the channels
+---------------------------------------------------
+
+The global route's guides of the clean-checkout run (``5_route_global.odb``
+of commit 0721ad7, written with ``write_guides``) were summed by
+``flow/check/congestion.py`` in the gap between RF2 and RF3 and the profile
+store (DR9) and in the four macro channels, each guide box counted as one
+wire along its layer's direction::
+
+  region                            M2      M3      M4      M5      M6      M7
+  RF2 and RF3 to PS0 gap         34.1%   51.4%   12.4%   42.0%   13.4%   20.8%
+  PS0 to PS1 channel              3.5%    3.0%    9.4%    7.1%   16.8%    0.7%
+  PS2 to PS3 channel              2.3%    4.0%   12.0%   10.3%   17.4%    1.4%
+  bank 0 to bank 1 channel        2.8%   11.7%    7.2%   11.7%   19.0%    3.8%
+  bank 2 to bank 3 channel        4.0%   12.2%    8.7%   14.3%   18.9%    3.3%
+  whole routed area              35.3%   24.2%   13.3%    6.5%   10.9%    1.6%
+
+The 12 um gap beside the register files is the most crowded place on the
+vertical layers, at about twice the block's use of M3 and six times its use
+of M5, because the register files' pins on their east edge are wired up and
+down the gap. It is still about half full, and the global route had no
+overflow there. The channels between the macros, where soft blockages keep
+cells out, carry little more than the trunk and through wires.
+
+Not done: the detailed route of this run was still in its first passes when
+this record was written, so no DRC count, extracted timing or GDS comes
+from it.

@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
 """Routing use near the macros"""
 
-# Usage: congestion.py DEF
+# Usage: congestion.py DEF, or congestion.py GUIDES DBU_PER_UM
 # Sums the routed signal wire on each layer inside a few regions of the
 # floorplan and divides it by the track length that the region offers on
-# that layer. It is a record of where the routing is crowded, with no bar.
+# that layer. From a global route's guides, each guide box counts as one
+# wire along the layer's direction. It is a record of where the routing is
+# crowded, with no bar.
 
 import re
 import sys
 
-# layer pitch in um, from the kit's tracks
+# layer pitch in um, from the kit's tracks, and direction
 PITCH = {"M2": 0.039, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
+HORIZONTAL = {"M2", "M4", "M6"}
 
 # regions in um: (name, x0, y0, x1, y1)
 REGIONS = [
@@ -37,9 +40,51 @@ def clipped(x0, y0, x1, y1, region):
     return 0.0
 
 
+def guide_segments(path, scale):
+    layer_box = re.compile(r"^(-?\d+) (-?\d+) (-?\d+) (-?\d+) (M\d+)$")
+    for line in open(path):
+        found = layer_box.match(line.strip())
+        if not found or found.group(5) not in PITCH:
+            continue
+        x0, y0, x1, y1 = (int(value) / scale for value in found.groups()[:4])
+        if found.group(5) in HORIZONTAL:
+            middle = (y0 + y1) / 2
+            yield found.group(5), x0, middle, x1, middle
+        else:
+            middle = (x0 + x1) / 2
+            yield found.group(5), middle, y0, middle, y1
+
+
+def report(regions, used):
+    print(f"{'region':28s}" + "".join(f"{layer:>8s}" for layer in PITCH))
+    for region in regions:
+        name, x0, y0, x1, y1 = region
+        row = f"{name:28s}"
+        for layer, pitch in PITCH.items():
+            offered = (x1 - x0) * (y1 - y0) / pitch
+            row += f"{100.0 * used[(name, layer)] / offered:7.1f}%"
+        print(row)
+
+
 def main():
+    if len(sys.argv) == 3:
+        print(f"congestion: reading the guides {sys.argv[1]}")
+        scale = float(sys.argv[2])
+        segments = list(guide_segments(sys.argv[1], scale))
+        if not segments:
+            raise SystemExit("congestion: FAIL, no guide found")
+        xs = [value for segment in segments for value in (segment[1], segment[3])]
+        ys = [value for segment in segments for value in (segment[2], segment[4])]
+        regions = REGIONS + [("whole routed area", min(xs), min(ys), max(xs), max(ys))]
+        used = {(region[0], layer): 0.0 for region in regions for layer in PITCH}
+        for layer, x0, y0, x1, y1 in segments:
+            for region in regions:
+                used[(region[0], layer)] += clipped(x0, y0, x1, y1, region)
+        print(f"congestion: {len(segments)} guide boxes")
+        report(regions, used)
+        return
     if len(sys.argv) != 2:
-        raise SystemExit("usage: congestion.py DEF")
+        raise SystemExit("usage: congestion.py DEF, or congestion.py GUIDES DBU_PER_UM")
     print(f"congestion: reading {sys.argv[1]}")
     text = open(sys.argv[1]).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -73,16 +118,7 @@ def main():
     if segments == 0:
         raise SystemExit("congestion: FAIL, no routed segment found")
     print(f"congestion: {segments} routed segments")
-
-    # report use of the tracks per region and layer
-    print(f"{'region':28s}" + "".join(f"{layer:>8s}" for layer in PITCH))
-    for region in regions:
-        name, x0, y0, x1, y1 = region
-        row = f"{name:28s}"
-        for layer, pitch in PITCH.items():
-            offered = (x1 - x0) * (y1 - y0) / pitch
-            row += f"{100.0 * used[(name, layer)] / offered:7.1f}%"
-        print(row)
+    report(regions, used)
 
 
 if __name__ == "__main__":
