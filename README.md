@@ -8,18 +8,20 @@ A-scans themselves, and draws a W x W Cartesian raster of {variance,
 intensity} pixels onto a second AXI4-Stream. It is one flat block, `pdsc`, on
 ASAP7 at a 1.0 GHz core clock, with 12 SRAM macros and one interpolator lane.
 
-![Placed block](runs/pdsc_placed.png)
+![Block after the clock tree](runs/pdsc_placed.png)
 
-The placed block, 271.6 x 182.5 um, drawn by `make picture` with one colour
-per unit: compounding blue, rotation green, line memory purple, sequencer
-orange, lane red, output brown, and the SRAM macros hatched.
+The block after the clock tree, 271.6 x 182.5 um, drawn by
+`make picture PICTURE_STAGE=4_cts` with one colour per unit: compounding
+blue, rotation green, line memory purple, sequencer orange, lane red, output
+brown, tree and repair buffers grey, and the SRAM macros hatched.
 
 The block is **not signed off**. The RTL, testbench, reference model,
-constraints and the whole flow to GDS exist. The clock tree meets its
-insertion and skew targets on estimated parasitics, and the block routes
-with no global overflow. The first detailed route, the sign-off run on a
-routed block and the RTL freeze are still open. Open items are listed in
-`signoff/pending`.
+constraints and the flow to GDS exist, with scan in eight chains, a clock
+tree that meets its insertion and skew targets on estimated parasitics, and
+a global route with no overflow. The first detailed route was still running
+in the clean-checkout run of `make signoff` (`runs/release_first.rst`), so
+no routed block, GDS or sign-off run on a layout exists yet, and the RTL is
+not frozen. Open items are listed in `signoff/pending`.
 
 ## Targets
 
