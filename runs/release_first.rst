@@ -16,3 +16,59 @@ Commit        Threads  Stages run                                      Result
 9a98cd8       6        routing                                         stopped in the 17th detailed pass
 0721ad7       8        routing, then finishing (ECO=0), GDS, sign-off  see below
 ============  =======  ==============================================  =========================================
+
+At 0721ad7 the detailed route ended after its ten passes with 330
+violations, and the finishing stage, the GDS (151 MB) and the sign-off run
+followed. This record was written while that sign-off run was still going,
+so the checks below are those it had finished. The rows marked "pending
+row" passed and failed only because the pending list of that commit still
+named them as not built.
+
+==============  ======================================================================
+Check           Result on the routed block
+==============  ======================================================================
+design, bench   pass (12 runs)
+coverage        pass
+size            pass
+placement       pass (pending row)
+grid            pass (pending row)
+antenna         pass (pending row), the kit has no antenna rules
+macros          pass (pending row)
+parasitics      pass (pending row)
+corners         pass (pending row)
+lvs             pass (pending row), metal and vias traced to the cells' pins
+structure       ``m_axis_tuser[22]`` and ``[23]`` constant, as the interface says,
+                and not yet listed under ``[[allow]]``
+crossings       ``scan_out[7]`` took ``u_ring.shadow`` as a crossing in func
+slack           setup -106.2 ps at SS in func (27 endpoints, -482.9 ps), hold -7.3 ps
+                at FF in func (23 endpoints), shift hold -131.8 ps on the ring-to-core
+                crossings (R3-1)
+electrical      187 pins over the 320 ps slew limit at SS, 93 at FF
+==============  ======================================================================
+
+Setup misses, from the sign-off's report::
+
+  setup/func/SS: -0.10616 ns, u_lmem/g_fifo[3].rptr[0]$_DFFE_PP_/QN to
+  u_lmem/u_bank3.u_macro/wd_in[124]; 27 of 42301 endpoints miss, by 0.4829 ns in all
+
+The worst paths run from the read pointer of bank 3's write FIFO to the
+bank's data and address pins, then from the line memory's slot valid bits
+to the enables of its cloned clock gates (-17.4 ps) and through the rotation
+unit's adder (-14.9 ps). The finishing stage's own report of the same
+extraction gave the same -106.2 ps.
+
+The project's own checks on the routed block:
+
+- ``make scan-shift``: PASS, 8 chains, 20,105 flops, no fault, on the final
+  netlist and the chain order traced from it (103 s).
+- ``make clock-budget``: FAIL at the slow corner with extracted parasitics,
+  253.5 to 355.9 ps and 102.4 ps of skew over flops and the 16 macro pins,
+  against 265.8 to 344.2 ps and 78.4 ps estimated after the tree. The macro
+  pins lie within 297.5 to 327.1 ps.
+- ``flow/check/congestion.py`` on the routed DEF gave the same picture as
+  the guides (``route_first.rst``).
+
+The router's 330 violations are 315 RECT ONLY markers on clock nets (the
+double-width rule of the trunk on the tree's nets), 12 metal spacing, 2
+end-of-line keep-out and 1 cut spacing. Not run on the routed block in this
+pass: the ECO round, correlation, stage margins and idle power.

@@ -83,6 +83,11 @@ stage = "layout"
 reason = "scan flops are swapped in before placement and stitched after it, and the clock gates' test pins join scan_en there"
 
 [[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[22]", "m_axis_tuser[23]"]
+reason = "the interface keeps bits 23:22 of the pixel TUSER at zero"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch where the last scan chain passes from the core clock to the ring clock"

@@ -16,32 +16,39 @@ blue, rotation green, line memory purple, sequencer orange, lane red, output
 brown, tree and repair buffers grey, and the SRAM macros hatched.
 
 The block is **not signed off**. The RTL, testbench, reference model,
-constraints and the flow to GDS exist, with scan in eight chains, a clock
-tree that meets its insertion and skew targets on estimated parasitics, and
-a global route with no overflow. The first detailed route was still running
-in the clean-checkout run of `make signoff` (`runs/release_first.rst`), so
-no routed block, GDS or sign-off run on a layout exists yet, and the RTL is
-not frozen. Open items are listed in `signoff/pending`.
+constraints and the flow to GDS exist, with scan in eight chains and a clock
+tree with one gate level. The clean-checkout run of `make signoff`
+(`runs/release_first.rst`) routed the block, streamed its GDS and started
+the sign-off run, which had not ended when this was written. The routed
+block misses setup by 106 ps, the clock budget by 6 ps of insertion and
+22 ps of skew, and has 330 router violations. The RTL is not frozen. Open
+items are listed in `signoff/pending`.
+
+![Routed block](runs/pdsc_routed.png)
+
+The routed GDS as KLayout draws it with the kit's layer colours
+(`make routed-picture`), the supply mesh on top.
 
 ## Targets
 
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at the slow corner | setup WNS +3.5 ps after the clock tree, -75.2 ps at global route after repair | `runs/cts_slvt.rst`, `runs/route_first.rst`, 08fd8dc and 9a98cd8 |
-| Hold | met at the fast corner | -10.2 ps after the clock tree (three bank address pins) | `runs/cts_slvt.rst` |
-| Workload pixel duty | at least 90% | 97.7% | `make test` at 054dc55 (CI run) |
-| Input stall inside an A-scan | 0 cycles | 0 | `make test` at 054dc55 (CI run) |
-| Testbench | every run passes | 12 of 12, and the idle run | `make test` at 054dc55; idle run by hand at b895fe7 |
-| Coverage | 90% of lines and branches | 99.6% lines, 97.9% branches | `make test` at 054dc55 (CI run) |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (five survivors change no output), 18 of 20 | `make test` at 054dc55 (CI run) |
-| Size | about 50,000 instances (limit 100,000) | 87,602 cells synthesised, 94,566 after the clock tree, one lane | `runs/synth_first.rst`, `runs/cts_slvt.rst` |
+| Core clock | 1.0 GHz at the slow corner | setup WNS -106.2 ps on the routed block (27 endpoints, bank 3 write path) | `runs/release_first.rst`, 0721ad7 |
+| Hold | met at the fast corner | -7.3 ps in func (23 endpoints, bank 1 data pins); shift -131.8 ps, constrained as a crossing since 147d561 | `runs/release_first.rst`, 0721ad7 |
+| Workload pixel duty | at least 90% | 97.7% | `make test` in the CI run of 147d561 |
+| Input stall inside an A-scan | 0 cycles | 0 | `make test` in the CI run of 147d561 |
+| Testbench | every run passes | 12 of 12, and the idle run | `make test` in the CI run of 147d561; idle run by hand at b895fe7 |
+| Coverage | 90% of lines and branches | 99.6% lines, 97.9% branches | `make test` in the CI run of 147d561 |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (five survivors change no output), 18 of 20 | `make test` in the CI run of 147d561 |
+| Size | about 50,000 instances (limit 100,000) | 87,602 cells synthesised, 94,821 routed, one lane | `runs/synth_first.rst`, `runs/release_first.rst` |
 | Starting utilization | 53% in a 3:2 outline | 52.8%, core 267.3 x 178.2 um | `runs/place_lvt.rst` |
-| SLVT share | at most 35% of instances | 6.8% after the clock tree | `runs/cts_slvt.rst` |
-| Clock insertion and skew | 350 ps and 80 ps | 265.8 to 344.2 ps, skew 78.4 ps over flops and macro pins (slow, estimated) | `runs/cts_slvt.rst`, `make clock-budget CLOCK_STAGE=4_cts` |
+| SLVT share | at most 35% of instances | 6.7% on the routed block | `runs/release_first.rst` |
+| Clock insertion and skew | 350 ps and 80 ps | 253.5 to 355.9 ps, skew 102.4 ps on the routed block (slow, extracted); 344.2 ps and 78.4 ps estimated after the tree | `make clock-budget`, `runs/release_first.rst`, `runs/cts_slvt.rst` |
 | Flops behind clock gates | at least 90% | 99.4% | `make gating` on the placed block, `runs/flow_checks.rst` |
-| Scan | eight chains of every flop, shifted through | 2,513 or 2,514 flops a chain, shift simulation passes on the clock-tree netlist | `make scan-shift` on `4_cts`, 08fd8dc |
+| Scan | eight chains of every flop, shifted through | 2,513 or 2,514 flops a chain, shift simulation passes on the final netlist | `make scan-shift`, `runs/release_first.rst`, 0721ad7 |
 | Idle power | at most 15% of full load | not measured yet | `make idle-power` |
-| Static IR drop | at most 2% per rail | not measured by sign-off yet | |
+| Static IR drop | at most 2% per rail | not judged yet: the sign-off run had not reached it | |
+| Routing | no violation | 330 router violations (315 RECT ONLY on clock nets), no global overflow | `runs/release_first.rst`, `runs/route_first.rst` |
 | Four-state reset | no control output unknown after reset | fails (unknown ring state and X-pessimism, see `signoff/pending`) | `make fourstate` at b895fe7 |
 | Correlation and stage margins | capacitance 10%, slack 20 ps RMS, margins 30 ps | not measured yet, needs the routed block | `make correlation`, `make stage-margins` |
 
