@@ -44,6 +44,10 @@ slack           setup -106.2 ps at SS in func (27 endpoints, -482.9 ps), hold -7
                 at FF in func (23 endpoints), shift hold -131.8 ps on the ring-to-core
                 crossings (R3-1)
 electrical      187 pins over the 320 ps slew limit at SS, 93 at FF
+sdc             pass (pending row)
+constrained     pass (pending row)
+clocks          clock-pin slew at TT over 60 ps on 169 of 20,106 pins (worst 176.1 ps),
+                the rest passes
 ==============  ======================================================================
 
 Setup misses, from the sign-off's report::
