@@ -71,8 +71,18 @@ The project's own checks on the routed block:
   pins lie within 297.5 to 327.1 ps.
 - ``flow/check/congestion.py`` on the routed DEF gave the same picture as
   the guides (``route_first.rst``).
+- ``make correlation``: FAIL. Capacitance agrees within -0.9% over 7,585
+  nets longer than 20 um, but the slack at the 1,000 worst setup endpoints
+  is 43.8 ps RMS apart (limit 20 ps). The placement estimate gave +8.4 ps
+  where extraction gives -106.2 ps; it is 88 to 147 ps optimistic on the
+  long wires into bank 3, and nets mostly on M5 and M7 read 18% and 19%
+  low in capacitance.
+- ``flow/check/stage_margins.py`` recorded the first full run in
+  ``stage_margins.csv``: stage WNS less margin is 57.6, 89.7 and 51.0 ps
+  from the extracted WNS for placement, the tree and routing (limit 30 ps),
+  and three runs are needed.
 
 The router's 330 violations are 315 RECT ONLY markers on clock nets (the
 double-width rule of the trunk on the tree's nets), 12 metal spacing, 2
 end-of-line keep-out and 1 cut spacing. Not run on the routed block in this
-pass: the ECO round, correlation, stage margins and idle power.
+pass: the ECO round and idle power.

@@ -50,7 +50,8 @@ The routed GDS as KLayout draws it with the kit's layer colours
 | Static IR drop | at most 2% per rail | not judged yet: the sign-off run had not reached it | |
 | Routing | no violation | 330 router violations (315 RECT ONLY on clock nets), no global overflow | `runs/release_first.rst`, `runs/route_first.rst` |
 | Four-state reset | no control output unknown after reset | fails (unknown ring state and X-pessimism, see `signoff/pending`) | `make fourstate` at b895fe7 |
-| Correlation and stage margins | capacitance 10%, slack 20 ps RMS, margins 30 ps | not measured yet, needs the routed block | `make correlation`, `make stage-margins` |
+| Correlation | capacitance within 10%, slack within 20 ps RMS | capacitance -0.9% (met), slack 43.8 ps RMS (missed) | `make correlation`, `runs/release_first.rst` |
+| Stage margins | within 30 ps of the extracted WNS on three runs | one run: 57.6, 89.7 and 51.0 ps | `make stage-margins`, `runs/stage_margins.csv` |
 
 ## Using it
 
