@@ -82,7 +82,9 @@ The project's own checks on the routed block:
   from the extracted WNS for placement, the tree and routing (limit 30 ps),
   and three runs are needed.
 
-The router's 330 violations are 315 RECT ONLY markers on clock nets (the
-double-width rule of the trunk on the tree's nets), 12 metal spacing, 2
-end-of-line keep-out and 1 cut spacing. Not run on the routed block in this
+The router's 330 violations are 315 RECT ONLY markers, every one on a net
+of the clock tree (189 on the nets between delay buffers), 12 metal
+spacing, 2 end-of-line keep-out and 1 cut spacing. The likely cause is the
+double-width rule that the 98 trunk nets carry; it was not confirmed by a
+run without it. Not run on the routed block in this
 pass: the ECO round and idle power.

@@ -48,7 +48,7 @@ The routed GDS as KLayout draws it with the kit's layer colours
 | Scan | eight chains of every flop, shifted through | 2,513 or 2,514 flops a chain, shift simulation passes on the final netlist | `make scan-shift`, `runs/release_first.rst`, 0721ad7 |
 | Idle power | at most 15% of full load | not measured yet | `make idle-power` |
 | Static IR drop | at most 2% per rail | not judged yet: the sign-off run had not reached it | |
-| Routing | no violation | 330 router violations (315 RECT ONLY on clock nets), no global overflow | `runs/release_first.rst`, `runs/route_first.rst` |
+| Routing | no violation | 330 router violations (315 RECT ONLY, all on clock-tree nets), no global overflow | `runs/release_first.rst`, `runs/route_first.rst` |
 | Four-state reset | no control output unknown after reset | fails (unknown ring state and X-pessimism, see `signoff/pending`) | `make fourstate` at b895fe7 |
 | Correlation | capacitance within 10%, slack within 20 ps RMS | capacitance -0.9% (met), slack 43.8 ps RMS (missed) | `make correlation`, `runs/release_first.rst` |
 | Stage margins | within 30 ps of the extracted WNS on three runs | one run: 57.6, 89.7 and 51.0 ps | `make stage-margins`, `runs/stage_margins.csv` |
