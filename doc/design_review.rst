@@ -246,8 +246,13 @@ and the 16 macro clock pins at the slow corner (``runs/cts_slvt.rst``). For
 DR9, the global route of the block had no overflow on any layer
 (``runs/route_first.rst``).
 
-Still open: the same clock measure on the routed block with extracted
-parasitics, the routed wire use near the register files and in the bank
-channels for DR9, and DR10, whose four-state simulation now exists and fails
-(``signoff/pending``, four_state). R3-1 is fixed in the shift constraints
-only after the first full run.
+On the routed block with extracted parasitics the same measure gives 253.5
+to 355.9 ps and 102.4 ps of skew, so DR7 and DR8 stay open
+(``runs/release_first.rst``). For DR9 the gap beside RF2 and RF3 is the
+most crowded place on the vertical layers, at 51% of M3 and 42% of M5,
+with no overflow (``runs/route_first.rst``).
+
+Still open: DR7 and the skew part of DR8 on the routed block, and DR10,
+whose four-state simulation now exists and fails (``signoff/pending``,
+four_state). R3-1 is fixed in the shift constraints from 147d561, after the
+first full run.
