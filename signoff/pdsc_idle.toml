@@ -4,6 +4,6 @@ include = "signoff/pdsc.toml"
 name = "pdsc-idle"
 
 [power]
-workload = "test=idle"
+workload = "+test=idle"
 from_ns = "idle_start_ns"
 to_ns = "idle_end_ns"
