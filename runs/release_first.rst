@@ -87,4 +87,12 @@ of the clock tree (189 on the nets between delay buffers), 12 metal
 spacing, 2 end-of-line keep-out and 1 cut spacing. The likely cause is the
 double-width rule that the 98 trunk nets carry; it was not confirmed by a
 run without it. Not run on the routed block in this
-pass: the ECO round and idle power.
+pass: the ECO round.
+
+Idle power was measured after the record's other checks, with the power
+check alone of each configuration on the same routed block
+(``make idle-power``): 84.1 mW on the workload, of which 45.8 mW is the
+macros' stated power, and 39.3 mW in idle, of which 33.5 mW is the macros'.
+The standard cells take 5.795 mW in idle against 38.327 mW, 15.1% against
+the 15% limit, and 5.36 mW of the idle power is clock power in the tree above
+the gates, which the single gate level and the SLVT clock buffers enlarged.

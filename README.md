@@ -46,7 +46,7 @@ The routed GDS as KLayout draws it with the kit's layer colours
 | Clock insertion and skew | 350 ps and 80 ps | 253.5 to 355.9 ps, skew 102.4 ps on the routed block (slow, extracted); 344.2 ps and 78.4 ps estimated after the tree | `make clock-budget`, `runs/release_first.rst`, `runs/cts_slvt.rst` |
 | Flops behind clock gates | at least 90% | 99.4% | `make gating` on the placed block, `runs/flow_checks.rst` |
 | Scan | eight chains of every flop, shifted through | 2,513 or 2,514 flops a chain, shift simulation passes on the final netlist | `make scan-shift`, `runs/release_first.rst`, 0721ad7 |
-| Idle power | at most 15% of full load | not measured yet | `make idle-power` |
+| Idle power | at most 15% of full load | 15.1% of the standard-cell power (5.795 of 38.327 mW), missed | `make idle-power`, `runs/release_first.rst` |
 | Static IR drop | at most 2% per rail | not judged yet: the sign-off run had not reached it | |
 | Routing | no violation | 330 router violations (315 RECT ONLY, all on clock-tree nets), no global overflow | `runs/release_first.rst`, `runs/route_first.rst` |
 | Four-state reset | no control output unknown after reset | fails (unknown ring state and X-pessimism, see `signoff/pending`) | `make fourstate` at b895fe7 |
