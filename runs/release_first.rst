@@ -96,3 +96,55 @@ macros' stated power, and 39.3 mW in idle, of which 33.5 mW is the macros'.
 The standard cells take 5.795 mW in idle against 38.327 mW, 15.1% against
 the 15% limit, and 5.36 mW of the idle power is clock power in the tree above
 the gates, which the single gate level and the SLVT clock buffers enlarged.
+
+The whole sign-off run
+----------------------
+
+The sign-off run on this block ended 24 minutes after it started, after
+the record above had landed (``signoff run signoff/pdsc.toml --record`` at
+0721ad7, 8 threads). Its verdict was ``SIGNOFF FAIL``, because the pending
+list of that commit still named checks that passed. Its figures are in
+``signoff.csv``. The checks that the record above had not reached:
+
+==========  ======================================================================
+Check       Result on the routed block
+==========  ======================================================================
+gatesim     pass on the final netlist (pending row)
+equiv       pass, final netlist against the synthesised one (pending row)
+exceptions  pass (pending row)
+rtl         fail: 230 registers' next states differ from the RTL, 63 undecided,
+            9,506 unmatched, 305 macro inputs unmatched, and 930 registers of the
+            final netlist with generated names and no partner
+routing     the router's violations as above (45 RECT ONLY on M2, 126 on M4, 144 on
+            M5, 9 metal spacing on M4, 5 on M5 between the ``clk`` and ``rclk`` pins)
+drc         191 markers: M4.W.3 (110), M4.AUX.3 (29), M5.AUX.3 (24), M5.W.3 (22),
+            M6.W.3 (4), M7.W.3 (2), all on the double-width trunk
+ir          VDD 1.18%, VSS 2.26% against 2%, at ``delaybuf_6_clk`` (249.9, 111.2 um),
+            51 um from the nearest VSS bump column
+mutants     25 of 30 caught, 83% against 85%
+==========  ======================================================================
+
+Lines from the run::
+
+  fail rule/M4.W.3: 110 of 'M4 vertical width may not be an even integer multiple
+  of its minimum width' at (240.66, 94.28) in pdsc ...
+  fail drop/VSS: 2.258 % (at most 2), 15.8 mV at delaybuf_6_clk (249.912, 111.24)
+  fail setup/func/SS: -0.10616 ns, u_lmem/g_fifo[3].rptr[0]$_DFFE_PP_/QN to
+  u_lmem/u_bank3.u_macro/wd_in[124]
+
+The worst setup path passes through the 4:1 pointer mux of bank 3's write
+FIFO and then three hold buffers (HB4xp67, 460 ps together) that the
+router-stage hold repair added for the macro's 50 ps hold time. The last of
+them drives 15 fF of wire, because many of the FIFO's flops were placed east
+of bank 3, away from its pin edge. The clock-pin slew misses sit on leaves
+of the same kind: a leaf buffer in the channel west of bank 3 drives flops
+east of it, and a cloned gate of the rotation unit drives flops spread over
+100 um.
+
+What followed, each from the line that asked for it: the trunk rule keeps
+the minimum width and only doubles the spacing (DRC W.3 and AUX.3, RECT
+ONLY), ``clk`` and ``rclk`` stand 2 um apart (M5 spacing), the bump array
+starts with a VSS column at the west edge so that every point of the block
+lies within 42 um of a column of each net (IR), each FIFO keeps its oldest
+word in a register beside the bank (the setup path), leaf clusters are
+held to 25 um (clock-pin slew), and the ECO round repairs slew as well.
