@@ -73,8 +73,31 @@ module pdsc_lmem
       end
     end
 
-    assign fifo_addr[b] = addr_mem[rptr];
-    assign fifo_data[b] = data_mem[rptr];
+    // Keep the oldest word in a register of its own, so that the bank's
+    // write pins are driven from a flop and not through the pointer mux.
+    // It loads the next word on a write, or the arriving word when empty.
+    logic [1:0]           rptr_ahead;
+    logic                 head_load;
+    logic [BANK_ADDR-1:0] head_addr;
+    logic [BANK_WORD-1:0] head_data;
+
+    assign rptr_ahead = rptr + 2'd1;
+    assign head_load  = write_go[b] | (fifo_count[b] == 3'd0);
+
+    always_ff @(posedge clk) begin
+      if (head_load) begin
+        if (write_first[b]) begin
+          head_addr <= addr_mem[rptr_ahead];
+          head_data <= data_mem[rptr_ahead];
+        end else begin
+          head_addr <= {cw_slot[3:1], cw_word[5:1]};
+          head_data <= cw_data;
+        end
+      end
+    end
+
+    assign fifo_addr[b] = head_addr;
+    assign fifo_data[b] = head_data;
 
     // give the bank to a write holding two words or more
     assign write_first[b] = fifo_count[b] >= 3'd2;
