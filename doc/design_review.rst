@@ -75,7 +75,8 @@ First round
        320 ps including them. As built, every register sits behind one gate
        (inferred gates are merged with the root gates), gates with more than
        48 registers are cloned at their registers' centre, and the 98 trunk
-       nets are routed at twice the width and spacing on M4 to M7.
+       nets are routed at twice the spacing on M4 to M7 (twice the width
+       broke the kit's width-multiple and bend rules).
      - Clock-tree run, insertion and skew over flops and the 16 macro clock
        pins by the project's own script
    * - DR8

@@ -148,3 +148,8 @@ starts with a VSS column at the west edge so that every point of the block
 lies within 42 um of a column of each net (IR), each FIFO keeps its oldest
 word in a register beside the bank (the setup path), leaf clusters are
 held to 25 um (clock-pin slew), and the ECO round repairs slew as well.
+
+With the new bump array, the IR check alone on the same routed block
+(``signoff run signoff/pdsc.toml --only ir``, build folder of 0721ad7) read
+1.30% on VDD at ``u_comp/u_rf3.u_macro`` and 1.14% on VSS, against 1.18% and
+2.26% before.

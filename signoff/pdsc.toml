@@ -113,47 +113,54 @@ from = ["u_ring.shadow*", "u_cfg.status*"]
 reason = "the shadow and the status word are held stable from before the request until after the acknowledge"
 
 # Bumps on a regular 37.8 um array over the block, in columns that alternate
-# VDD and VSS and rows 21.06 um plus multiples of 37.8 um up from the die's
-# origin. Each bump sits over one M9 strap of its net (VDD straps at
-# x = 9.56 + 10.8k um, VSS at 4.16 + 10.8k um), and its 16 um pad is fed at
-# five points along the strap under it.
+# VSS and VDD from the west edge, four of each, and rows 21.06 um plus
+# multiples of 37.8 um up from the die's origin. Each bump sits over one M9
+# strap of its net (VDD straps at x = 9.56 + 10.8k um, VSS at 4.16 + 10.8k
+# um), and its 16 um pad is fed at five points along the strap under it.
+# Starting the array at the west edge puts a VSS column 19 um from the strip
+# east of the last bank, whose clock buffers draw the most current.
 [power]
 sources.VDD = [
-  ["M9", 9.56, 13.06], ["M9", 9.56, 17.06], ["M9", 9.56, 21.06], ["M9", 9.56, 25.06], ["M9", 9.56, 29.06],
-  ["M9", 9.56, 50.86], ["M9", 9.56, 54.86], ["M9", 9.56, 58.86], ["M9", 9.56, 62.86], ["M9", 9.56, 66.86],
-  ["M9", 9.56, 88.66], ["M9", 9.56, 92.66], ["M9", 9.56, 96.66], ["M9", 9.56, 100.66], ["M9", 9.56, 104.66],
-  ["M9", 9.56, 126.46], ["M9", 9.56, 130.46], ["M9", 9.56, 134.46], ["M9", 9.56, 138.46], ["M9", 9.56, 142.46],
-  ["M9", 9.56, 164.26], ["M9", 9.56, 168.26], ["M9", 9.56, 172.26], ["M9", 9.56, 176.26], ["M9", 9.56, 180.26],
-  ["M9", 85.16, 13.06], ["M9", 85.16, 17.06], ["M9", 85.16, 21.06], ["M9", 85.16, 25.06], ["M9", 85.16, 29.06],
-  ["M9", 85.16, 50.86], ["M9", 85.16, 54.86], ["M9", 85.16, 58.86], ["M9", 85.16, 62.86], ["M9", 85.16, 66.86],
-  ["M9", 85.16, 88.66], ["M9", 85.16, 92.66], ["M9", 85.16, 96.66], ["M9", 85.16, 100.66], ["M9", 85.16, 104.66],
-  ["M9", 85.16, 126.46], ["M9", 85.16, 130.46], ["M9", 85.16, 134.46], ["M9", 85.16, 138.46], ["M9", 85.16, 142.46],
-  ["M9", 85.16, 164.26], ["M9", 85.16, 168.26], ["M9", 85.16, 172.26], ["M9", 85.16, 176.26], ["M9", 85.16, 180.26],
-  ["M9", 160.76, 13.06], ["M9", 160.76, 17.06], ["M9", 160.76, 21.06], ["M9", 160.76, 25.06], ["M9", 160.76, 29.06],
-  ["M9", 160.76, 50.86], ["M9", 160.76, 54.86], ["M9", 160.76, 58.86], ["M9", 160.76, 62.86], ["M9", 160.76, 66.86],
-  ["M9", 160.76, 88.66], ["M9", 160.76, 92.66], ["M9", 160.76, 96.66], ["M9", 160.76, 100.66], ["M9", 160.76, 104.66],
-  ["M9", 160.76, 126.46], ["M9", 160.76, 130.46], ["M9", 160.76, 134.46], ["M9", 160.76, 138.46], ["M9", 160.76, 142.46],
-  ["M9", 160.76, 164.26], ["M9", 160.76, 168.26], ["M9", 160.76, 172.26], ["M9", 160.76, 176.26], ["M9", 160.76, 180.26],
-  ["M9", 236.36, 13.06], ["M9", 236.36, 17.06], ["M9", 236.36, 21.06], ["M9", 236.36, 25.06], ["M9", 236.36, 29.06],
-  ["M9", 236.36, 50.86], ["M9", 236.36, 54.86], ["M9", 236.36, 58.86], ["M9", 236.36, 62.86], ["M9", 236.36, 66.86],
-  ["M9", 236.36, 88.66], ["M9", 236.36, 92.66], ["M9", 236.36, 96.66], ["M9", 236.36, 100.66], ["M9", 236.36, 104.66],
-  ["M9", 236.36, 126.46], ["M9", 236.36, 130.46], ["M9", 236.36, 134.46], ["M9", 236.36, 138.46], ["M9", 236.36, 142.46],
-  ["M9", 236.36, 164.26], ["M9", 236.36, 168.26], ["M9", 236.36, 172.26], ["M9", 236.36, 176.26], ["M9", 236.36, 180.26],
+  ["M9", 41.96, 13.06], ["M9", 41.96, 17.06], ["M9", 41.96, 21.06], ["M9", 41.96, 25.06], ["M9", 41.96, 29.06],
+  ["M9", 41.96, 50.86], ["M9", 41.96, 54.86], ["M9", 41.96, 58.86], ["M9", 41.96, 62.86], ["M9", 41.96, 66.86],
+  ["M9", 41.96, 88.66], ["M9", 41.96, 92.66], ["M9", 41.96, 96.66], ["M9", 41.96, 100.66], ["M9", 41.96, 104.66],
+  ["M9", 41.96, 126.46], ["M9", 41.96, 130.46], ["M9", 41.96, 134.46], ["M9", 41.96, 138.46], ["M9", 41.96, 142.46],
+  ["M9", 41.96, 164.26], ["M9", 41.96, 168.26], ["M9", 41.96, 172.26], ["M9", 41.96, 176.26], ["M9", 41.96, 180.26],
+  ["M9", 117.56, 13.06], ["M9", 117.56, 17.06], ["M9", 117.56, 21.06], ["M9", 117.56, 25.06], ["M9", 117.56, 29.06],
+  ["M9", 117.56, 50.86], ["M9", 117.56, 54.86], ["M9", 117.56, 58.86], ["M9", 117.56, 62.86], ["M9", 117.56, 66.86],
+  ["M9", 117.56, 88.66], ["M9", 117.56, 92.66], ["M9", 117.56, 96.66], ["M9", 117.56, 100.66], ["M9", 117.56, 104.66],
+  ["M9", 117.56, 126.46], ["M9", 117.56, 130.46], ["M9", 117.56, 134.46], ["M9", 117.56, 138.46], ["M9", 117.56, 142.46],
+  ["M9", 117.56, 164.26], ["M9", 117.56, 168.26], ["M9", 117.56, 172.26], ["M9", 117.56, 176.26], ["M9", 117.56, 180.26],
+  ["M9", 193.16, 13.06], ["M9", 193.16, 17.06], ["M9", 193.16, 21.06], ["M9", 193.16, 25.06], ["M9", 193.16, 29.06],
+  ["M9", 193.16, 50.86], ["M9", 193.16, 54.86], ["M9", 193.16, 58.86], ["M9", 193.16, 62.86], ["M9", 193.16, 66.86],
+  ["M9", 193.16, 88.66], ["M9", 193.16, 92.66], ["M9", 193.16, 96.66], ["M9", 193.16, 100.66], ["M9", 193.16, 104.66],
+  ["M9", 193.16, 126.46], ["M9", 193.16, 130.46], ["M9", 193.16, 134.46], ["M9", 193.16, 138.46], ["M9", 193.16, 142.46],
+  ["M9", 193.16, 164.26], ["M9", 193.16, 168.26], ["M9", 193.16, 172.26], ["M9", 193.16, 176.26], ["M9", 193.16, 180.26],
+  ["M9", 268.76, 13.06], ["M9", 268.76, 17.06], ["M9", 268.76, 21.06], ["M9", 268.76, 25.06], ["M9", 268.76, 29.06],
+  ["M9", 268.76, 50.86], ["M9", 268.76, 54.86], ["M9", 268.76, 58.86], ["M9", 268.76, 62.86], ["M9", 268.76, 66.86],
+  ["M9", 268.76, 88.66], ["M9", 268.76, 92.66], ["M9", 268.76, 96.66], ["M9", 268.76, 100.66], ["M9", 268.76, 104.66],
+  ["M9", 268.76, 126.46], ["M9", 268.76, 130.46], ["M9", 268.76, 134.46], ["M9", 268.76, 138.46], ["M9", 268.76, 142.46],
+  ["M9", 268.76, 164.26], ["M9", 268.76, 168.26], ["M9", 268.76, 172.26], ["M9", 268.76, 176.26], ["M9", 268.76, 180.26],
 ]
 sources.VSS = [
-  ["M9", 47.36, 13.06], ["M9", 47.36, 17.06], ["M9", 47.36, 21.06], ["M9", 47.36, 25.06], ["M9", 47.36, 29.06],
-  ["M9", 47.36, 50.86], ["M9", 47.36, 54.86], ["M9", 47.36, 58.86], ["M9", 47.36, 62.86], ["M9", 47.36, 66.86],
-  ["M9", 47.36, 88.66], ["M9", 47.36, 92.66], ["M9", 47.36, 96.66], ["M9", 47.36, 100.66], ["M9", 47.36, 104.66],
-  ["M9", 47.36, 126.46], ["M9", 47.36, 130.46], ["M9", 47.36, 134.46], ["M9", 47.36, 138.46], ["M9", 47.36, 142.46],
-  ["M9", 47.36, 164.26], ["M9", 47.36, 168.26], ["M9", 47.36, 172.26], ["M9", 47.36, 176.26], ["M9", 47.36, 180.26],
-  ["M9", 122.96, 13.06], ["M9", 122.96, 17.06], ["M9", 122.96, 21.06], ["M9", 122.96, 25.06], ["M9", 122.96, 29.06],
-  ["M9", 122.96, 50.86], ["M9", 122.96, 54.86], ["M9", 122.96, 58.86], ["M9", 122.96, 62.86], ["M9", 122.96, 66.86],
-  ["M9", 122.96, 88.66], ["M9", 122.96, 92.66], ["M9", 122.96, 96.66], ["M9", 122.96, 100.66], ["M9", 122.96, 104.66],
-  ["M9", 122.96, 126.46], ["M9", 122.96, 130.46], ["M9", 122.96, 134.46], ["M9", 122.96, 138.46], ["M9", 122.96, 142.46],
-  ["M9", 122.96, 164.26], ["M9", 122.96, 168.26], ["M9", 122.96, 172.26], ["M9", 122.96, 176.26], ["M9", 122.96, 180.26],
-  ["M9", 198.56, 13.06], ["M9", 198.56, 17.06], ["M9", 198.56, 21.06], ["M9", 198.56, 25.06], ["M9", 198.56, 29.06],
-  ["M9", 198.56, 50.86], ["M9", 198.56, 54.86], ["M9", 198.56, 58.86], ["M9", 198.56, 62.86], ["M9", 198.56, 66.86],
-  ["M9", 198.56, 88.66], ["M9", 198.56, 92.66], ["M9", 198.56, 96.66], ["M9", 198.56, 100.66], ["M9", 198.56, 104.66],
-  ["M9", 198.56, 126.46], ["M9", 198.56, 130.46], ["M9", 198.56, 134.46], ["M9", 198.56, 138.46], ["M9", 198.56, 142.46],
-  ["M9", 198.56, 164.26], ["M9", 198.56, 168.26], ["M9", 198.56, 172.26], ["M9", 198.56, 176.26], ["M9", 198.56, 180.26],
+  ["M9", 4.16, 13.06], ["M9", 4.16, 17.06], ["M9", 4.16, 21.06], ["M9", 4.16, 25.06], ["M9", 4.16, 29.06],
+  ["M9", 4.16, 50.86], ["M9", 4.16, 54.86], ["M9", 4.16, 58.86], ["M9", 4.16, 62.86], ["M9", 4.16, 66.86],
+  ["M9", 4.16, 88.66], ["M9", 4.16, 92.66], ["M9", 4.16, 96.66], ["M9", 4.16, 100.66], ["M9", 4.16, 104.66],
+  ["M9", 4.16, 126.46], ["M9", 4.16, 130.46], ["M9", 4.16, 134.46], ["M9", 4.16, 138.46], ["M9", 4.16, 142.46],
+  ["M9", 4.16, 164.26], ["M9", 4.16, 168.26], ["M9", 4.16, 172.26], ["M9", 4.16, 176.26], ["M9", 4.16, 180.26],
+  ["M9", 79.76, 13.06], ["M9", 79.76, 17.06], ["M9", 79.76, 21.06], ["M9", 79.76, 25.06], ["M9", 79.76, 29.06],
+  ["M9", 79.76, 50.86], ["M9", 79.76, 54.86], ["M9", 79.76, 58.86], ["M9", 79.76, 62.86], ["M9", 79.76, 66.86],
+  ["M9", 79.76, 88.66], ["M9", 79.76, 92.66], ["M9", 79.76, 96.66], ["M9", 79.76, 100.66], ["M9", 79.76, 104.66],
+  ["M9", 79.76, 126.46], ["M9", 79.76, 130.46], ["M9", 79.76, 134.46], ["M9", 79.76, 138.46], ["M9", 79.76, 142.46],
+  ["M9", 79.76, 164.26], ["M9", 79.76, 168.26], ["M9", 79.76, 172.26], ["M9", 79.76, 176.26], ["M9", 79.76, 180.26],
+  ["M9", 155.36, 13.06], ["M9", 155.36, 17.06], ["M9", 155.36, 21.06], ["M9", 155.36, 25.06], ["M9", 155.36, 29.06],
+  ["M9", 155.36, 50.86], ["M9", 155.36, 54.86], ["M9", 155.36, 58.86], ["M9", 155.36, 62.86], ["M9", 155.36, 66.86],
+  ["M9", 155.36, 88.66], ["M9", 155.36, 92.66], ["M9", 155.36, 96.66], ["M9", 155.36, 100.66], ["M9", 155.36, 104.66],
+  ["M9", 155.36, 126.46], ["M9", 155.36, 130.46], ["M9", 155.36, 134.46], ["M9", 155.36, 138.46], ["M9", 155.36, 142.46],
+  ["M9", 155.36, 164.26], ["M9", 155.36, 168.26], ["M9", 155.36, 172.26], ["M9", 155.36, 176.26], ["M9", 155.36, 180.26],
+  ["M9", 230.96, 13.06], ["M9", 230.96, 17.06], ["M9", 230.96, 21.06], ["M9", 230.96, 25.06], ["M9", 230.96, 29.06],
+  ["M9", 230.96, 50.86], ["M9", 230.96, 54.86], ["M9", 230.96, 58.86], ["M9", 230.96, 62.86], ["M9", 230.96, 66.86],
+  ["M9", 230.96, 88.66], ["M9", 230.96, 92.66], ["M9", 230.96, 96.66], ["M9", 230.96, 100.66], ["M9", 230.96, 104.66],
+  ["M9", 230.96, 126.46], ["M9", 230.96, 130.46], ["M9", 230.96, 134.46], ["M9", 230.96, 138.46], ["M9", 230.96, 142.46],
+  ["M9", 230.96, 164.26], ["M9", 230.96, 168.26], ["M9", 230.96, 172.26], ["M9", 230.96, 176.26], ["M9", 230.96, 180.26],
 ]

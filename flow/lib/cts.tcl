@@ -132,6 +132,7 @@ clock_tree_synthesis \
     -buf_list $clock(buffers) \
     -root_buf $clock(root_buffer) \
     -sink_clustering_enable \
+    -sink_clustering_max_diameter $clock(leaf_diameter) \
     -repair_clock_nets \
     -dont_use_dummy_load \
     -apply_ndr $clock(ndr)

@@ -21,10 +21,11 @@ foreach inst [$db_block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair with the extracted parasitics. Placed cells are locked around the
+# Repair slew, setup and hold with the extracted parasitics. Placed cells are locked around the
 # legalisation, so that only new and resized cells move.
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $eco(setup_margin)
 repair_timing -hold -hold_margin $eco(hold_margin)
 set locked {}

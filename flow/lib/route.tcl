@@ -13,8 +13,10 @@ foreach {layers adjustment} $block(route_adjustment) {
 }
 
 # Give the clock trunk, every tree net that drives no register, twice the
-# width and spacing, so that its delay and coupling stay as estimated.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# spacing, so that its coupling stays as estimated. It keeps the minimum
+# width, because wider wires broke the kit's rules on width multiples and
+# bends (M4.W.3, M4.AUX.3, RECT ONLY) wherever they turned.
+create_ndr -name clock_trunk -spacing *2
 set trunk 0
 foreach clock_object [all_clocks] {
     set pending [list [$db_block findNet [get_property $clock_object name]]]
@@ -41,7 +43,7 @@ foreach clock_object [all_clocks] {
         lappend pending {*}$below
     }
 }
-flow_log "5_route: $trunk clock trunk nets on double width and spacing"
+flow_log "5_route: $trunk clock trunk nets on double spacing"
 
 # route globally and report the congestion
 global_route -congestion_iterations 100 -congestion_report_file $flow(reports)/5_route_congestion.rpt -verbose

@@ -1,18 +1,10 @@
 # Pohang-DSC clock tree settings
 
-# The root clock gates of u_clkrst are the first level of the tree, so the
-# tree below them is built to 320 ps of insertion, within the 350 ps target
-# with room for the gate level's spread, and to 80 ps of skew.
-set clock(insertion_target) 320
-set clock(skew_target) 80
-
-# The platform's clock buffers in their SLVT flavour, a strong root, and
-# wire estimated on M5. With LVT buffers the tree reached 388 ps over the
-# flops against 350. Buffers below a closed clock gate leak but do not
-# switch in idle.
+# The platform's clock buffers in their SLVT flavour and a strong root. With
+# LVT buffers the tree reached 388 ps over the flops against 350. Buffers
+# below a closed clock gate leak but do not switch in idle.
 set clock(buffers) [lmap name $tech(cts_buffers) {regsub {_L$} $name _SL}]
 set clock(root_buffer) [regsub {_L$} [lindex $tech(cts_root) 0] _SL]
-set clock(wire_layer) M5
 
 # The 16 macro clock pins are taken off the tree before it is built and hung
 # on the register tree after it, so that the tool does not give the macros a
@@ -27,3 +19,8 @@ set clock(ndr) none
 # Registers that one clock gate may clock. Larger gates are cloned, so that
 # the tree after each gate stays at two levels or so.
 set clock(gate_sinks) 48
+
+# Leaf clusters at most 25 um across. At the tool's 50 um, leaves reached
+# across a 16.7 um bank and along the profile store, and 169 clock pins read
+# over 60 ps of slew at the typical corner after routing.
+set clock(leaf_diameter) 25

@@ -142,8 +142,11 @@ set pixel [lsort [lmap pin [$db_block getBTerms] {
 }]]
 set_io_pin_constraint -pin_names $pixel -region right:[expr {$y0 + 4.0}]-[expr {$y1 - 4.0}]
 
-# clocks at the centre of the south edge, under the core's centre
-set_io_pin_constraint -pin_names {clk rclk} -region bottom:[expr {$x_mid - 2.0}]-[expr {$x_mid + 2.0}]
+# Put the clocks at the centre of the south edge, under the core's centre.
+# They stand 2 um apart, because on neighbouring tracks their M5 access
+# wires broke the spacing rule.
+set_io_pin_constraint -pin_names clk -region bottom:[expr {$x_mid - 2.0}]-[expr {$x_mid - 1.0}]
+set_io_pin_constraint -pin_names rclk -region bottom:[expr {$x_mid + 1.0}]-[expr {$x_mid + 2.0}]
 
 # resets between the profile store and the clocks, ring and scan east of them
 set_io_pin_constraint -pin_names {rst_n rrst_n} -region bottom:[expr {$ps_east + 2.0}]-[expr {$x_mid - 3.0}]
