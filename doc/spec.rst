@@ -251,7 +251,9 @@ free for the next line once the line 16 before it has been released.
 
 Writes pass through one FIFO of four words per bank. A write takes its bank
 in a cycle when no lane read is granted on that bank, or when its FIFO holds
-two words or more, in which case lane reads of that bank wait.
+two words or more, in which case lane reads of that bank wait. The oldest
+word of each FIFO is held in a register of its own, so the bank's data and
+write address pins are driven straight from flops.
 
 Raster and geometry
 -------------------

@@ -121,6 +121,44 @@ foreach inst [$db_block getInsts] {
 }
 flow_log "cts: split the large clock gates into $clones more clones"
 
+# Give every gate whose enable comes from a merged AND an AND of its own,
+# placed beside it. Shared by a gate and its clones, one AND drove their
+# enables across the unit and took 120 ps on the worst enable path.
+set and_copies 0
+foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getName] ni $tech(clock_gates)} {
+        continue
+    }
+    set enable [[$inst findITerm ENA] getNet]
+    set driver [$enable getFirstOutput]
+    if {$driver eq "NULL" || ![string match *_merged_and [[$driver getInst] getName]]} {
+        continue
+    }
+    set and_gate [$driver getInst]
+    set gates [lmap iterm [$enable getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[lindex $gates 0] ne $inst} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    $and_gate setLocation $x $y
+    foreach clone [lrange $gates 1 end] {
+        set name "[$clone getName]_merged_and"
+        set copy [odb::dbInst_create $db_block [$and_gate getMaster] $name]
+        foreach pin {A B} {
+            [$copy findITerm $pin] connect [[$and_gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $db_block "[$clone getName]_merged_enable"]
+        [$copy findITerm Y] connect $net
+        [$clone findITerm ENA] disconnect
+        [$clone findITerm ENA] connect $net
+        lassign [$clone getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr and_copies
+    }
+}
+flow_log "cts: $and_copies enable ANDs copied to cloned gates, every AND beside its gate"
+
 # legalize the clones and repair their enables' fanout
 detailed_placement
 estimate_parasitics -placement
@@ -142,6 +180,7 @@ clock_tree_synthesis \
 # its clones. The macro then sees the latency of the registers beside it,
 # and its 25 fF pin does not slow their leaf.
 set macro_buffers 0
+set macro_taps {}
 foreach entry $macro_clock_pins {
     lassign $entry iterm root_name
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -178,6 +217,7 @@ foreach entry $macro_clock_pins {
     $iterm connect $net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
+    lappend macro_taps [list $buffer $iterm]
     incr macro_buffers
 }
 flow_log "cts: macro clock pins on $macro_buffers buffers of their own beside the register leaves"
@@ -197,6 +237,42 @@ set ::clock_tree_built 1
 flow_read_sdc
 estimate_parasitics -placement
 flow_report_timing 4_cts_before_repair
+
+# Move a macro's clock buffer up the tree while the macro pin is clocked
+# more than clock(macro_late) after the registers' mean at the slow corner.
+# The register files at the west edge came 47 ps late on their leaves.
+# The tap never passes a clock gate, so the macro keeps its enable.
+set times {}
+dict for {clock_name pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock_name ne "clk"} {
+        continue
+    }
+    dict for {pin corners} $pins {
+        lappend times [sta::time_sta_ui [dict get $corners slow]]
+    }
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set moved 0
+foreach tap $macro_taps {
+    lassign $tap buffer iterm
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    for {set step 0} {$step < 3} {incr step} {
+        set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
+        set latency [sta::time_sta_ui [dict get [dict get $arrivals clk] slow]]
+        set input_net [[$buffer findITerm A] getNet]
+        set driver [[$input_net getFirstOutput] getInst]
+        if {$latency <= $flop_mean + $clock(macro_late) || [[$driver getMaster] getName] ni $clock(buffers)} {
+            break
+        }
+        set upper [[$driver findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $upper
+        estimate_parasitics -placement
+        incr moved
+        flow_log [format "cts: %s at %.1f ps against a mean of %.1f ps, tapped from %s" $pin_name $latency $flop_mean [$upper getName]]
+    }
+}
+flow_log "cts: $moved macro clock taps moved up the tree"
 
 # repair setup, then hold at both corners
 repair_timing -setup -setup_margin [dict get $block(margin,cts) setup]

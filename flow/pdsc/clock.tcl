@@ -12,6 +12,10 @@ set clock(root_buffer) [regsub {_L$} [lindex $tech(cts_root) 0] _SL]
 set clock(macro_pins) {clk rclk wclk}
 set clock(macro_pin_count) 16
 
+# A macro pin may be clocked this many ps after the registers' mean before
+# its buffer is tapped one level higher up the tree.
+set clock(macro_late) 15
+
 # Build the tree without a non-default rule, because repair_timing after the
 # tree can stop on one (ODB-0445).
 set clock(ndr) none
