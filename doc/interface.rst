@@ -229,13 +229,16 @@ Reset         Minimum low    Effect
                              ``s_axis_tready`` and ``m_axis_tvalid`` low, counts, frames, lines
                              and the core configuration cleared. After the rise the core asks
                              the ring for the shadow and keeps ``s_axis_tready`` low until it is
-                             committed.
+                             committed, which is after the ring reset if ``rrst_n`` is low.
 ``rrst_n``    4 ``rclk``     Ring held in reset from the third ``rclk`` edge after the fall.
                              Chain, shadow and status copy take their reset values and a
                              crossing in progress is abandoned (a commit already begun
                              completes with the whole previous word). The core is not affected, and
                              the ring's reset values reach it only through a later ``ring_upd``
-                             or a core reset.
+                             or a core reset. The core also samples ``rrst_n``, and while it
+                             sees it low it takes the ring's request as low and its status
+                             acknowledge as high, so it starts no crossing from a ring whose
+                             reset has not yet acted.
 ============  =============  ==================================================================
 
 The two resets may be asserted and released in any order. While both are low

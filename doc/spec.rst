@@ -549,8 +549,9 @@ Clocks and resets
 
 ``clk`` runs the core at 1.0 GHz and ``rclk`` the ring at 100 MHz, with no
 phase relation. Each reset pin is sampled by a two-flop synchroniser of its
-own clock, and every other flop has a synchronous reset. In ``scan_mode`` the
-synchronisers are bypassed so that the tester drives the resets directly.
+own clock, ``rrst_n`` also by one of ``clk``, and every other flop has a
+synchronous reset. In ``scan_mode`` the synchronisers are bypassed so that the
+tester drives the resets directly.
 
 Core reset. While ``rst_n`` is low the core logic is held in reset from the
 third ``clk`` edge after it falls. ``s_axis_tready`` and ``m_axis_tvalid`` are
@@ -558,6 +559,7 @@ low, every count and frame is cleared, the configuration returns to its reset
 values, and the line memory, profile store and history hold no line. The ring
 keeps its chain and shadow. When the reset ends, the core asks the ring for the
 shadow, and ``s_axis_tready`` stays low until the shadow has been committed.
+If ``rrst_n`` is low then, the commit comes after the ring reset.
 ``rst_n`` must stay low for at least 8 ``clk`` cycles.
 
 Ring reset. While ``rrst_n`` is low the ring logic is held in reset from the
@@ -568,6 +570,15 @@ The core keeps its configuration and goes on. The ring's reset values reach
 the core only through a later ``ring_upd``, or a core reset. ``ring_en`` and
 ``ring_upd`` take effect from the third ``rclk`` edge after ``rrst_n`` rises.
 ``rrst_n`` must stay low for at least 4 ``rclk`` cycles.
+
+Until the ring reset has acted, the ring's flops hold their power-up values,
+and a core that leaves reset first must not take a request from them. The core
+therefore samples ``rrst_n`` through its own synchroniser, and while it sees it
+low it takes the ring's request as low and its status acknowledge as high,
+their reset values. A confirmation already under way still watches the request
+itself, so a ring reset abandons it only when the reset acts. Since ``rrst_n``
+rises only after the ring reset has acted, the core takes nothing from the ring
+that a reset has not set.
 
 Both resets may be asserted and released in any order.
 

@@ -40,6 +40,7 @@ module pdsc
   // clocks and resets
   logic rst;
   logic rrst;
+  logic ring_up;
   logic clk_comp;
   logic clk_rot;
   logic clk_lmem;
@@ -69,6 +70,7 @@ module pdsc
     .en_lane   (en_lane),
     .rst       (rst),
     .rrst      (rrst),
+    .ring_up   (ring_up),
     .clk_comp  (clk_comp),
     .clk_rot   (clk_rot),
     .clk_lmem  (clk_lmem),
@@ -140,6 +142,7 @@ module pdsc
   pdsc_cfg #(.N_LANES(N_LANES)) u_cfg (
     .clk            (clk),
     .rst            (rst),
+    .ring_up        (ring_up),
     .shadow         (ring_shadow),
     .req            (ring_req),
     .ack            (core_ack),

@@ -7,6 +7,7 @@ module pdsc_cfg
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 ring_up,
   input  logic [CFG_W-1:0]     shadow,
   input  logic                 req,
   output logic                 ack,
@@ -50,6 +51,8 @@ module pdsc_cfg
 
   logic             req_seen;
   logic             status_ack_seen;
+  logic             req_live;
+  logic             status_ack_live;
   logic [CFG_W-1:0] shadow_hold;
   logic [CFG_W-1:0] config_word;
   logic             confirm;
@@ -77,9 +80,15 @@ module pdsc_cfg
     .q   (status_ack_seen)
   );
 
+  // While the ring reset is low, see the ring's handshakes at their reset
+  // values, request low and acknowledge high, so that nothing the ring held
+  // before its reset acted can start a crossing.
+  assign req_live        = req_seen & ring_up;
+  assign status_ack_live = status_ack_seen | ~ring_up;
+
   // take the ring shadow
   always_ff @(posedge clk) begin
-    if (~ack & ~confirm & req_seen) begin
+    if (~ack & ~confirm & req_live) begin
       shadow_hold <= shadow;
     end
   end
@@ -87,7 +96,8 @@ module pdsc_cfg
   // The acknowledge comes out of reset high, so a ring crossing cut by the
   // reset is closed and the ring answers the pull with a fresh crossing. The
   // commit waits three cycles with the request still seen, which covers a
-  // ring reset that changed the shadow while it was being loaded.
+  // ring reset that changed the shadow while it was being loaded. The wait
+  // watches the request itself, so a ring reset abandons it when it acts.
   always_ff @(posedge clk) begin
     if (rst) begin
       ack           <= 1'b1;
@@ -97,7 +107,7 @@ module pdsc_cfg
       cfg_loaded    <= 1'b0;
       config_word   <= CFG_RESET;
     end else if (ack) begin
-      if (~req_seen) begin
+      if (~req_live) begin
         ack <= 1'b0;
       end
     end else if (confirm) begin
@@ -112,7 +122,7 @@ module pdsc_cfg
       end else begin
         confirm_count <= confirm_count + 2'd1;
       end
-    end else if (req_seen) begin
+    end else if (req_live) begin
       confirm       <= 1'b1;
       confirm_count <= 2'd0;
     end
@@ -188,7 +198,7 @@ module pdsc_cfg
 
   // snapshot the status for the ring
   always_ff @(posedge clk) begin
-    if (~status_req & ~status_ack_seen) begin
+    if (~status_req & ~status_ack_live) begin
       status <= {lines, timeouts, dropped, framing_errors, frames};
     end
   end
@@ -200,10 +210,10 @@ module pdsc_cfg
     if (rst) begin
       status_req <= 1'b1;
     end else if (status_req) begin
-      if (status_ack_seen) begin
+      if (status_ack_live) begin
         status_req <= 1'b0;
       end
-    end else if (~status_ack_seen) begin
+    end else if (~status_ack_live) begin
       status_req <= 1'b1;
     end
   end

@@ -17,6 +17,7 @@ module pdsc_clkrst #(
   input  logic [N_LANES-1:0] en_lane,
   output logic               rst,
   output logic               rrst,
+  output logic               ring_up,
   output logic               clk_comp,
   output logic               clk_rot,
   output logic               clk_lmem,
@@ -27,6 +28,7 @@ module pdsc_clkrst #(
 
   logic rst_n_sync;
   logic rrst_n_sync;
+  logic rrst_n_core;
 
   // synchronise the core reset
   pdsc_sync u_rst_sync (
@@ -44,9 +46,21 @@ module pdsc_clkrst #(
     .q   (rrst_n_sync)
   );
 
-  // bypass both synchronisers in test mode
-  assign rst  = scan_mode ? ~rst_n  : ~rst_n_sync;
-  assign rrst = scan_mode ? ~rrst_n : ~rrst_n_sync;
+  // Synchronise the ring reset to the core as well. Before the ring reset
+  // has acted its flops hold their power-up values, and rrst_n may rise only
+  // after it has acted, so the core takes the ring's handshakes only while
+  // it sees rrst_n high.
+  pdsc_sync u_ring_up_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (rrst_n),
+    .q   (rrst_n_core)
+  );
+
+  // bypass the synchronisers in test mode
+  assign rst     = scan_mode ? ~rst_n  : ~rst_n_sync;
+  assign rrst    = scan_mode ? ~rrst_n : ~rrst_n_sync;
+  assign ring_up = scan_mode ? rrst_n  : rrst_n_core;
 
   // gate the unit clocks
   pdsc_clkgate u_cg_comp (

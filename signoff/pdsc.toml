@@ -98,7 +98,7 @@ reason = "lockup latch where the last scan chain passes from the core clock to t
 scheme = "reset"
 from = ["rst_n", "rrst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each sampled by a two-flop synchroniser of its own clock"
+reason = "asynchronous reset pins, each sampled by a two-flop synchroniser of its own clock, and rrst_n also by one of clk"
 
 # request and acknowledge pairs between the ring and the core
 [[crossing]]

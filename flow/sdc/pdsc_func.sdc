@@ -81,8 +81,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # Hold does not apply to an asynchronous pin.
 set_false_path -hold -from [get_ports rst_n]
 
-# The ring reset is asynchronous at the pin and reaches only the first stage
-# of its synchroniser, so bound the wire to one core period and drop hold.
+# The ring reset is asynchronous at the pin and reaches only the first stages
+# of its synchronisers, one on rclk and one on clk, so bound the wire to one
+# core period and drop hold.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rrst_n]
 # Hold does not apply to an asynchronous pin.
 set_false_path -hold -from [get_ports rrst_n]
