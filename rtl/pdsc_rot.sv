@@ -150,12 +150,26 @@ module pdsc_rot
         rot_first[previous]    <= line_index;
         rot_start[previous]    <= line_stamp;
         rot_lines[previous]    <= LINE_W'(1);
-        rot_used[previous]     <= SECTORS'(1);
         rot_count[previous][0] <= LINE_W'(1);
       end else if (rot_valid[current]) begin
         rot_lines[current]                <= rot_lines[current] + 1'b1;
-        rot_used[current][record_sector]  <= 1'b1;
         rot_count[current][record_sector] <= record_count + 1'b1;
+      end
+    end
+  end
+
+  // The used bits are reset, so that a count is only ever read where it has
+  // been written, also by the logic that the mark's write shares with the
+  // increment.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rot_used[0] <= '0;
+      rot_used[1] <= '0;
+    end else if (state == RECORD) begin
+      if (line_mark) begin
+        rot_used[previous] <= SECTORS'(1);
+      end else if (rot_valid[current]) begin
+        rot_used[current][record_sector] <= 1'b1;
       end
     end
   end
