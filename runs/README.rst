@@ -19,6 +19,7 @@ cts_clones          clock tree, trial   -27.2       \-            -52.6 fast  no
 cts_slvt            clock tree          +3.5        0             -10.2 fast  not run     not run    28,347          ``cts_slvt.rst``
 route_first         global route        -75.2       -714.1        \-          0           \-          \-               ``route_first.rst``
 release_first       GDS, sign-off       -106.2      -482.9        -7.3 fast   0           330        94,821 cells    ``release_first.rst``
+synth_names         synthesis           \-          \-            \-          \-          \-         88,668 cells    ``synth_names.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

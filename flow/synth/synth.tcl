@@ -35,6 +35,18 @@ foreach lib [concat $tech(synth_libs) $macro_libs] {
 read_slang -j 8 --top $top {*}$parameters --keep-hierarchy --ignore-assertions {*}$files
 hierarchy -check -top $top
 
+# Map unpacked register arrays to flops before synth can reshape them.
+# Slang reads every such array as a memory, and the memory passes would
+# widen its words, drop constant bit lanes and move read registers onto the
+# address, so that the flops lose the names and bits of their RTL registers.
+yosys proc
+memory_collect
+memory_map
+
+# Read words past the end of an array as zero. memory_map leaves them
+# undriven where an array's size is not a power of two.
+setundef -undriven -zero
+
 # Keep every unit as its own module, so that equal registers of two lanes
 # are never merged and the cells can be counted per unit. Wrappers, the
 # synchronisers and the unit's own submodules are flattened into it.
@@ -44,8 +56,10 @@ foreach unit $units {
 }
 setattr -mod -set keep_hierarchy 1 $top
 
-# generic synthesis with parallel-prefix adders
-synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
+# Synthesise generically with parallel-prefix adders. State machines keep
+# their encoding, since a recoded one would give bits of a new meaning the
+# names of the old register's bits.
+synth -top $top -flatten -noabc -nofsm -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # Turn each synchronous reset into logic ahead of the flop. Where a register
