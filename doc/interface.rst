@@ -247,8 +247,9 @@ nothing moves. In ``scan_mode`` the reset synchronisers are bypassed.
 Scan
 ----
 
-The block has eight scan chains of 2,513 or 2,514 flops, ``scan_in[k]`` to
-``scan_out[k]``. Every scan flop has only an inverted output, so a chain with
+The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, whose
+lengths differ by one flop at most (2,581 or 2,582 cells on the current
+layout). Every scan flop has only an inverted output, so a chain with
 an odd number of flops inverts what passes through it. The last chain ends on
 the 322 ``rclk`` flops behind a lockup latch. The chain order of a layout is
 written beside it (``6_final_scan_chains.txt``).

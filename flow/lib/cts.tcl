@@ -130,6 +130,9 @@ foreach inst [$db_block getInsts] {
         continue
     }
     set enable [[$inst findITerm ENA] getNet]
+    if {$enable eq "NULL"} {
+        continue
+    }
     set driver [$enable getFirstOutput]
     if {$driver eq "NULL" || ![string match *_merged_and [[$driver getInst] getName]]} {
         continue
