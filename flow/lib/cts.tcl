@@ -125,34 +125,33 @@ flow_log "cts: split the large clock gates into $clones more clones"
 # placed beside it. Shared by a gate and its clones, one AND drove their
 # enables across the unit and took 120 ps on the worst enable path.
 set and_copies 0
-foreach inst [$db_block getInsts] {
-    if {[[$inst getMaster] getName] ni $tech(clock_gates)} {
+foreach and_gate [$db_block getInsts] {
+    set name [$and_gate getName]
+    if {![string match *_merged_and $name]} {
         continue
     }
-    set enable [[$inst findITerm ENA] getNet]
-    if {$enable eq "NULL"} {
-        continue
+    set owner [$db_block findInst [string range $name 0 end-[string length _merged_and]]]
+    if {$owner eq "NULL"} {
+        error "cts: no clock gate for $name"
     }
-    set driver [$enable getFirstOutput]
-    if {$driver eq "NULL" || ![string match *_merged_and [[$driver getInst] getName]]} {
-        continue
-    }
-    set and_gate [$driver getInst]
-    set gates [lmap iterm [$enable getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-    if {[lindex $gates 0] ne $inst} {
-        continue
-    }
-    lassign [$inst getLocation] x y
+    lassign [$owner getLocation] x y
     $and_gate setLocation $x $y
-    foreach clone [lrange $gates 1 end] {
-        set name "[$clone getName]_merged_and"
-        set copy [odb::dbInst_create $db_block [$and_gate getMaster] $name]
+    set enable [[$and_gate findITerm Y] getNet]
+    foreach iterm [$enable getITerms] {
+        set clone [$iterm getInst]
+        if {![$iterm isInputSignal] || $clone eq $owner} {
+            continue
+        }
+        set copy [odb::dbInst_create $db_block [$and_gate getMaster] "[$clone getName]_merged_and"]
+        if {$copy eq "NULL"} {
+            error "cts: cannot create the enable AND of [$clone getName]"
+        }
         foreach pin {A B} {
             [$copy findITerm $pin] connect [[$and_gate findITerm $pin] getNet]
         }
         set net [odb::dbNet_create $db_block "[$clone getName]_merged_enable"]
         [$copy findITerm Y] connect $net
-        [$clone findITerm ENA] disconnect
+        $iterm disconnect
         [$clone findITerm ENA] connect $net
         lassign [$clone getLocation] x y
         $copy setLocation $x $y
