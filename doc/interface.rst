@@ -241,7 +241,10 @@ Reset         Minimum low    Effect
                              reset has not yet acted.
 ============  =============  ==================================================================
 
-The two resets may be asserted and released in any order. While both are low
+``rrst_n`` must be low from power-up until ``rclk`` has run for at least 4
+cycles, because the core trusts the ring's handshakes whenever it sees
+``rrst_n`` high. After that, the two resets may be asserted and released in
+any order. While both are low
 nothing moves. In ``scan_mode`` the reset synchronisers are bypassed.
 
 Scan

@@ -252,8 +252,9 @@ free for the next line once the line 16 before it has been released.
 Writes pass through one FIFO of four words per bank. A write takes its bank
 in a cycle when no lane read is granted on that bank, or when its FIFO holds
 two words or more, in which case lane reads of that bank wait. The oldest
-word of each FIFO is held in a register of its own, so the bank's data and
-write address pins are driven straight from flops.
+word of each FIFO is held in a register of its own, so the bank's data pins
+are driven from flops and its address pins pass only the select between the
+write and the granted read.
 
 Raster and geometry
 -------------------
@@ -580,7 +581,8 @@ itself, so a ring reset abandons it only when the reset acts. Since ``rrst_n``
 rises only after the ring reset has acted, the core takes nothing from the ring
 that a reset has not set.
 
-Both resets may be asserted and released in any order.
+``rrst_n`` must be low from power-up until ``rclk`` has run for at least 4
+cycles. After that, both resets may be asserted and released in any order.
 
 Clock gating. Each unit other than the input, ring and configuration units
 has a root clock gate, enabled while the unit or the unit feeding it has work,
@@ -635,7 +637,9 @@ first level of the tree, so the tree is built to 320 ps including them. Each
 gate with more than 48 registers is cloned, one clone for each group of
 nearby registers, so that the tree after a gate has two levels or so, and
 each macro clock pin gets a buffer of its own beside it, fed from the input
-net of the nearest register leaf.
+net of the nearest register leaf. A buffer whose macro is clocked more than
+15 ps after the registers' mean is fed from one level higher up, never from
+above a clock gate.
 
 Port budgets. Input ports have 1,000 - 400 = 600 ps to their capture flop
 after the mean clock arrival, outputs 500 ps from their launch flop. Every

@@ -118,7 +118,9 @@ reason = "the shadow and the status word are held stable from before the request
 # strap of its net (VDD straps at x = 9.56 + 10.8k um, VSS at 4.16 + 10.8k
 # um), and its 16 um pad is fed at five points along the strap under it.
 # Starting the array at the west edge puts a VSS column 19 um from the strip
-# east of the last bank, whose clock buffers draw the most current.
+# east of the last bank, whose clock buffers draw the most current. The
+# array is the chip's, so the outer pads overhang the block's edges by up
+# to 5 um, and only the points over the block feed it.
 [power]
 sources.VDD = [
   ["M9", 41.96, 13.06], ["M9", 41.96, 17.06], ["M9", 41.96, 21.06], ["M9", 41.96, 25.06], ["M9", 41.96, 29.06],
