@@ -232,6 +232,64 @@ chains, the gating share and the clock budget showed no fault.
        settings go with the next change of the clock file.
      - None needed
 
+Write path, ring reset and clock-tree changes
+---------------------------------------------
+
+After the first whole sign-off run, the write FIFOs got a head register, the
+core started to qualify the ring's handshakes with the ring reset, the
+rotation unit's used bits got a reset, and the clock-tree stage started to
+move late macro taps and to copy the merged enable ANDs. These changes were
+read against the requirements and the specification in the same way. The
+head register was run beside the old FIFO for 400,000 random cycles with no
+mismatch at any of 220,967 bank writes (a mutant of it gave 129,582), and
+the ring-reset change was swept over 240 rounds of ring and core resets in
+four-state simulation with every word committed whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - A merged AND shared by a gate and its clones was copied from the
+       enable net's first load, which OpenDB lists newest first, so the copy
+       for the original gate took the original AND's name and the clock-tree
+       stage stopped.
+     - High
+     - The copies are made from each AND's own gate, and a failed copy stops
+       the stage with its name.
+     - Clock-tree stage of the clean-checkout run
+   * - R4-2
+     - With ``rrst_n`` high at power-up and ``rst_n`` pulsed first, the core
+       took a word from a ring that had never been reset (W8 = 1), and a
+       later ring reset left it in place until the next ``ring_upd``.
+     - Medium
+     - The specification requires ``rrst_n`` low from power-up for 4 ``rclk``
+       cycles. No logic can close it without a power-on reset.
+     - Not covered: the bench does not check its own power-up order
+   * - R4-3
+     - The specification said the banks' write address pins came straight
+       from flops, while they still pass the write and read select.
+     - Low
+     - The text says what is built.
+     - Reading
+   * - R4-4
+     - The outer bump columns overhang the block's edges by up to 5 um.
+     - Low
+     - The sign-off configuration states that the array is the chip's.
+     - IR check of the clean-checkout run
+   * - R4-5
+     - A ring that leaves reset long before the first core reset samples
+       the core's power-up acknowledge and pull, so its status copy can hold
+       a word that was never sent until the core reset has run.
+     - Low
+     - None. The ring recovers after the core reset.
+     - Not covered
+
 Status
 ------
 
