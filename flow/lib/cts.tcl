@@ -260,6 +260,10 @@ foreach tap $macro_taps {
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     for {set step 0} {$step < 3} {incr step} {
         set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
+        if {![dict exists $arrivals clk]} {
+            flow_log "cts: $pin_name shows no clk arrival after its move, left there"
+            break
+        }
         set latency [sta::time_sta_ui [dict get [dict get $arrivals clk] slow]]
         set input_net [[$buffer findITerm A] getNet]
         set driver [[$input_net getFirstOutput] getInst]
