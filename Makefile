@@ -110,8 +110,9 @@ $(BUILD)/5_1_eco.hash: FORCE $(BUILD)/5_route.odb
 $(BUILD)/5_1_eco.odb: $(BUILD)/5_1_eco.hash
 	$(STAGE) 5_1_eco flow/lib/eco.tcl
 
-# ECO=0 finishes from the routed block without the ECO round.
-ECO ?= 1
+# The block is finished from the routed database. ECO=1 puts the ECO round
+# in between, whose detailed route still stops on broken nets.
+ECO ?= 0
 FINISH_FROM := $(if $(filter 0,$(ECO)),5_route,5_1_eco)
 export FLOW_FINISH_FROM := $(FINISH_FROM)
 

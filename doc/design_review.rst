@@ -311,7 +311,11 @@ to 355.9 ps and 102.4 ps of skew, so DR7 and DR8 stay open
 most crowded place on the vertical layers, at 51% of M3 and 42% of M5,
 with no overflow (``runs/route_first.rst``).
 
-Still open: DR7 and the skew part of DR8 on the routed block, and DR10,
-whose four-state simulation now exists and fails (``signoff/pending``,
-four_state). R3-1 is fixed in the shift constraints from 147d561, after the
-first full run.
+On the block of the clean-checkout run at 843fe13 the measure gives 245.9 to
+365.4 ps and 119.6 ps of skew, and on the block of bcb66b2 227.6 to 334.6 ps
+and 106.9 ps, 77.7 ps over the registers alone (``runs/release_second.rst``,
+``runs/route_clean.rst``). DR7 and the skew part of DR8 stay open after these
+three trees. R3-1 is closed: on the block of 843fe13 the crossings check passes
+and no ring-to-core crossing is among the shift-mode hold misses. DR10 is covered by the four-state check, which passes
+in both reset orders on the synthesised netlist of 843fe13 after R4-2's
+ring-reset qualification and the reset of the rotation unit's used bits.

@@ -251,7 +251,7 @@ Scan
 ----
 
 The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, whose
-lengths differ by one flop at most (2,581 or 2,582 cells on the current
+lengths differ by one flop at most (2,578 or 2,579 flops on the current
 layout). Every scan flop has only an inverted output, so a chain with
 an odd number of flops inverts what passes through it. The last chain ends on
 the 322 ``rclk`` flops behind a lockup latch. The chain order of a layout is

@@ -20,6 +20,8 @@ cts_slvt            clock tree          +3.5        0             -10.2 fast  no
 route_first         global route        -75.2       -714.1        \-          0           \-          \-               ``route_first.rst``
 release_first       GDS, sign-off       -106.2      -482.9        -7.3 fast   0           330        94,821 cells    ``release_first.rst``
 synth_names         synthesis           \-          \-            \-          \-          \-         88,668 cells    ``synth_names.rst``
+route_clean         GDS, ECO=0          -2.6        -3.4          -1.5 fast   0           0          95,778 cells    ``route_clean.rst``
+release_second      GDS, sign-off       -18.7       -51.7         -9.6 fast   0           0          96,661 cells    ``release_second.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

@@ -8,50 +8,67 @@ A-scans themselves, and draws a W x W Cartesian raster of {variance,
 intensity} pixels onto a second AXI4-Stream. It is one flat block, `pdsc`, on
 ASAP7 at a 1.0 GHz core clock, with 12 SRAM macros and one interpolator lane.
 
-![Block after the clock tree](runs/pdsc_placed.png)
+![Finished block](runs/pdsc_final.png)
 
-The block after the clock tree, 271.6 x 182.5 um, drawn by
-`make picture PICTURE_STAGE=4_cts` with one colour per unit: compounding
-blue, rotation green, line memory purple, sequencer orange, lane red, output
-brown, tree and repair buffers grey, and the SRAM macros hatched.
+The finished block, 271.6 x 182.5 um, drawn by
+`make picture PICTURE_STAGE=6_final PICTURE_OUT=runs/pdsc_final.png` with one
+colour per unit: compounding blue, rotation green, line memory purple,
+sequencer orange, lane red, output brown, tree and repair buffers grey, and
+the SRAM macros hatched.
 
-The block is **not signed off**. The RTL, testbench, reference model,
-constraints and the flow to GDS exist, with scan in eight chains and a clock
-tree with one gate level. The clean-checkout run of `make signoff`
-(`runs/release_first.rst`) routed the block, streamed its GDS and started
-the sign-off run, which had not ended when this was written. The routed
-block misses setup by 106 ps, the clock budget by 6 ps of insertion and
-22 ps of skew, and has 330 router violations. The RTL is not frozen. Open
-items are listed in `signoff/pending`.
+The block is **not signed off**. The clean-checkout run of `make signoff` at
+843fe13 (`runs/release_second.rst`) routed the block with no router or DRC
+violation and ran the whole sign-off, which ended `SIGNOFF OPEN`: 23 checks
+pass, and four stay open on their pending rows. Setup misses by 18.7 ps on 7
+endpoints and hold by 9.6 ps on 4, 160 pins exceed the slew limit, and 169
+clock pins exceed 60 ps of clock slew. The rtl check, which could not pair 45
+registers that synthesis renamed, passes on the same block with them listed
+as retimed.
+The ECO round that should repair the first three stops in its detailed route,
+so the block is finished from the routed database. Open items are listed in
+`signoff/pending`.
 
-![Routed block](runs/pdsc_routed.png)
+**RTL freeze.** The RTL is frozen as of b85aa27, which is the RTL of the
+clean-checkout run at 843fe13. Its last changes each answer a report: the
+write FIFOs' head register the setup path into bank 3 (-106.2 ps,
+`runs/release_first.rst`), and the ring-reset qualification and the reset of
+the rotation unit's used bits the four-state check. The runs since call for
+no RTL change, and what remains open is layout work. At the 53%
+starting utilization in a 3:2 outline, the frozen RTL gives a die of
+271.62 x 182.52 um (49,576 um2) around a core of 267.30 x 178.20 um
+(47,633 um2, 53.3% utilization).
+
+![Routed GDS](runs/pdsc_routed.png)
 
 The routed GDS as KLayout draws it with the kit's layer colours
 (`make routed-picture`), the supply mesh on top.
 
 ## Targets
 
+Figures are from the clean-checkout run at 843fe13 (`runs/release_second.rst`)
+unless another run is named.
+
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at the slow corner | setup WNS -106.2 ps on the routed block (27 endpoints, bank 3 write path) | `runs/release_first.rst`, 0721ad7 |
-| Hold | met at the fast corner | -7.3 ps in func (23 endpoints, bank 1 data pins); shift -131.8 ps, constrained as a crossing since 147d561 | `runs/release_first.rst`, 0721ad7 |
-| Workload pixel duty | at least 90% | 97.7% | `make test` in the CI run of 147d561 |
-| Input stall inside an A-scan | 0 cycles | 0 | `make test` in the CI run of 147d561 |
-| Testbench | every run passes | 12 of 12, and the idle run | `make test` in the CI run of 147d561; idle run by hand at b895fe7 |
-| Coverage | 90% of lines and branches | 99.6% lines, 97.9% branches | `make test` in the CI run of 147d561 |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (five survivors change no output), 18 of 20 | `make test` in the CI run of 147d561 |
-| Size | about 50,000 instances (limit 100,000) | 87,602 cells synthesised, 94,821 routed, one lane | `runs/synth_first.rst`, `runs/release_first.rst` |
-| Starting utilization | 53% in a 3:2 outline | 52.8%, core 267.3 x 178.2 um | `runs/place_lvt.rst` |
-| SLVT share | at most 35% of instances | 6.7% on the routed block | `runs/release_first.rst` |
-| Clock insertion and skew | 350 ps and 80 ps | 253.5 to 355.9 ps, skew 102.4 ps on the routed block (slow, extracted); 344.2 ps and 78.4 ps estimated after the tree | `make clock-budget`, `runs/release_first.rst`, `runs/cts_slvt.rst` |
-| Flops behind clock gates | at least 90% | 99.4% | `make gating` on the placed block, `runs/flow_checks.rst` |
-| Scan | eight chains of every flop, shifted through | 2,513 or 2,514 flops a chain, shift simulation passes on the final netlist | `make scan-shift`, `runs/release_first.rst`, 0721ad7 |
-| Idle power | at most 15% of full load | 15.1% of the standard-cell power (5.795 of 38.327 mW), missed | `make idle-power`, `runs/release_first.rst` |
-| Static IR drop | at most 2% per rail | not judged yet: the sign-off run had not reached it | |
-| Routing | no violation | 330 router violations (315 RECT ONLY, all on clock-tree nets), no global overflow | `runs/release_first.rst`, `runs/route_first.rst` |
-| Four-state reset | no control output unknown after reset | fails (unknown ring state and X-pessimism, see `signoff/pending`) | `make fourstate` at b895fe7 |
-| Correlation | capacitance within 10%, slack within 20 ps RMS | capacitance -0.9% (met), slack 43.8 ps RMS (missed) | `make correlation`, `runs/release_first.rst` |
-| Stage margins | within 30 ps of the extracted WNS on three runs | one run: 57.6, 89.7 and 51.0 ps | `make stage-margins`, `runs/stage_margins.csv` |
+| Core clock | 1.0 GHz at the slow corner | setup WNS -18.7 ps on 7 endpoints (lane depth select to its capture flops) | `runs/release_second.rst`, 843fe13 |
+| Hold | met at the fast corner | -9.6 ps on 4 endpoints (scan inputs of the write FIFO), -0.5 ps on one at TT | `runs/release_second.rst`, 843fe13 |
+| Workload pixel duty | at least 90% | 97.7% | sign-off bench, 843fe13 |
+| Input stall inside an A-scan | 0 cycles | 0 | sign-off bench, 843fe13 |
+| Testbench | every run passes | 12 of 12 on the RTL and on both netlists, and the idle run | sign-off bench and gatesim, 843fe13 |
+| Coverage | 90% of lines and branches | passes | sign-off coverage, 843fe13 |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (four survivors change no output), 18 of 20 | sign-off mutants, 843fe13 |
+| Size | about 50,000 instances (limit 100,000) | 89,397 cells synthesised, 96,661 routed, one lane | `runs/release_second.rst` |
+| Starting utilization | 53% in a 3:2 outline | 53.3%, core 267.3 x 178.2 um | `runs/release_second.rst` |
+| SLVT share | at most 35% of instances | 6.8% on the routed block | `make vt`, 843fe13 |
+| Clock insertion and skew | 350 ps and 80 ps | 245.9 to 365.4 ps, skew 119.6 ps on the routed block (slow, extracted), missed after three trees; best 227.6 to 334.6 ps and 106.9 ps in `runs/route_clean.rst` | `make clock-budget`, 843fe13 |
+| Flops behind clock gates | at least 90% | 99.4% | `make gating`, 843fe13 |
+| Scan | eight chains of every flop, shifted through | 2,578 or 2,579 flops a chain, shift simulation passes on the final netlist | `make scan-shift`, 843fe13 |
+| Idle power | at most 15% of full load | 15.1% of the standard-cell power (6.111 of 40.556 mW), missed; 14.8% in `runs/route_clean.rst` | `make idle-power`, 843fe13 |
+| Static IR drop | at most 2% per rail | VDD 1.30%, VSS 1.17% | sign-off ir, 843fe13 |
+| Routing and DRC | no violation | 0 router violations, DRC clean on the sampled windows | sign-off routing and drc, 843fe13 |
+| Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, 843fe13 |
+| Correlation | capacitance within 10%, slack within 20 ps RMS | capacitance -1.4% (met), slack 41.1 ps RMS (missed) | `make correlation`, 843fe13 |
+| Stage margins | within 30 ps of the extracted WNS on three runs | 27.9, 4.1 and -4.8 ps in this run; of the last three runs, two miss | `make stage-margins`, `runs/stage_margins.csv` |
 
 ## Using it
 
@@ -75,8 +92,8 @@ of its inputs changes.
 command on it, and then the project's own checks of what the command does
 not measure: `gating`, `vt`, `fpcheck`, `scan-shift`, `clock-budget`,
 `correlation`, `stage-margins`, `idle-power` and `fourstate`. It takes
-hours. With `ECO=0` it finishes from the routed block without the ECO
-round. One detailed route needs about 40 GB, so run one at a time.
+hours. It finishes from the routed block; `ECO=1` adds the ECO round,
+whose detailed route still stops on broken nets. One detailed route needs about 40 GB, so run one at a time.
 
 ## Tools
 
