@@ -60,7 +60,7 @@ stage-margins      this run 27.9, 4.1 and -4.8 ps (within 30), but the
                    three runs recorded include two that miss
 idle-power         fail, 6.111 mW of standard cells in idle against
                    40.556 mW on the workload, 15.1%
-fourstate          FOUR_RESULT
+fourstate          pass in both reset orders (915 s)
 =================  ======================================================
 
 ECO round
