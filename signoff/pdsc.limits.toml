@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 50,000 instances, since synthesis settings alone move the count by half
+# planned instances with one lane; the size check allows 1.5 times this
 cells = 100000
 
 [limits]
@@ -73,3 +73,8 @@ min = 90.0
 [[goal]]
 figure = "bench_input_stall_cycles"
 max = 0
+
+# die outline at the 53% starting utilization in a 3:2 rectangle, fixed at RTL freeze (271.62 x 182.52 um)
+[[goal]]
+figure = "die_area_um2"
+max = 49577.0
