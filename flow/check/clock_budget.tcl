@@ -51,7 +51,7 @@ if {$routed} {
     set parasitics "extracted with rcx_patterns.rules ($spef)"
 } else {
     estimate_parasitics -placement
-    set parasitics "estimated from placement (block(rc,*), clocks on $block(clock_rc_layer))"
+    set parasitics "estimated from placement (block(rc,*), clocks with block(clock_rc))"
 }
 puts "clock_budget: $corner corner, parasitics $parasitics"
 

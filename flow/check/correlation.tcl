@@ -80,31 +80,53 @@ flow_read_libraries
 set_dont_use $tech(dont_use)
 flow_set_rc
 
-# estimated parasitics, with the constraints read on propagated clocks
-estimate_parasitics -placement
+# constraints on propagated clocks
 set ::clock_tree_built 1
 flow_read_sdc
 set scene [sta::cmd_scene]
-set estimated_cap {}
 set clock_nets {}
 dict for {name figures} $routed {
     set net [sta::find_net $name]
     if {$net eq "NULL" || $net eq ""} {
         fail "net $name of the database is not in the timing graph"
     }
-    dict set estimated_cap $name [$net wire_capacitance $scene max]
     foreach pin [get_pins -quiet -of_objects $net] {
         if {[$pin is_driver] && [sta::is_clock $pin]} {
             dict set clock_nets $name 1
         }
     }
 }
-set estimated_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set estimated_slack {}
-foreach pin [sta::endpoints] {
-    dict set estimated_slack [get_full_name $pin] [get_property $pin slack_max]
+
+# Note each net's wire capacitance and each endpoint's setup slack under
+# the parasitics that are loaded.
+proc record {kind} {
+    global routed scene estimated_cap estimated_slack estimated_wns
+    dict for {name figures} $routed {
+        dict set estimated_cap($kind) $name [[sta::find_net $name] wire_capacitance $scene max]
+    }
+    set estimated_wns($kind) [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set estimated_slack($kind) {}
+    foreach pin [sta::endpoints] {
+        dict set estimated_slack($kind) [get_full_name $pin] [get_property $pin slack_max]
+    }
+    puts [format "correlation: %s estimate, setup WNS %.1f ps over %d endpoints" $kind $estimated_wns($kind) [dict size $estimated_slack($kind)]]
 }
-puts [format "correlation: estimated setup WNS %.1f ps over %d endpoints" $estimated_wns [dict size $estimated_slack]]
+
+# estimate from placement, as placement and the clock tree see it
+estimate_parasitics -placement
+record placement
+
+# Estimate from a global route of the final placement, as the routing stage
+# sees it before detailed routing. This estimate uses the per-layer R and C
+# and the cut resistances, so it is the one that is judged.
+set_routing_layers -signal $block(signal_layers) -clock $block(clock_layers)
+foreach {layers adjustment} $block(route_adjustment) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_iterations 100 -allow_congestion
+estimate_parasitics -global_routing
+record global_route
+set judged global_route
 
 # annotate the extracted parasitics
 read_spef $spef
@@ -115,6 +137,7 @@ set extracted_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set signal_ratios {}
 set clock_ratios {}
 set groups {}
+set placement_ratios {}
 dict for {name figures} $routed {
     lassign $figures length dominant
     if {$length <= $min_length_um} {
@@ -124,12 +147,13 @@ dict for {name figures} $routed {
     if {$extracted <= 0} {
         fail "net $name is routed over [format %.1f $length] um but has no extracted capacitance"
     }
-    set ratio [expr {[dict get $estimated_cap $name] / $extracted - 1.0}]
+    set ratio [expr {[dict get $estimated_cap($judged) $name] / $extracted - 1.0}]
     if {[dict exists $clock_nets $name]} {
         lappend clock_ratios $ratio
         continue
     }
     lappend signal_ratios $ratio
+    lappend placement_ratios [expr {[dict get $estimated_cap(placement) $name] / $extracted - 1.0}]
     if {![dict exists $groups $dominant]} {
         dict set groups $dominant {ratios {} routed_um 0.0 extracted_f 0.0}
     }
@@ -158,34 +182,45 @@ set worst [lrange [lsort -real -index 1 $worst] 0 [expr {$endpoint_count - 1}]]
 if {[llength $worst] < $endpoint_count} {
     fail "only [llength $worst] setup endpoints found, $endpoint_count needed"
 }
-set squares 0.0
+proc slack_rms {kind} {
+    global worst estimated_slack
+    set squares 0.0
+    foreach entry $worst {
+        lassign $entry name extracted
+        if {![dict exists $estimated_slack($kind) $name]} {
+            fail "endpoint $name has no $kind slack"
+        }
+        set squares [expr {$squares + ([dict get $estimated_slack($kind) $name] - $extracted) ** 2}]
+    }
+    return [expr {sqrt($squares / [llength $worst])}]
+}
+set rms [slack_rms $judged]
+set placement_rms [slack_rms placement]
 set rows {}
 foreach entry $worst {
     lassign $entry name extracted
-    if {![dict exists $estimated_slack $name]} {
-        fail "endpoint $name has no estimated slack"
-    }
-    set estimated [dict get $estimated_slack $name]
-    set squares [expr {$squares + ($estimated - $extracted) ** 2}]
-    lappend rows [list $name $estimated $extracted]
+    lappend rows [list $name [dict get $estimated_slack($judged) $name] $extracted [dict get $estimated_slack(placement) $name]]
 }
-set rms [expr {sqrt($squares / [llength $worst])}]
 set mean_cap_pct [expr {100.0 * [mean $signal_ratios]}]
+set placement_cap_pct [expr {100.0 * [mean $placement_ratios]}]
 
 # report
 set report $flow(reports)/correlation.txt
 set channel [open $report w]
 puts $channel "Pre-route estimate against extracted parasitics, $stage at the $corner corner"
-puts $channel "Written by flow/check/correlation.tcl. The estimate is estimate_parasitics -placement with block(rc,*)"
-puts $channel "of flow/pdsc/setup.tcl. The extraction is extract_parasitics with rcx_patterns.rules ($spef)."
+puts $channel "Written by flow/check/correlation.tcl. The judged estimate is estimate_parasitics -global_routing"
+puts $channel "after a global route of the final placement, with block(rc,*) and block(via_resistance) of"
+puts $channel "flow/pdsc/setup.tcl. The placement estimate (block(signal_rc), block(clock_rc)) is shown beside it."
+puts $channel "The extraction is extract_parasitics with rcx_patterns.rules ($spef)."
 puts $channel ""
-puts $channel [format "estimated setup WNS %.1f ps" $estimated_wns]
+puts $channel [format "global-route estimate setup WNS %.1f ps" $estimated_wns(global_route)]
+puts $channel [format "placement estimate setup WNS %.1f ps" $estimated_wns(placement)]
 puts $channel [format "extracted setup WNS %.1f ps" $extracted_wns]
 puts $channel ""
-puts $channel "Wire capacitance, estimated / extracted - 1, over nets routed longer than $min_length_um um."
-puts $channel "Signal nets are grouped by the layer that carries most of their length. The extracted"
-puts $channel "capacitance per um of a group includes its vias and coupling, and compares with block(rc,LAYER)."
-puts $channel "Signal wires are estimated on the mean of $block(signal_rc_layers), clock wires on $block(clock_rc_layer)."
+puts $channel "Wire capacitance of the global-route estimate, estimated / extracted - 1, over nets routed"
+puts $channel "longer than $min_length_um um. Signal nets are grouped by the layer that carries most of their"
+puts $channel "length. The extracted capacitance per um of a group includes its vias and coupling, and"
+puts $channel "compares with block(rc,LAYER)."
 puts $channel [format "%-8s %8s %10s %16s %16s" nets count "mean (%)" "extracted fF/um" "block(rc) fF/um"]
 foreach layer [lsort [dict keys $groups]] {
     dict with groups $layer {
@@ -197,13 +232,15 @@ puts $channel [format "%-8s %8d %10.1f   limit +-%.0f%%" signal [llength $signal
 if {[llength $clock_ratios]} {
     puts $channel [format "%-8s %8d %10.1f   not judged" clock [llength $clock_ratios] [expr {100.0 * [mean $clock_ratios]}]]
 }
+puts $channel [format "%-8s %8d %10.1f   placement estimate, not judged" signal [llength $placement_ratios] $placement_cap_pct]
 puts $channel ""
 puts $channel [format "Setup slack at the %d worst endpoints by extracted slack, in ps" $endpoint_count]
-puts $channel [format "RMS of estimated - extracted %.1f ps, limit %.0f ps" $rms $slack_limit_ps]
-puts $channel [format "%10s %10s %8s  %s" estimated extracted delta endpoint]
+puts $channel [format "RMS of global-route estimate - extracted %.1f ps, limit %.0f ps" $rms $slack_limit_ps]
+puts $channel [format "RMS of placement estimate - extracted %.1f ps, not judged" $placement_rms]
+puts $channel [format "%10s %10s %8s %10s  %s" "global" extracted delta placement endpoint]
 foreach row [lrange $rows 0 19] {
-    lassign $row name estimated extracted
-    puts $channel [format "%10.1f %10.1f %8.1f  %s" $estimated $extracted [expr {$estimated - $extracted}] $name]
+    lassign $row name estimated extracted placement
+    puts $channel [format "%10.1f %10.1f %8.1f %10.1f  %s" $estimated $extracted [expr {$estimated - $extracted}] $placement $name]
 }
 
 # verdict
@@ -214,8 +251,8 @@ if {abs($mean_cap_pct) > $cap_limit_pct} {
 if {$rms > $slack_limit_ps} {
     lappend problems [format "slack RMS %.1f ps exceeds %.0f ps" $rms $slack_limit_ps]
 }
-set summary [format "capacitance %+.1f%% over %d nets, slack RMS %.1f ps over %d endpoints, extracted setup WNS %.1f ps" \
-    $mean_cap_pct [llength $signal_ratios] $rms $endpoint_count $extracted_wns]
+set summary [format "capacitance %+.1f%% over %d nets, slack RMS %.1f ps over %d endpoints (placement estimate %+.1f%%, %.1f ps), extracted setup WNS %.1f ps" \
+    $mean_cap_pct [llength $signal_ratios] $rms $endpoint_count $placement_cap_pct $placement_rms $extracted_wns]
 if {[llength $problems]} {
     set verdict "FAIL [join $problems {; }] ($summary)"
 } else {

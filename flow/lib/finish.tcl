@@ -5,16 +5,7 @@ set ::clock_tree_built 1
 flow_open $::env(FLOW_FINISH_FROM)
 set db_block [ord::get_db_block]
 
-# Rename every net that shares its name with a cell, such as the nets of
-# cloned clock gates, because Verilog keeps both in one name space.
-set renamed 0
-foreach net [$db_block getNets] {
-    if {[$db_block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-flow_log "6_final: renamed $renamed nets that shared a cell's name"
+flow_rename_clashing_nets 6_final
 
 # Write the chain order of this database, traced from each scan input
 # through buffers, scan inputs and the lockup latch, because a rerun of an

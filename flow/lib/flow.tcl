@@ -65,8 +65,8 @@ proc flow_set_rc {} {
     foreach via [dict keys $block(via_resistance)] {
         set_layer_rc -via $via -resistance [dict get $block(via_resistance) $via]
     }
-    set_wire_rc -signal -layers $block(signal_rc_layers)
-    set_wire_rc -clock -layer $block(clock_rc_layer)
+    set_wire_rc -signal -resistance [lindex $block(signal_rc) 0] -capacitance [lindex $block(signal_rc) 1]
+    set_wire_rc -clock -resistance [lindex $block(clock_rc) 0] -capacitance [lindex $block(clock_rc) 1]
 }
 
 # open the database of the stage before
@@ -81,6 +81,21 @@ proc flow_open {name} {
     set_dont_use $::tech(dont_use)
     flow_read_sdc
     flow_set_rc
+}
+
+# Rename every net that shares its name with a cell, such as the nets of
+# cloned clock gates. Verilog keeps both in one name space, and a SPEF
+# reader takes such a net's internal nodes for pins of the cell.
+proc flow_rename_clashing_nets {stage} {
+    set db_block [ord::get_db_block]
+    set renamed 0
+    foreach net [$db_block getNets] {
+        if {[$db_block findInst [$net getName]] ne "NULL"} {
+            $net rename "[$net getName]_net"
+            incr renamed
+        }
+    }
+    flow_log "$stage: renamed $renamed nets that shared a cell's name"
 }
 
 proc flow_save {name} {

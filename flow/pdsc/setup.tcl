@@ -11,39 +11,48 @@ set block(macros) [dict create \
     fakeram_256x128 [dict create lef $tech(kit)/lef/fakeram_256x128.lef lib $tech(kit)/lib/NLDM/fakeram_256x128.lib] \
     fakeregfile_128x64 [dict create lef $tech(kit)/lef/fakeregfile_128x64.lef lib $tech(kit)/lib/NLDM/fakeregfile_128x64.lib]]
 
-# Pre-route parasitics per layer, resistance in kohm/um and capacitance in
-# fF/um. M2 to M7 start from the kit's correlated values (setRC.tcl). M8 and
-# M9 carry only supply straps and take the resistance of the kit's extraction
-# rules (rcx_patterns.rules), since setRC.tcl gives them none and the power
-# grid analysis stops without it. The correlation of this block against
-# extracted parasitics is still to be measured.
+# Pre-route parasitics, resistance in kohm/um and capacitance in fF/um,
+# fitted by make rc-fit to the extraction (SS) of the routed block of
+# 843fe13 (runs/correlation_fit.rst). Each layer's values come from a
+# least-squares fit of every net's extracted wire resistance and
+# capacitance on its routed length per layer, over 22,700 signal nets
+# longer than 5 um, with the cut resistances below taken out first. M8 and
+# M9 carry only supply straps and take the extraction rules' resistance,
+# which the power grid analysis needs.
 set block(rc_layers) {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set block(rc,M1) {7.04175e-02 1.0e-10}
-set block(rc,M2) {4.62311e-02 1.84542e-01}
-set block(rc,M3) {3.63251e-02 1.53955e-01}
-set block(rc,M4) {2.03083e-02 1.89434e-01}
-set block(rc,M5) {1.93005e-02 1.71593e-01}
-set block(rc,M6) {1.18619e-02 1.76146e-01}
-set block(rc,M7) {1.25311e-02 1.47030e-01}
+set block(rc,M2) {3.086e-02 1.704e-01}
+set block(rc,M3) {3.189e-02 1.612e-01}
+set block(rc,M4) {1.823e-02 1.813e-01}
+set block(rc,M5) {1.900e-02 1.716e-01}
+set block(rc,M6) {1.191e-02 1.661e-01}
+set block(rc,M7) {1.255e-02 1.987e-01}
 set block(rc,M8) {8.44656e-03 1.47030e-01}
 set block(rc,M9) {8.89465e-03 1.47030e-01}
+# cut resistances of the sign-off extraction
 set block(via_resistance) {V1 1.72e-02 V2 1.72e-02 V3 1.72e-02 V4 1.18e-02 V5 1.18e-02 V6 8.20e-03 V7 8.20e-03 V8 6.30e-03}
 
-# Estimate signal wires as a mix of the lower layers and the clock on M5,
-# where the tree will run, instead of the kit's 51 ohm/um for clocks.
-set block(signal_rc_layers) {M2 M3 M4 M5}
-set block(clock_rc_layer) M5
+# Placement estimates a net by its Steiner length alone, with no vias and no
+# detour. Per um of that length, the routed signal nets over 20 um have
+# 41.7 ohm (42% of it in cuts, over 1.125 um of route) and 0.192 fF, and
+# the clock nets 34.5 ohm and 0.144 fF, against 30.5 ohm and 0.175 fF of the
+# mean of M2 to M5 before the fit.
+set block(signal_rc) {4.17e-02 1.920e-01}
+set block(clock_rc) {3.45e-02 1.437e-01}
 
 # Stage margins in ps, the amount by which a stage's setup or hold slack is
-# expected to exceed the extracted one. Placement sees ideal clocks, so its
-# margin covers the skew that the tree will add (within the 80 ps budget) and
-# the detour of routed wires. Clock tree synthesis still lacks routing. After
-# detailed routing, setup on this kit came out better than at global route,
-# and hold 4 to 6 ps worse than alone, by the notes of the sign-off tool for
-# ASAP7. Every value is a starting value until three full runs measure it.
+# expected to exceed the extracted one, used as each stage's repair target.
+# Placement sees ideal clocks and no repair after it, so its margin covers
+# the skew that the tree will add. The clock tree is timed on the placement
+# estimate, which is 19 ps optimistic on register paths of the block of
+# 843fe13 (runs/correlation_fit.rst). The global-route estimate is within
+# 6 ps of the extraction on average there, so routing repairs to a small
+# positive setup slack and leaves the rest to the ECO round, which repairs
+# on the extraction itself. Hold missed by 9.6 ps at FF after a routing
+# margin of 6 ps, so that margin is 10.
 set block(margin,place) {setup 40 hold 0}
 set block(margin,cts) {setup 20 hold 10}
-set block(margin,route) {setup -20 hold 6}
+set block(margin,route) {setup 5 hold 10}
 
 # floorplan targets
 set block(utilization) 0.53
