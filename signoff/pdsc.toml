@@ -82,12 +82,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched after it, and the clock gates' test pins join scan_en there"
 
-# registers whose flops synthesis renames or trims
-[[retimed]]
-registers = ["u_seq.u_walk.late_min", "u_seq.u_walk.d1_last", "u_seq.u_walk.d2_last", "u_seq.u_walk.group_last",
-             "u_seq.u_walk.launch_last_element", "u_seq.u_walk.u_cordic.y_q", "g_lane[0].u_lane.u_cordic.y_q"]
-reason = "Yosys names the low flops of late_min after the net they drive (late_lo), and drops the constant bits of the last-element registers and of the CORDIC's last y stages"
-
 [[allow]]
 what = "constant_output"
 names = ["m_axis_tuser[22]", "m_axis_tuser[23]"]

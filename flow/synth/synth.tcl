@@ -45,7 +45,11 @@ memory_map
 
 # Read words past the end of an array as zero. memory_map leaves them
 # undriven where an array's size is not a power of two.
-setundef -undriven -zero
+# Also start every flop at zero, as the sign-off's RTL check does for a
+# register without reset. With an undefined start, opt_dff removes a bit
+# that only ever loads a one behind an enable (the low bits of the last
+# element, the top bit of late_min), and the check then finds no flop for it.
+setundef -undriven -init -zero
 
 # Keep every unit as its own module, so that equal registers of two lanes
 # are never merged and the cells can be counted per unit. Wrappers, the
@@ -60,6 +64,12 @@ setattr -mod -set keep_hierarchy 1 $top
 # their encoding, since a recoded one would give bits of a new meaning the
 # names of the old register's bits.
 synth -top $top -flatten -noabc -nofsm -extra-map +/choices/kogge-stone.v
+
+# Clear the start value of flops without an enable again. A bit that every
+# clock or every reset loads with the same constant is then removed as
+# before, and the check finds it constant after reset.
+select -set plain {t:$_DFF_P_} {t:$_SDFF_*}
+setattr -unset init @plain {%co:+[Q]}
 opt -purge
 
 # Turn each synchronous reset into logic ahead of the flop. Where a register
