@@ -110,9 +110,9 @@ $(BUILD)/5_1_eco.hash: FORCE $(BUILD)/5_route.odb
 $(BUILD)/5_1_eco.odb: $(BUILD)/5_1_eco.hash
 	$(STAGE) 5_1_eco flow/lib/eco.tcl
 
-# The block is finished from the routed database. ECO=1 puts the ECO round
-# in between, whose detailed route still stops on broken nets.
-ECO ?= 0
+# The ECO round repairs the routed block on its own extraction. ECO=0
+# finishes the block from the routed database instead.
+ECO ?= 1
 FINISH_FROM := $(if $(filter 0,$(ECO)),5_route,5_1_eco)
 export FLOW_FINISH_FROM := $(FINISH_FROM)
 
@@ -130,6 +130,48 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/lib/gds.tcl
 
 clean-flow:
 	rm -rf $(BUILD) $(TECH)
+
+# ---------------------------------------------------------------------------
+# Hand-off views of the finished block
+# ---------------------------------------------------------------------------
+
+.PHONY: handoff
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF)/$(BLOCK)_%.sdc)
+HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF)/$(BLOCK)_%.lib)
+
+handoff: $(HANDOFF)/$(BLOCK).gds $(HANDOFF)/$(BLOCK).spef $(HANDOFF_SDC) $(HANDOFF_LIBS)
+	@ls -l $(HANDOFF)
+
+$(BUILD)/handoff_gds.hash: FORCE $(BUILD)/6_final.gds
+	@$(HASH) $@ $(BUILD)/6_final.gds
+
+$(HANDOFF)/$(BLOCK).gds: $(BUILD)/handoff_gds.hash
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/6_final.gds $@
+
+# the abstract, both netlists and the SPEF
+$(BUILD)/handoff.hash: FORCE $(BUILD)/6_final.odb
+	@$(HASH) $@ $(BUILD)/6_final.odb flow/lib/handoff.tcl $(FLOW_COMMON)
+
+$(HANDOFF)/$(BLOCK).spef: $(BUILD)/handoff.hash
+	$(STAGE) handoff flow/lib/handoff.tcl
+
+# the constraints, one session per mode
+$(HANDOFF_MODES:%=$(BUILD)/handoff_sdc_%.hash): $(BUILD)/handoff_sdc_%.hash: FORCE $(HANDOFF)/$(BLOCK).spef
+	@$(HASH) $@ $(BUILD)/6_final.odb $(HANDOFF)/$(BLOCK).spef flow/lib/handoff_sdc.tcl flow/sdc/$(BLOCK)_$*.sdc $(FLOW_COMMON)
+
+$(HANDOFF_SDC): $(HANDOFF)/$(BLOCK)_%.sdc: $(BUILD)/handoff_sdc_%.hash
+	HANDOFF_MODE=$* $(STAGE) handoff_$* flow/lib/handoff_sdc.tcl
+
+# the timing models of functional mode, one session per corner
+$(HANDOFF_CORNERS:%=$(BUILD)/handoff_lib_%.hash): $(BUILD)/handoff_lib_%.hash: FORCE $(HANDOFF)/$(BLOCK)_func.sdc
+	@$(HASH) $@ $(BUILD)/6_final.odb $(HANDOFF)/$(BLOCK).spef $(HANDOFF)/$(BLOCK)_func.sdc flow/lib/handoff_model.tcl $(FLOW_COMMON) -- CORNER=$*
+
+$(HANDOFF_LIBS): $(HANDOFF)/$(BLOCK)_%.lib: $(BUILD)/handoff_lib_%.hash
+	HANDOFF_CORNER=$* $(STAGE) handoff_$* flow/lib/handoff_model.tcl
 
 # ---------------------------------------------------------------------------
 # Checks of the flow
@@ -206,7 +248,7 @@ vt: $(BUILD)/$(CHECK_STAGE).odb
 # target fails at the end if any failed.
 # ---------------------------------------------------------------------------
 
-.PHONY: routed-picture signoff signoff-run idle-power scan-shift scan-shift-selftest fourstate fourstate-selftest correlation clock-budget stage-margins stage-margins-check
+.PHONY: rc-fit routed-picture signoff signoff-run idle-power scan-shift scan-shift-selftest fourstate fourstate-selftest correlation clock-budget stage-margins stage-margins-check
 SIGNOFF_OUT := build/signoff/$(BLOCK)
 OWN_CHECKS := gating vt fpcheck scan-shift clock-budget correlation stage-margins idle-power fourstate
 
@@ -229,6 +271,11 @@ clock-budget: $(BUILD)/$(CLOCK_STAGE).odb
 	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=fast $(STAGE) clock_budget_fast flow/check/clock_budget.tcl
 	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=slow $(STAGE) clock_budget_slow flow/check/clock_budget.tcl
 	@grep -E '^clock_budget' $(BUILD)/logs/clock_budget_fast.log $(BUILD)/logs/clock_budget_slow.log
+
+# wire R and C of the final block, fitted to its extraction
+rc-fit: $(BUILD)/6_final.odb
+	$(STAGE) rc_fit flow/check/rc_fit_nets.tcl
+	python3 flow/check/rc_fit.py $(BUILD)/reports/rc_fit_nets.txt $(BUILD)/reports/rc_fit.spef flow/$(BLOCK)/setup.tcl
 
 # record one full run (after correlation), then judge the last three
 stage-margins: correlation
@@ -254,12 +301,23 @@ idle-power:
 	signoff run signoff/$(BLOCK)_idle.toml --only power --out build/signoff/$(BLOCK)_idle 2>&1 | tee build/signoff-$(BLOCK)_idle.log
 	python3 flow/check/idle_power.py $(SIGNOFF_OUT)/report.json build/signoff/$(BLOCK)_idle/report.json 15
 
+# The own checks run beside the sign-off command, all but idle-power, which
+# reads the command's power report.
+AFTER_SIGNOFF := idle-power
+BESIDE_SIGNOFF := $(filter-out $(AFTER_SIGNOFF),$(OWN_CHECKS))
 signoff: gds
 	@status=0; \
+	( beside=0; \
+	  for check in $(BESIDE_SIGNOFF); do \
+	    echo "signoff: own check $$check"; \
+	    $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final FPCHECK_STAGE=6_final || { echo "signoff: own check $$check failed"; beside=1; }; \
+	  done > build/signoff-own-checks.log 2>&1; exit $$beside ) & checks=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(AFTER_SIGNOFF); do \
 	    echo "signoff: own check $$check"; \
 	    $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final FPCHECK_STAGE=6_final || { echo "signoff: own check $$check failed"; status=1; }; \
 	done; \
+	wait $$checks || status=1; \
+	grep -E '^signoff: own check|^(gating|vt|fpcheck|scan_shift|clock_budget|correlation|stage_margins|fourstate):' build/signoff-own-checks.log || true; \
 	tail -1 build/signoff-$(BLOCK).log; \
 	exit $$status
