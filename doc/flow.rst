@@ -1,0 +1,195 @@
+Pohang-DSC flow library
+=======================
+
+The physical flow is a set of Tcl scripts on OpenROAD, run stage by stage by
+make. Its library does the work of every stage and is shared by every block.
+A block adds its settings, its floorplan, its constraints and its sign-off
+configuration. ``pdsc`` is the first block built on it, and later
+blocks start from the library as it stands here.
+
+What a block writes
+-------------------
+
+Below, BLOCK is the block's name, set by ``BLOCK`` in the Makefile.
+
+==============================  ===============================================================
+File                            Contents
+==============================  ===============================================================
+``flow/BLOCK/setup.tcl``        The ``block(...)`` settings of every stage (see Settings)
+``flow/BLOCK/floorplan.tcl``    Core size, macro placement, taps, pin regions and the supply
+                                grid, sourced by the floorplan stage
+``flow/BLOCK/clock.tcl``        The ``clock(...)`` settings: tree buffers and root buffer,
+                                macro clock pins and their count, the late-tap limit, the
+                                non-default rule, registers per clock gate, leaf diameter
+``flow/BLOCK/eco.tcl``          ``eco(setup_margin)`` and ``eco(hold_margin)`` in ps
+``flow/sdc/BLOCK_func.sdc``     Functional mode
+``flow/sdc/BLOCK_shift.sdc``    Scan shift
+``flow/sdc/BLOCK_flow.sdc``     The mode that the flow times, named in ``block(sdc)``
+``design.json``                 Top, RTL files, clocks, resets, testbench and macros
+``signoff/BLOCK.toml``          Sign-off configuration, with its locked limits and the
+                                ``signoff/pending`` list beside it
+==============================  ===============================================================
+
+The floorplan script runs after the library has read the netlist, the
+libraries and the constraints. It can use the library's helpers
+``fp_snap``, ``fp_find_macro``, ``fp_place_macro`` and ``fp_soft_blockage``.
+Each SDC must be sourced, not read, because its port delays are set through
+the sign-off's ``at_mean_arrival`` and follow the tree once
+``::clock_tree_built`` is set.
+
+What the library gives
+----------------------
+
+Every OpenROAD stage opens the database of the stage before, writes its
+own, and logs to ``build/BLOCK/logs/STAGE.log``. ``flow/lib/run_stage.sh`` runs
+OpenROAD on a stage script, prints the lines that begin with ``flow:``
+and the peak memory, and fails the stage when a constraint names an object
+that does not exist, which OpenSTA reports only as a warning.
+
+================  ===============================  ===============================
+Target            Script                           Result in ``build/BLOCK/``
+================  ===============================  ===============================
+``tech``          ``flow/tech/make_tech.tcl``      ``build/tech/platform.tcl``
+``synth``         ``flow/synth/synth.tcl``         ``synth.v``
+``floorplan``     ``flow/lib/floorplan.tcl``       ``1_floorplan.odb``
+``scan``          ``flow/lib/scan.tcl``            ``2_scan.odb``
+``global_place``  ``flow/lib/global_place.tcl``    ``3_1_global_place.odb``
+``place``         ``flow/lib/place.tcl``           ``3_place.odb``
+``cts``           ``flow/lib/cts.tcl``             ``4_cts.odb``
+``route``         ``flow/lib/route.tcl``           ``5_route.odb``
+``eco``           ``flow/lib/eco.tcl``             ``5_1_eco.odb``
+``finish``        ``flow/lib/finish.tcl``          ``6_final.odb``, DEF, SPEF,
+                                                   netlist, SDC, LEF, chain order
+``gds``           ``flow/lib/gds.tcl``             ``6_final.gds``
+``signoff``       the sign-off command and the     ``build/signoff/BLOCK/``
+                  own checks
+``handoff``       ``flow/lib/handoff*.tcl``        ``handoff/``
+================  ===============================  ===============================
+
+The scan stage swaps every flop for its scan twin, ties each clock gate's
+test pin to ``scan_en`` and merges the gates that synthesis inferred with
+their root gates. Global placement stitches the chains by location
+(``flow/lib/stitch.tcl``) and stops when the constraints leave an endpoint
+or a clock open. The clock-tree stage stitches them again by clock leaf.
+``ECO=0`` finishes the block from the routed database without the ECO round.
+
+The technology set-up is built from the installed ASAP7 kit at every build,
+so no kit file is copied into the repository. It checks every list against
+the kit's Liberty and LEF files and stops before it writes anything if one
+fails. The lists go into ``build/tech/platform.tcl`` as ``tech(...)``
+entries, and most of them also into files of their own in
+``build/tech/cells/``.
+
+====================  ==========================================================================
+List                  Cells
+====================  ==========================================================================
+``dont_use``          The kit's own list (hold buffers, scan flops and clock gates excepted),
+                      ``DFFHQx4`` (no scan twin), flops with asynchronous set or reset,
+                      falling-edge registers, latches and the ``ICG*DC`` clock gates
+``synth_dont_use``    ``dont_use`` and every ``SDF*``, ``ICG*``, ``CKINVDC*``, ``TIE*`` and
+                      ``HB*`` cell
+``cts_buffers``       ``BUFx4``, ``BUFx8``, ``BUFx12`` and ``BUFx16f``, LVT
+``cts_root``          ``BUFx16f``, LVT
+``cts_inverters``     ``CKINVDCx8``, ``CKINVDCx12`` and ``CKINVDCx16``, LVT
+``clock_gates``       Every integrated clock gate of the LVT library that is not barred
+``hold``              ``HB1xp67`` to ``HB4xp67`` and ``BUFx2``, RVT
+``tie``               ``TIEHIx1`` and ``TIELOx1``, LVT
+``tap``               ``TAPCELL``, LVT
+``fill``              ``FILLERxp5``, ``FILLER`` and ``DECAPx1``, ``x2``, ``x4``, ``x6``, ``x10``,
+                      LVT, placed by the stages in the flavour of each row
+``lockup``            ``DLLx1``, LVT, the lockup latch between the chains of two clocks
+``scan_map``          Every usable ``DFFHQN`` flop paired with its ``SDFH`` twin
+``vt,LVT``,           The usable cells of each flavour
+``vt,RVT``,
+``vt,SLVT``
+====================  ==========================================================================
+
+It also sets the signal layers (M2 to M7), the clock layers (M4 to M7) and
+the supply layers (M8 and M9), copies the kit's tracks for M1 and the signal
+layers, and copies the slow Liberty files for synthesis. On the installed kit
+it bars 240 cells, pairs 18 flops with their scan twins and leaves 122
+usable cells in each flavour (``runs/flow_checks.rst``). Note that no library
+stage reads the ``hold``, ``cts_inverters`` or flavour lists at present, and
+hold repair chooses its own buffers among the cells that are not barred.
+
+The checks measure what the sign-off does not:
+
+=======================  ============================================================
+Target                   Measure
+=======================  ============================================================
+``ci-flow``              The flow through global placement without timing
+``fpcheck``              Floorplan, pin, layer, bump and scan-chain rules on a placed
+                         or routed database
+``gating``               Share of flops behind clock gates
+``vt``                   SLVT share of the instances
+``scan-shift``           Shift simulation through every chain of the final netlist
+``clock-budget``         Insertion delay and skew, one session per corner
+``correlation``          Pre-route estimate against the extraction
+``rc-fit``               Wire R and C per layer fitted to the extraction
+``stage-margins``        Each stage's setup slack against the extracted one
+``idle-power``           Standard-cell power in idle against the workload's
+``fourstate``            Unknown control outputs after reset, in a four-state
+                         simulation of the synthesised netlist
+=======================  ============================================================
+
+``make signoff`` builds the block to GDS and runs the sign-off command and
+these checks on it.
+
+How a stage reruns
+------------------
+
+Each stage has a stamp, ``build/BLOCK/STAGE.hash``, which make brings up to
+date on every call. ``flow/lib/hash.sh`` hashes the contents of the stage's
+inputs (the database before it, its scripts, the block's settings, the
+platform and the constraints) and the settings passed after ``--``, and it
+rewrites the stamp only when the hash changed. A stage therefore reruns when
+the content of an input changes, never because a file was touched. The
+technology set-up runs every time, but an unchanged platform reruns nothing.
+The GDS step is the exception and follows file dates.
+
+Settings
+--------
+
+A block sets these keys of ``block(...)`` in its ``setup.tcl``, arranged by
+stage:
+
+=================  ==========================================================================
+Stage              Settings
+=================  ==========================================================================
+Every stage        ``top``, ``corners``, ``sdc``, ``macros`` (LEF and Liberty of each),
+                   ``async_inputs`` (inputs bounded by ``set_max_delay`` alone)
+Parasitics         ``rc_layers`` and ``rc,LAYER`` per layer, ``via_resistance``, and the
+                   placement estimate per um of Steiner length in ``signal_rc`` and
+                   ``clock_rc``. ``make rc-fit`` fits them to the extraction of the
+                   final block and prints them for the block's ``setup.tcl``.
+Stage margins      ``margin,place``, ``margin,cts`` and ``margin,route``, setup and hold in
+                   ps. The clock-tree and routing stages repair to them, and
+                   ``make stage-margins`` judges all three against the extraction.
+Floorplan          ``utilization``, ``aspect``, ``die_margin``, ``macro_halo``, ``channel``
+                   (the gap between facing macro pin edges), ``tap_distance``
+Placement          ``place_density``
+Scan               ``gate_merge_and``, ``scan_chains``, ``scan_clocks``, ``scan_in`` and
+                   ``scan_out`` (port name patterns), ``sync_first_stage``, ``scan_band``
+Routing            ``signal_layers``, ``clock_layers``, ``route_adjustment``
+=================  ==========================================================================
+
+The values of ``pdsc``, and the reasons for its parasitics and margins, are
+in ``flow/pdsc/setup.tcl``. Its parasitics were fitted to its own routed
+block (``runs/correlation_fit.rst``), so fit them again once a new block has
+been routed.
+
+Names still tied to ``pdsc``
+----------------------------
+
+A few parts of the flow still name this block, and a new block must change
+them:
+
+* the Makefile's ``BLOCK`` and its list of SDC files,
+* ``flow/lib/gds.tcl``, which sources ``flow/pdsc/setup.tcl``,
+* ``flow/synth/synth.tcl``, which names the two SRAM macros, maps for 750 ps
+  and keeps the hierarchy of the ``pdsc_`` units,
+* the ``fpcheck`` recipe, which reads ``signoff/pdsc.toml``, and
+  ``flow/check/fpcheck.tcl``, whose macro plan is that of ``pdsc``,
+* ``flow/check/scan_shift.py``, ``flow/check/fourstate.py`` with its
+  testbench, and ``flow/check/stage_margins.py``, which name ``pdsc`` and
+  its build folder.

@@ -75,6 +75,8 @@ unless another run is named.
 The documents are in `doc/`: the specification (`doc/spec.rst`), the
 interface with the ring's register map (`doc/interface.rst`) and the design
 review (`doc/design_review.rst`). Run records are in `runs/`.
+The integration notes for the chip are in `doc/integration.rst`.
+The flow library and what a new block adds to it are in `doc/flow.rst`.
 
 The test command is
 
