@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 flow_open 5_route
 source flow/$flow(block)/eco.tcl
 set db_block [ord::get_db_block]
+flow_rename_clashing_nets 5_1_eco
 
 # extract the routed block and annotate both corners
 define_process_corner -ext_model_index 0 X
@@ -21,13 +22,15 @@ foreach inst [$db_block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, setup and hold with the extracted parasitics. Placed cells are locked around the
+# Repair slew, setup and hold with the extracted parasitics, and slew again
+# behind the new hold buffers. Placed cells are locked around the
 # legalisation, so that only new and resized cells move.
 remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco(setup_margin)
 repair_timing -hold -hold_margin $eco(hold_margin)
+repair_design
 set locked {}
 foreach inst [$db_block getInsts] {
     set name [$inst getName]
@@ -40,8 +43,9 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+flow_report_timing 5_1_eco_repaired
 
-# drop the wires of every net on a new, resized or moved cell
+# list every net on a new, resized or moved cell
 set touched {}
 foreach inst [$db_block getInsts] {
     set name [$inst getName]
@@ -50,21 +54,37 @@ foreach inst [$db_block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched [$net getName] 1
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
         }
     }
 }
-flow_log "5_1_eco: rerouting [dict size $touched] nets"
-global_route -end_incremental -allow_congestion
+flow_log "5_1_eco: [dict size $touched] nets on new, resized or moved cells"
 
-# route the touched nets and fill again
-detailed_route -output_drc $flow(reports)/5_1_eco_drc.rpt -verbose 1
-flow_log "5_1_eco: [detailed_route_num_drvs] violations after detailed routing"
+# Give the touched nets new guides, then route every signal net again from
+# its guides. A detailed route that kept the untouched wires stopped on
+# hundreds of nets that it had not touched (pin not visited).
+foreach name [dict keys $touched] {
+    set wire [[$db_block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -allow_congestion
+set destroyed 0
+foreach net [$db_block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+flow_log "5_1_eco: removed the wires of $destroyed nets, guides kept"
+
+# place fill before routing, as the routing stage does
 set fillers {}
 foreach name $tech(fill) {
     foreach flavour {L R SL} {
@@ -72,5 +92,13 @@ foreach name $tech(fill) {
     }
 }
 filler_placement $fillers
+check_placement -verbose
 flow_check_supplies 5_1_eco
+
+detailed_route \
+    -output_drc $flow(reports)/5_1_eco_drc.rpt \
+    -droute_end_iter 10 \
+    -verbose 1
+flow_log "5_1_eco: [detailed_route_num_drvs] violations after detailed routing"
+check_antennas -report_file $flow(reports)/5_1_eco_antenna.rpt
 flow_save 5_1_eco

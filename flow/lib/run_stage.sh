@@ -13,12 +13,14 @@ log=$FLOW_BUILD/logs/$stage.log
 mkdir -p "$FLOW_BUILD/logs"
 echo "run_stage: $stage from $script, $FLOW_THREADS threads, log $log"
 start=$SECONDS
-openroad -threads "$FLOW_THREADS" -exit -no_init "$script" > "$log" 2>&1 || {
+/usr/bin/time -f "run_stage: $stage peak memory %M kB" \
+    openroad -threads "$FLOW_THREADS" -exit -no_init "$script" > "$log" 2>&1 || {
     grep -E '^(\[ERROR|Error)' "$log" >&2 || tail -20 "$log" >&2
     echo "run_stage: $stage failed" >&2
     exit 1
 }
 grep -E '^flow:' "$log" || true
+grep -E '^run_stage: .* peak memory' "$log" || { echo "run_stage: $stage: no peak memory in $log" >&2; exit 1; }
 if grep -E '^\[WARNING STA-[0-9]+\] .*not found' "$log" >&2; then
     echo "run_stage: $stage: a constraint names an object that does not exist" >&2
     exit 1
