@@ -70,8 +70,8 @@
       "+test=close",
       "+test=depth",
       "+test=contrast",
-      "+test=core_reset +seed=4",
-      "+test=ring_reset +seed=5",
+      "+test=core_reset +seed=4 +power_up=power_order",
+      "+test=ring_reset +seed=5 +power_up=ring_first",
       "+test=crossing +seed=6",
       "+test=rotation_reset +seed=7"
     ]

@@ -270,7 +270,8 @@ four-state simulation with every word committed whole.
      - Medium
      - The specification requires ``rrst_n`` low from power-up for 4 ``rclk``
        cycles. No logic can close it without a power-on reset.
-     - Not covered: the bench does not check its own power-up order
+     - Bench run ``core_reset`` with ``+power_up=power_order``, and the
+       power-up of every run without ``+power_up``
    * - R4-3
      - The specification said the banks' write address pins came straight
        from flops, while they still pass the write and read select.
@@ -288,7 +289,7 @@ four-state simulation with every word committed whole.
        a word that was never sent until the core reset has run.
      - Low
      - None. The ring recovers after the core reset.
-     - Not covered
+     - Bench run ``ring_reset`` with ``+power_up=ring_first``
 
 Status
 ------
@@ -298,6 +299,45 @@ model tests named there (``python3 model/test_model.py``). The first
 synthesis put the line memory, write FIFOs included, at 8,250 cells
 (``runs/synth_first.rst``, DR6). The floorplan check holds the banks'
 orientation and the 12 um channels (DR8, DR9) on the placed block.
+
+The two power-up orders of R4-2 and R4-5 run as the start of an existing
+bench run, because the sign-off allows twelve bench runs and all twelve are
+taken. ``+power_up=power_order`` starts the ``core_reset`` run and
+``+power_up=ring_first`` the ``ring_reset`` run. Each order uses the case of its
+name in ``tests/cases``, and the run then goes on with its own test and case.
+Both orders add two ring updates ahead of that test, so its resets still
+follow an odd and an even number of updates.
+
+In ``power_order`` both resets are low from power-up, the core is released
+after 8 ``clk`` cycles while the ring is still held, and the ring after 4
+``rclk`` cycles. The run checks that ``s_axis_tready`` stays low until
+``rrst_n`` has risen, that the ring's chain reads out the reset values, and
+that a frame of W = 512 is drawn with the reset values, also after the ring's
+first update, which carries the word of ``ring_one``. The status read back
+through the ring before the next marked line is zero. A core reset then
+cuts the frame after its first 4,096 beats, because the whole frame would add
+about a second to the bench, and the ``ring_one`` frames that follow are
+checked by the ``core_reset`` test itself. Every run without ``+power_up``
+also holds ``rrst_n`` low from power-up until after the core is released, at
+20 ``clk`` and 5 ``rclk`` cycles (``crossing`` at 8 and 4), with the same
+checks of ``s_axis_tready`` and of the chain.
+
+In ``ring_first`` the core is out of reset from power-up, the ring is
+released after 4 ``rclk`` cycles, and the core is reset for the first time
+about 1 us later. The ring's first update then carries the second word of
+``ring_two``, and the status read back through the ring after it is zero. The
+``ring_two`` case that follows gives the same frames and final status as that
+word alone. The specification gives no outcome for this order in so many
+words. The zero status follows from two stated rules, since every status
+field is cleared by a core reset and the status captured by ``ring_upd`` is at
+most 16 ``rclk`` cycles old.
+
+The testbench simulates with two states, so a flop that was never reset
+starts at zero and neither order can show the power-up words of R4-2 and R4-5
+as they are in silicon. Started with random initial values, both runs pass.
+On a copy of the core whose request is not qualified with the ring reset,
+the ``s_axis_tready`` check of ``power_order`` fails in one of five random
+starts and passes from zeros and from all ones.
 
 The clock-tree run covers DR7 and the skew part of DR8 on estimated
 parasitics: 265.8 to 344.2 ps of insertion and 78.4 ps of skew over the flops

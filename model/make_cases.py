@@ -130,11 +130,12 @@ def lag_bump(first_sector, sectors, amplitude):
 # Case builder
 
 class Case:
-    def __init__(self, name, summary, seed, tissue=None):
+    def __init__(self, name, summary, seed, tissue=None, final_status=True):
         self.name = name
         self.summary = summary
         self.tissue = tissue or Tissue(seed)
         self.rng = np.random.default_rng(seed + 1000)
+        self.final_status = final_status
         self.commands = []
         self.notes = []
 
@@ -162,8 +163,12 @@ class Case:
     def wait_frames(self, count):
         self.commands.append(model.FramesCommand(count))
 
-    def finish(self):
+    def read_status(self):
         self.commands.append(model.StatusCommand())
+
+    def finish(self):
+        if self.final_status:
+            self.commands.append(model.StatusCommand())
         self.commands.append(model.EndCommand())
 
 
@@ -364,6 +369,33 @@ def ring_two():
     return small_run(case)
 
 
+def power_order():
+    case = Case("power_order", "Start of the core_reset run with +power_up=power_order. Both resets "
+                "are low from power-up, the core is released after 8 clk cycles while the ring is "
+                "still held, and the ring after 4 rclk cycles. A rotation of 16 lines is drawn with "
+                "the reset values (W = 512). The ring's first update carries the word of ring_one "
+                "and comes before the next marked line, and the status read back through the ring "
+                "before that line is zero.", 18, final_status=False)
+    case.notes.append("The testbench checks the first 4,096 beats of frame 0 and then cuts the frame "
+                      "with a core reset, because the whole frame would take about 270,000 cycles. "
+                      "The run goes on with the ring_one case, whose frames use the word of the first "
+                      "update. The cycle estimate below is for the whole frame.")
+    case.rotation(even_stamps(0x3000, 16))
+    case.configure(FIRST_UPDATE)
+    case.read_status()
+    case.ascan(0x3000, mark=True)
+    return case
+
+
+def ring_first():
+    case = Case("ring_first", "Start of the ring_reset run with +power_up=ring_first. The ring "
+                "leaves reset alone at power-up and the core is reset for the first time about 1 us "
+                "later. The ring's first update then carries the second word of ring_two, and the "
+                "status read back through the ring is zero. The run goes on with the ring_two case.", 18)
+    case.configure(SECOND_UPDATE)
+    return case
+
+
 HAZE_BASE = 0x5000
 
 
@@ -389,7 +421,7 @@ def contrast():
 
 
 BUILDERS = (workload, backpressure, rotation, framing, centre, close, depth, resets, ring_one, ring_two,
-            contrast)
+            power_order, ring_first, contrast)
 
 
 # Cycle estimate

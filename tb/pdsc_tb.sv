@@ -9,10 +9,11 @@ module pdsc_tb;
   localparam int RING_RESET_MIN = 4;
   localparam int CROSSING_WAIT = 40;
   localparam int SETTLE_WAIT = 20;
+  localparam int RING_FIRST_WAIT = 100;
+  localparam int RESET_FRAME_BEATS = 4096;
   localparam real RCLK_HALF_NS = 5.019;
   localparam longint WATCHDOG_CYCLES = 300000;
   localparam real RUN_LIMIT_NS = 20.0e6;
-  localparam int MAX_PIXELS = 1024 * 1024;
   localparam int MAX_ERRORS = 10;
   localparam int END_IDLE = 300;
   localparam int QUIET_CYCLES = 30000;
@@ -139,6 +140,7 @@ module pdsc_tb;
 
   // run state
   string  test_name = "workload";
+  string  power_up_order = "";
   string  case_name = "";
   string  cases_root = "tests/cases";
   int     seed = 1;
@@ -329,8 +331,8 @@ module pdsc_tb;
   bit           chosen_valid = 0;
   int           frame_beats = 0;
   longint       frame_first_edge = 0;
-  logic [16:0]  expected_pixels[MAX_PIXELS];
-  bit           seen[3][MAX_PIXELS];
+  logic [16:0]  expected_pixels[];
+  bit           seen[3][];
   int           frames_total = 0;
   int           frames_since_core_reset = 0;
   logic [103:0] last_chosen_word = '0;
@@ -353,23 +355,70 @@ module pdsc_tb;
     endcase
   endfunction
 
+  // Decode count hex digits from position first, or return 0 at any other character.
+  function automatic bit hex_field(input string line, input int first, input int count,
+                                   output logic [19:0] value);
+    byte digit;
+    value = '0;
+    for (int i = first; i < first + count; i++) begin
+      digit = line[i];
+      if (digit >= "0" && digit <= "9") begin
+        value = {value[15:0], 4'(digit - "0")};
+      end else if (digit >= "a" && digit <= "f") begin
+        value = {value[15:0], 4'(digit - "a" + 10)};
+      end else if (digit >= "A" && digit <= "F") begin
+        value = {value[15:0], 4'(digit - "A" + 10)};
+      end else begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Read a pixel line. The generator's fixed-width lines are decoded here, because $sscanf is slow
+  // on the 262,144 lines of a frame of W = 512.
+  function automatic bit pixel_line(input string line, output logic [16:0] value);
+    logic [19:0] digits;
+    if (line.len() == 6 && line[5] == "\n" && hex_field(line, 0, 5, digits)) begin
+      value = digits[16:0];
+      return 1;
+    end
+    return $sscanf(line, "%h", value) == 1;
+  endfunction
+
+  // Read the four samples of a D line, decoding the generator's fixed-width form directly.
+  function automatic bit sample_line(input string line, output logic [15:0] sample[4]);
+    logic [19:0] digits;
+    bit          good;
+    if (line.len() == 22 && line[0] == "D" && line[21] == "\n") begin
+      good = 1;
+      for (int k = 0; k < 4; k++) begin
+        good = good && line[1 + 5 * k] == " " && hex_field(line, 2 + 5 * k, 4, digits);
+        sample[k] = digits[15:0];
+      end
+      if (good) begin
+        return 1;
+      end
+    end
+    return $sscanf(line, "D %h %h %h %h", sample[0], sample[1], sample[2], sample[3]) == 4;
+  endfunction
+
   function automatic void load_frame_file(input string path, input int width);
     int    handle;
     int    index;
-    int    items;
     string line;
     logic [16:0] value;
     handle = $fopen(path, "r");
     if (handle == 0) begin
       fatal($sformatf("cannot open %s", path));
     end
+    expected_pixels = new[width * width];
     index = 0;
     while ($fgets(line, handle) > 0) begin
       if (line.len() == 0 || line[0] == "#" || line[0] == "/" || line[0] == "\n") begin
         continue;
       end
-      items = $sscanf(line, "%h", value);
-      if (items != 1) begin
+      if (!pixel_line(line, value)) begin
         fatal($sformatf("%s: cannot read pixel line %0d", path, index));
       end
       if (index < width * width) begin
@@ -404,9 +453,7 @@ module pdsc_tb;
       alive[c] = 1;
       received[c] = 0;
       mismatches[c] = 0;
-      for (int i = 0; i < frame.width[c] * frame.width[c]; i++) begin
-        seen[c][i] = 0;
-      end
+      seen[c] = new[frame.width[c] * frame.width[c]];
     end
     if (frame.from_file) begin
       load_frame_file(frame.path, frame.width[0]);
@@ -797,8 +844,7 @@ module pdsc_tb;
 
     for (int beat = 0; beat < beats; beat++) begin
       if (stim != 0) begin
-        if (!read_line(stim, line) || $sscanf(line, "D %h %h %h %h", sample[0], sample[1],
-                                              sample[2], sample[3]) != 4) begin
+        if (!read_line(stim, line) || !sample_line(line, sample)) begin
           fatal($sformatf("stim.txt line %0d: expected a D line, beat %0d of %0d", stim_line, beat, beats));
         end
       end else begin
@@ -1039,7 +1085,11 @@ module pdsc_tb;
   // power-up
 
   initial begin
-    rst_n = 1'b0;
+    void'($value$plusargs("power_up=%s", power_up_order));
+
+    // Leave the core out of reset from power-up in the ring-first order, so that its first reset
+    // comes long after the ring's.
+    rst_n = power_up_order == "ring_first";
     rrst_n = 1'b0;
     ring_di = 1'b0;
     ring_en = 1'b0;
@@ -1050,6 +1100,17 @@ module pdsc_tb;
     s_axis_tuser = '0;
     s_axis_tlast = 1'b0;
   end
+
+  // Fail if s_axis_tready rises after the core reset while the ring is still held at power-up.
+  task automatic watch_power_order();
+    while (rrst_n !== 1'b1) begin
+      @(negedge clk);
+      if (core_reset_acted && rst_n && s_axis_tready === 1'b1) begin
+        fail("s_axis_tready rose while rrst_n was still low from power-up");
+        break;
+      end
+    end
+  endtask
 
   // Release both resets, the core after core_cycles and the ring after ring_cycles, in either order.
   task automatic power_up(input int core_cycles, input int ring_cycles);
@@ -1062,9 +1123,14 @@ module pdsc_tb;
         repeat (ring_cycles) @(negedge rclk);
         rrst_n = 1'b1;
       end
+      watch_power_order();
     join
     shadow_word = RESET_WORD;
     core_word = RESET_WORD;
+
+    // the first readout must give the ring's reset word
+    chain_expect = RESET_WORD;
+    chain_known = '1;
     chain_reset_pending = 1;
     ring_wait(SETTLE_WAIT);
     $display("pdsc_tb: resets released, core after %0d clk and ring after %0d rclk cycles",
@@ -1080,7 +1146,9 @@ module pdsc_tb;
   int           case_marks[$];
   logic [103:0] leading_words[$];
   int           case_ascans = 0;
+  bit           case_loaded = 0;
   int           pass_id = 0;
+  int           pass_base = 0;
 
   task automatic load_case();
     int    handle;
@@ -1092,6 +1160,13 @@ module pdsc_tb;
     bit    before_first_scan;
     int    stamp;
     int    mark;
+
+    case_labels.delete();
+    case_widths.delete();
+    case_dropped.delete();
+    case_marks.delete();
+    leading_words.delete();
+    case_ascans = 0;
 
     handle = $fopen({case_dir, "/frames.txt"}, "r");
     if (handle == 0) begin
@@ -1134,6 +1209,7 @@ module pdsc_tb;
       end
     end
     $fclose(handle);
+    case_loaded = 1;
     $display("pdsc_tb: case %s, %0d frames, %0d A-scans", case_dir, case_labels.size(), case_ascans);
   endtask
 
@@ -1153,11 +1229,25 @@ module pdsc_tb;
     end
   endfunction
 
-  // Execute stim.txt from the top, or up to a planned core reset.
+  // Execute stim.txt from the top, or up to a planned core reset, and check every frame.
   task automatic run_case_pass(input bit skip_leading, output bit interrupted);
+    run_stim(skip_leading, interrupted);
+    if (interrupted) begin
+      return;
+    end
+
+    // every expected frame, then nothing more
+    wait_frames(pass_base + case_labels.size());
+    wait_cycles(END_IDLE);
+    if (frame_active || expected_q.size() > 0) begin
+      fail("frames are still open at the end of the case");
+    end
+  endtask
+
+  // Execute stim.txt up to its X line, or up to a planned core reset.
+  task automatic run_stim(input bit skip_leading, output bit interrupted);
     int     handle;
     string  line;
-    int     base;
     bit     seen_scan;
     bit     ended;
     bit     aborted;
@@ -1175,7 +1265,7 @@ module pdsc_tb;
     pass_id++;
     ascans_started = 0;
     source_abort = 0;
-    base = frames_total;
+    pass_base = frames_total;
     expect_case_frames();
     handle = $fopen({case_dir, "/stim.txt"}, "r");
     stim_line = 0;
@@ -1217,7 +1307,7 @@ module pdsc_tb;
           if ($sscanf(line, "F %h", items) != 1) begin
             fatal($sformatf("stim.txt line %0d: cannot read \"%s\"", stim_line, line));
           end
-          wait_frames(base + items);
+          wait_frames(pass_base + items);
         end
         "S": begin
           if (line.len() > 2 && (line[2] == "x" || line[2] == "X")) begin
@@ -1240,13 +1330,6 @@ module pdsc_tb;
     $fclose(handle);
     if (!ended) begin
       fatal("stim.txt ends without X");
-    end
-
-    // every expected frame, then nothing more
-    wait_frames(base + case_labels.size());
-    wait_cycles(END_IDLE);
-    if (frame_active || expected_q.size() > 0) begin
-      fail("frames are still open at the end of the case");
     end
   endtask
 
@@ -1348,12 +1431,95 @@ module pdsc_tb;
     return status;
   endfunction
 
+  // power-up orders
+
+  // Power up in the order that +power_up names, else release the core and then the ring.
+  task automatic start_up(input int core_cycles, input int ring_cycles);
+    string host_dir;
+    int    host_ready;
+    bit    host_loaded;
+    if (power_up_order == "") begin
+      power_up(core_cycles, ring_cycles);
+      return;
+    end
+
+    // Run the order with its own case at full output rate, then return to the test's case.
+    host_dir = case_dir;
+    host_ready = ready_pct;
+    host_loaded = case_loaded;
+    case_dir = {cases_root, "/", power_up_order};
+    ready_pct = 100;
+    load_case();
+    case (power_up_order)
+      "power_order": power_up_in_order();
+      "ring_first": power_up_ring_first();
+      default: fatal($sformatf("unknown power-up order %s", power_up_order));
+    endcase
+    case_dir = host_dir;
+    ready_pct = host_ready;
+    if (host_loaded) begin
+      load_case();
+    end
+    $display("pdsc_tb: power-up order %s done at cycle %0d", power_up_order, cycle);
+  endtask
+
+  // Both resets low from power-up and released at their minimum lengths, the core first. A frame
+  // drawn with the reset values, then the ring's first update and a status read.
+  task automatic power_up_in_order();
+    bit interrupted;
+    power_up(CORE_RESET_MIN, RING_RESET_MIN);
+    wait_input_ready();
+    $display("pdsc_tb: configuration committed at cycle %0d, after the ring reset", cycle);
+    fork
+      run_stim(0, interrupted);
+      cut_reset_frame();
+    join
+  endtask
+
+  // Cut the frame of W = 512 with a core reset once its first beats match and the marked line that
+  // closes it is being sent. The whole frame would add about a second to the bench.
+  task automatic cut_reset_frame();
+    longint since;
+    since = cycle;
+    while (ascans_started < case_ascans || !frame_active || frame_beats < RESET_FRAME_BEATS) begin
+      @(negedge clk);
+      if (stalled(since)) begin
+        fatal($sformatf("watchdog: %0d beats of the reset frame in %0d cycles", frame_beats, cycle - since));
+      end
+    end
+    $display("pdsc_tb: %0d beats of the reset frame match, a core reset cuts it", frame_beats);
+    core_reset_pulse(CORE_RESET_MIN);
+  endtask
+
+  // The ring reset alone at power-up, the first core reset about 1 us later, then the ring's first
+  // update and a status read.
+  task automatic power_up_ring_first();
+    bit interrupted;
+    repeat (RING_RESET_MIN) @(negedge rclk);
+    rrst_n = 1'b1;
+    $display("pdsc_tb: ring out of reset at rclk cycle %0d, the core not yet reset", ring_cycle);
+
+    // let the ring sample the core's power-up handshakes
+    ring_wait(RING_FIRST_WAIT);
+    $display("pdsc_tb: first core reset at rclk cycle %0d", ring_cycle);
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_input_ready();
+    $display("pdsc_tb: configuration committed at cycle %0d", cycle);
+
+    // the first readout must give the ring's reset word
+    chain_expect = RESET_WORD;
+    chain_known = '1;
+    chain_reset_pending = 1;
+    ring_wait(SETTLE_WAIT);
+    run_case_pass(0, interrupted);
+  endtask
+
   // tests
 
   // A case from tests/cases, with the back-pressure of its test.
   task automatic test_case_run();
     bit interrupted;
-    power_up(20, 5);
+    start_up(20, 5);
     run_case_pass(0, interrupted);
   endtask
 
@@ -1363,7 +1529,7 @@ module pdsc_tb;
     bit skip;
     int pass;
     ready_pct = 70;
-    power_up(20, 5);
+    start_up(20, 5);
     if (case_ascans < 8) begin
       fatal("the case has too few A-scans for mid-traffic resets");
     end
@@ -1427,7 +1593,7 @@ module pdsc_tb;
   // be drawn with a zero table.
   task automatic test_rotation_reset();
     bit interrupted;
-    power_up(20, 5);
+    start_up(20, 5);
     if (case_marks.size() < 4) begin
       fatal("the case has too few frames for a reset after the third one starts");
     end
@@ -1445,7 +1611,7 @@ module pdsc_tb;
   task automatic test_ring_reset();
     bit interrupted;
     int pass;
-    power_up(20, 5);
+    start_up(20, 5);
     if (case_ascans < 8) begin
       fatal("the case has too few A-scans for mid-traffic resets");
     end
@@ -1508,7 +1674,7 @@ module pdsc_tb;
     longint start;
     int     ready_misses;
     int     valid_misses;
-    power_up(20, 5);
+    start_up(20, 5);
     if (leading_words.size() == 0) begin
       fatal("the case has no configuration before its first A-scan");
     end
@@ -1555,7 +1721,7 @@ module pdsc_tb;
     int done;
     int start;
 
-    power_up(CORE_RESET_MIN, RING_RESET_MIN);
+    start_up(CORE_RESET_MIN, RING_RESET_MIN);
     probe_stamp = 16'(random_range(0, 65535));
     first = probe_config(2);
     ring_config(first);
