@@ -240,45 +240,148 @@ flow_read_sdc
 estimate_parasitics -placement
 flow_report_timing 4_cts_before_repair
 
-# Move a macro's clock buffer up the tree while the macro pin is clocked
+# Move a macro's clock buffer up the tree when the macro pin is clocked
 # more than clock(macro_late) after the registers' mean at the slow corner.
 # The register files at the west edge came 47 ps late on their leaves.
 # The tap never passes a clock gate, so the macro keeps its enable.
-set times {}
-dict for {clock_name pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    if {$clock_name ne "clk"} {
-        continue
+proc slow_clock_arrival {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+        error "cts: no timing pin $pin_name"
     }
-    dict for {pin corners} $pins {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals clk slow]} {
+        return ""
+    }
+    return [sta::time_sta_ui [dict get $arrivals clk slow]]
+}
+
+# Arrivals of the registers' clk pins at the slow corner, after bringing the
+# timer up to date. A pin that the tree has just been reconnected to shows
+# no arrival until the search runs again.
+proc register_arrivals {} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
         lappend times [sta::time_sta_ui [dict get $corners slow]]
     }
+    return $times
 }
-set flop_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-set moved 0
+
+proc macro_arrivals {pin_names} {
+    set times {}
+    foreach pin_name $pin_names {
+        set time [slow_clock_arrival $pin_name]
+        if {$time eq ""} {
+            error "cts: $pin_name shows no clk arrival"
+        }
+        dict set times $pin_name $time
+    }
+    return $times
+}
+
+# register mean at the slow corner
+set register_times [register_arrivals]
+set flop_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+set macro_pin_names [lmap entry $macro_clock_pins {
+    set iterm [lindex $entry 0]
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}]
+
+# Choose every tap before moving any. Tapping the net above a buffer of the
+# chain is expected to save the arrival difference between that buffer's
+# input and the output of the buffer that drives the macro's buffer now.
+set moves {}
 foreach tap $macro_taps {
     lassign $tap buffer iterm
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set latency [slow_clock_arrival $pin_name]
+    if {$latency eq ""} {
+        error "cts: $pin_name shows no clk arrival before the retap"
+    }
+    if {$latency <= $flop_mean + $clock(macro_late)} {
+        continue
+    }
+    set net [[$buffer findITerm A] getNet]
+    set output [$net getFirstOutput]
+    set start [slow_clock_arrival "[[$output getInst] getName]/[[$output getMTerm] getName]"]
+    set best ""
+    set best_latency $latency
     for {set step 0} {$step < 3} {incr step} {
-        set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
-        if {![dict exists $arrivals clk]} {
-            flow_log "cts: $pin_name shows no clk arrival after its move, left there"
+        set driver [[$net getFirstOutput] getInst]
+        if {[[$driver getMaster] getName] ni $clock(buffers)} {
             break
         }
-        set latency [sta::time_sta_ui [dict get [dict get $arrivals clk] slow]]
-        set input_net [[$buffer findITerm A] getNet]
-        set driver [[$input_net getFirstOutput] getInst]
-        if {$latency <= $flop_mean + $clock(macro_late) || [[$driver getMaster] getName] ni $clock(buffers)} {
-            break
+        set net [[$driver findITerm A] getNet]
+        set expected [expr {$latency - $start + [slow_clock_arrival "[$driver getName]/A"]}]
+        if {abs($expected - $flop_mean) < abs($best_latency - $flop_mean)} {
+            set best $net
+            set best_latency $expected
         }
-        set upper [[$driver findITerm A] getNet]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $upper
-        estimate_parasitics -placement
-        incr moved
-        flow_log [format "cts: %s at %.1f ps against a mean of %.1f ps, tapped from %s" $pin_name $latency $flop_mean [$upper getName]]
+    }
+    if {$best ne ""} {
+        lappend moves [list $buffer $pin_name $latency $best $best_latency]
     }
 }
+flow_log [format "cts: %d of %d macro clock taps later than %.1f ps, the register mean of %.1f ps and %.0f ps" \
+    [llength $moves] [llength $macro_taps] [expr {$flop_mean + $clock(macro_late)}] $flop_mean $clock(macro_late)]
+
+# Move the taps one by one, the latest pin first, and time each move at
+# once. A tap on a clock gate's output hangs the macro's long wire on the
+# gate and can delay every sink below it, so a move is taken back when it
+# makes a register later than the latest one was, or another macro pin
+# later than the moved pin was.
+set moves [lsort -real -decreasing -index 2 $moves]
+set register_latest [tcl::mathfunc::max {*}[register_arrivals]]
+set times [macro_arrivals $macro_pin_names]
+set moved 0
+foreach move $moves {
+    lassign $move buffer pin_name latency upper expected
+    set input [$buffer findITerm A]
+    set lower [$input getNet]
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    set register_after [tcl::mathfunc::max {*}[register_arrivals]]
+    set after [macro_arrivals $macro_pin_names]
+    set now [dict get $after $pin_name]
+    set worse {}
+    dict for {other time} $after {
+        if {$other ne $pin_name && $time > max([dict get $times $other], $latency)} {
+            lappend worse [format "%s %.1f ps" $other $time]
+        }
+    }
+    if {$now >= $latency || $register_after > $register_latest || [llength $worse]} {
+        $input disconnect
+        $input connect $lower
+        estimate_parasitics -placement
+        set register_latest [tcl::mathfunc::max {*}[register_arrivals]]
+        set times [macro_arrivals $macro_pin_names]
+        flow_log [format "cts: %s left on %s, from %s it came at %.1f ps (%.1f ps expected), latest register %.1f ps%s" \
+            $pin_name [$lower getName] [$upper getName] $now $expected $register_after \
+            [expr {[llength $worse] ? ", later [join $worse {, }]" : ""}]]
+        continue
+    }
+    set register_latest $register_after
+    set times $after
+    incr moved
+    flow_log [format "cts: %s tapped from %s, %.1f ps to %.1f ps (%.1f ps expected), latest register %.1f ps" \
+        $pin_name [$upper getName] $latency $now $expected $register_latest]
+}
 flow_log "cts: $moved macro clock taps moved up the tree"
+
+# check every macro clock pin for an arrival
+set unclocked {}
+foreach pin_name $macro_pin_names {
+    set time [slow_clock_arrival $pin_name]
+    if {$time eq ""} {
+        lappend unclocked $pin_name
+        continue
+    }
+    flow_log [format "cts: %s at %.1f ps" $pin_name $time]
+}
+if {[llength $unclocked]} {
+    error "cts: no clk arrival at [llength $unclocked] macro clock pins ([join $unclocked {, }])"
+}
 
 # repair setup, then hold at both corners
 repair_timing -setup -setup_margin [dict get $block(margin,cts) setup]

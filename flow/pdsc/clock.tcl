@@ -13,7 +13,8 @@ set clock(macro_pins) {clk rclk wclk}
 set clock(macro_pin_count) 16
 
 # A macro pin may be clocked this many ps after the registers' mean before
-# its buffer is tapped one level higher up the tree.
+# its buffer is tapped higher up the tree, at most three buffers and never
+# past a clock gate.
 set clock(macro_late) 15
 
 # Build the tree without a non-default rule, because repair_timing after the
