@@ -4,24 +4,32 @@ Runs
 Each run that decided something has a record beside this table. Timing is at
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup
 uncertainty, with ideal clocks before the clock tree. Figures name the commit
-or working tree they came from in their record.
+or working tree they came from in their record. Area is the standard-cell
+area on synthesis rows, and the area of every cell and macro without fill and
+decap cells on layout rows (measured on each run's database where the record
+gives a cell count).
 
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 Run                 Stage reached       WNS (ps)    TNS (ps)      Hold (ps)   Overflow    DRC        Area (um2)      Record
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
-synth_first         synthesis, 2 lanes  \-          \-            \-          \-          \-         16,492 cells    ``synth_first.rst``
+synth_first         synthesis, 2 lanes  \-          \-            \-          \-          \-         16,492          ``synth_first.rst``
 place_first         placement, 1 lane   -266.8      -62,324       not run     not run     not run    27,239 with     ``place_first.rst``
                                                                                                      taps
 place_lvt           placement, 1 lane   +31.8       0             not run     not run     not run    26,768 with     ``place_lvt.rst``
                                                                                                      taps
 cts_first           clock tree, 1 lane  +1.4        0             +6.8 fast   not run     not run    28,023          ``cts_first.rst``
-cts_clones          clock tree, trial   -27.2       \-            -52.6 fast  not run     not run    103,624 cells   ``cts_clones.rst``
+cts_clones          clock tree, trial   -27.2       \-            -52.6 fast  not run     not run    29,282          ``cts_clones.rst``
 cts_slvt            clock tree          +3.5        0             -10.2 fast  not run     not run    28,347          ``cts_slvt.rst``
 route_first         global route        -75.2       -714.1        \-          0           \-          \-               ``route_first.rst``
-release_first       GDS, sign-off       -106.2      -482.9        -7.3 fast   0           330        94,821 cells    ``release_first.rst``
-synth_names         synthesis           \-          \-            \-          \-          \-         88,668 cells    ``synth_names.rst``
-route_clean         GDS, ECO=0          -2.6        -3.4          -1.5 fast   0           0          95,778 cells    ``route_clean.rst``
-release_second      GDS, sign-off       -18.7       -51.7         -9.6 fast   0           0          96,661 cells    ``release_second.rst``
+release_first       GDS, sign-off       -106.2      -482.9        -7.3 fast   0           330        28,380          ``release_first.rst``
+synth_names         synthesis           \-          \-            \-          \-          \-         12,612          ``synth_names.rst``
+route_clean         GDS, ECO=0          -2.6        -3.4          -1.5 fast   0           0          28,699          ``route_clean.rst``
+release_second      GDS, sign-off       -18.7       -51.7         -9.6 fast   0           0          28,778          ``release_second.rst``
+correlation_fit     analysis, routed    -18.7       \-            \-          \-          \-         28,778          ``correlation_fit.rst``
+synth_pairing       synthesis           \-          \-            \-          \-          \-         12,825          ``synth_pairing.rst``
+cts_retap           clock tree          -10.5       \-            +7.0 fast   not run     not run    \-               ``cts_retap.rst``
+idle_split          analysis, routed    \-          \-            \-          \-          \-         28,778          ``idle_split.rst``
+handoff             hand-off views      -18.7       -51.7         \-          \-          \-         28,778          ``handoff.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

@@ -139,6 +139,35 @@ These were not fixed. A bound on the extent of a clone's register group, or
 a buffer beside each far group, would change the tree and needs a run of its
 own.
 
+Small leaves above the gates
+----------------------------
+
+The always-on tree above the clock gates is most of the idle power
+(``runs/idle_split.rst``), and its leaves drove four gate pins or so each
+with BUFx16f. The stage now gives every tree buffer that drives only clock
+gates, at most eight, the smallest tree buffer (BUFx4). On the same placed
+block, with the retap loop above, it changed 172 buffers::
+
+  flow: cts: 172 leaf buffers that drive only clock gates are BUFx4_ASAP7_75t_SL
+  clock_budget: clk    macros         16    330.4    405.4    361.1     75.0
+  clock_budget: clk    registers   20307    276.7    374.0    341.5     97.4
+  clock_budget: FAIL clk insertion 405.4 ps exceeds 350 ps; clk skew 128.8 ps exceeds 80 ps
+
+=====================  ==================  ==================
+Slow corner, ps        Retap only          Retap, small leaves
+=====================  ==================  ==================
+Registers              276.7 to 365.4      276.7 to 374.0
+Register skew          88.8                97.4
+Macro pins             329.3 to 394.5      330.4 to 405.4
+All sinks, skew        117.8               128.8
+Setup WNS at the tree  -10.5               -22.1
+=====================  ==================  ==================
+
+The gated registers come about 8 ps later, and the clock budget, which
+neither tree meets, misses by 11 ps more. The small leaves are kept for the
+idle-power target, which the block missed by 0.1 point. Their idle saving
+is measured in the next full run.
+
 Not checked
 -----------
 

@@ -177,6 +177,36 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -apply_ndr $clock(ndr)
 
+# Drive the clock gates with the smallest tree buffer. The tree above the
+# gates toggles in idle too, and its leaves drove four gate pins or so
+# each with the strongest buffer, most of the idle power.
+set gate_leaf [[ord::get_db] findMaster [lindex $clock(buffers) 0]]
+set gate_leaves 0
+foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni $clock(buffers) || $master eq $gate_leaf} {
+        continue
+    }
+    set gates 0
+    set others 0
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[regsub {_(L|R|SL)$} [[[$iterm getInst] getMaster] getName] _L] in $tech(clock_gates)} {
+            incr gates
+        } else {
+            incr others
+        }
+    }
+    if {$gates == 0 || $others > 0 || $gates > $clock(gate_leaf_loads)} {
+        continue
+    }
+    $inst swapMaster $gate_leaf
+    incr gate_leaves
+}
+flow_log "cts: $gate_leaves leaf buffers that drive only clock gates are [$gate_leaf getName]"
+
 # Give each macro clock pin a buffer of its own beside it, driven from the
 # net that feeds the nearest leaf buffer below its own root gate or one of
 # its clones. The macro then sees the latency of the registers beside it,

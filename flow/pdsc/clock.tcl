@@ -29,3 +29,7 @@ set clock(gate_sinks) 48
 # across a 16.7 um bank and along the profile store, and 169 clock pins read
 # over 60 ps of slew at the typical corner after routing.
 set clock(leaf_diameter) 25
+
+# Leaf buffers that drive only clock gates, at most this many, take the
+# smallest tree buffer.
+set clock(gate_leaf_loads) 8
