@@ -94,14 +94,21 @@ of its inputs changes.
 command on it, and then the project's own checks of what the command does
 not measure: `gating`, `vt`, `fpcheck`, `scan-shift`, `clock-budget`,
 `correlation`, `stage-margins`, `idle-power` and `fourstate`. It takes
-hours. It finishes from the routed block; `ECO=1` adds the ECO round,
-whose detailed route still stops on broken nets. One detailed route needs about 40 GB, so run one at a time.
+hours. The ECO round between routing and finishing repairs the routed block
+on its own extraction and routes it again (`ECO=0` leaves it out). Each
+stage prints its peak memory. One detailed route needs about 41 GB at 8
+threads, so run one at a time on a 48 GB machine.
+
+`make handoff` writes the views for chip integration from the finished
+block into `build/pdsc/handoff/` (`doc/integration.rst`), and `make rc-fit`
+fits the pre-route wire R and C to the finished block's extraction
+(`runs/correlation_fit.rst`).
 
 ## Tools
 
 The project needs the installed `signoff` command (its verdict is the
 project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus
-Verilog, KLayout, Python 3 with NumPy, Tcl with tcllib, and the ASAP7 kit in
+Verilog, KLayout, Python 3 with NumPy, Tcl with tcllib, GNU time, and the ASAP7 kit in
 `$FLOW_HOME/platforms/asap7`. No kit file is copied into the repository.
 
 ## Layout of the repository
@@ -114,5 +121,5 @@ Verilog, KLayout, Python 3 with NumPy, Tcl with tcllib, and the ASAP7 kit in
 | `tests/cases/` | Generated bench cases with expected frames |
 | `flow/` | Technology set-up, constraints, synthesis, the flow library and the block's own scripts |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
-| `doc/` | Specification, interface and design review |
+| `doc/` | Specification, interface, design review, integration notes and the flow library guide |
 | `runs/` | Run table, run records and the layout picture |
