@@ -27,10 +27,10 @@ foreach inst [$db_block getInsts] {
 # legalisation, so that only new and resized cells move.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin)
 repair_timing -hold -hold_margin $eco(hold_margin)
-repair_design
+repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 set locked {}
 foreach inst [$db_block getInsts] {
     set name [$inst getName]
