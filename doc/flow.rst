@@ -21,7 +21,8 @@ File                            Contents
 ``flow/BLOCK/clock.tcl``        The ``clock(...)`` settings: tree buffers and root buffer,
                                 macro clock pins and their count, the late-tap limit, the
                                 non-default rule, registers per clock gate, leaf diameter
-``flow/BLOCK/eco.tcl``          ``eco(setup_margin)`` and ``eco(hold_margin)`` in ps
+``flow/BLOCK/eco.tcl``          ``eco(setup_margin)``, ``eco(hold_margin)`` in ps, ``eco(slew_margin)``,
+                                ``eco(cap_margin)`` in percent of the limit
 ``flow/sdc/BLOCK_func.sdc``     Functional mode
 ``flow/sdc/BLOCK_shift.sdc``    Scan shift
 ``flow/sdc/BLOCK_flow.sdc``     The mode that the flow times, named in ``block(sdc)``

@@ -73,7 +73,11 @@ The detailed route took 43.5 GB at its peak with 8 threads, 7.2 GB of which
 was held before it started (database, libraries, timer and parasitics). A
 detailed route run alone from the saved global-route database of the same
 block started at 2.9 GB and held 11.3, 23.1 and 28.3 GB at 10, 20 and 30%
-of its first pass, so most of the peak is the router's own, grown during
-its first pass, and does not return. The routing stage of 843fe13 peaked at
+of its first pass. Run again with 4 threads, it held 10.6 and 22.4 GB at 10
+and 20%. The memory therefore grows with the share of the block that the
+first pass has routed, not with the number of threads, and is not returned
+afterwards. Fewer threads only make the route slower (1 min 39 s to the 10%
+mark with 4 threads, 58 s with 8). What the router keeps per routed region
+was not found. The routing stage of 843fe13 peaked at
 41.7 GB. A 48 GB machine therefore runs one detailed route at a time, with
 nothing else larger than about 3 GB beside it.
