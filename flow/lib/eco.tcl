@@ -23,13 +23,20 @@ foreach inst [$db_block getInsts] {
 }
 
 # Repair slew, setup and hold with the extracted parasitics, and slew again
-# behind the new hold buffers. Placed cells are locked around the
-# legalisation, so that only new and resized cells move.
+# behind the new hold buffers. The hold cells are barred from every repair
+# but hold, because repair_design took HB1xp67 as the repeater of long
+# wires, and three of them in a row made a path 158 ps slower once routed.
+# Placed cells are locked around the legalisation, so that only new and
+# resized cells move.
 remove_fillers
 global_route -start_incremental
+set hold_cells [get_lib_cells */HB*]
+set_dont_use $hold_cells
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin)
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco(hold_margin)
+set_dont_use $hold_cells
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 set locked {}
 foreach inst [$db_block getInsts] {
