@@ -164,8 +164,10 @@ Parasitics         ``rc_layers`` and ``rc,LAYER`` per layer, ``via_resistance``,
                    ``clock_rc``. ``make rc-fit`` fits them to the extraction of the
                    final block and prints them for the block's ``setup.tcl``.
 Stage margins      ``margin,place``, ``margin,cts`` and ``margin,route``, setup and hold in
-                   ps. The clock-tree and routing stages repair to them, and
+                   ps, the expected excess of each stage's slack over the extracted one.
                    ``make stage-margins`` judges all three against the extraction.
+Repair targets     ``repair,cts`` and ``repair,route``, setup and hold in ps, to which the
+                   clock-tree and routing stages repair.
 Floorplan          ``utilization``, ``aspect``, ``die_margin``, ``macro_halo``, ``channel``
                    (the gap between facing macro pin edges), ``tap_distance``
 Placement          ``place_density``

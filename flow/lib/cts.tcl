@@ -414,8 +414,8 @@ if {[llength $unclocked]} {
 }
 
 # repair setup, then hold at both corners
-repair_timing -setup -setup_margin [dict get $block(margin,cts) setup]
-repair_timing -hold -hold_margin [dict get $block(margin,cts) hold]
+repair_timing -setup -setup_margin [dict get $block(repair,cts) setup]
+repair_timing -hold -hold_margin [dict get $block(repair,cts) hold]
 
 # legalize the repairs
 detailed_placement

@@ -55,8 +55,8 @@ flow_report_timing 5_1_global_route
 # legalisation ended congested (GRT-0116), where a full one from the same
 # placement had no overflow.
 repair_design
-repair_timing -setup -setup_margin [dict get $block(margin,route) setup]
-repair_timing -hold -hold_margin [dict get $block(margin,route) hold]
+repair_timing -setup -setup_margin [dict get $block(repair,route) setup]
+repair_timing -hold -hold_margin [dict get $block(repair,route) hold]
 repair_design
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $flow(reports)/5_route_congestion_repaired.rpt -verbose

@@ -40,19 +40,24 @@ set block(via_resistance) {V1 1.72e-02 V2 1.72e-02 V3 1.72e-02 V4 1.18e-02 V5 1.
 set block(signal_rc) {4.17e-02 1.920e-01}
 set block(clock_rc) {3.45e-02 1.437e-01}
 
-# Stage margins in ps, the amount by which a stage's setup or hold slack is
-# expected to exceed the extracted one, used as each stage's repair target.
-# Placement sees ideal clocks and no repair after it, so its margin covers
-# the skew that the tree will add. The clock tree is timed on the placement
-# estimate, which is 19 ps optimistic on register paths of the block of
-# 843fe13 (runs/correlation_fit.rst). The global-route estimate is within
-# 6 ps of the extraction on average there, so routing repairs to a small
-# positive setup slack and leaves the rest to the ECO round, which repairs
-# on the extraction itself. Hold missed by 9.6 ps at FF after a routing
-# margin of 6 ps, so that margin is 10.
-set block(margin,place) {setup 40 hold 0}
-set block(margin,cts) {setup 20 hold 10}
-set block(margin,route) {setup 5 hold 10}
+# Stage margins in ps, the amount by which a stage's setup slack is expected
+# to exceed the extracted one on the finished block (runs/stage_margins.csv).
+# They are taken from the clean-checkout run at d5b854f, finished from the
+# routed block (runs/release_third.rst). Placement, with ideal clocks and
+# the placement estimate, read -23.0 ps against +21.5 ps extracted, the
+# clock tree +21.5 ps, and routing, on the global-route estimate, +7.1 ps.
+set block(margin,place) {setup -45 hold 0}
+set block(margin,cts) {setup 0 hold 0}
+set block(margin,route) {setup -15 hold 0}
+
+# Repair targets in ps of the clock tree and routing stages. Routing
+# repairs to a small positive setup slack on the global-route estimate,
+# which was 14 ps pessimistic in that run. Hold missed by 9.6 ps at FF
+# after a routing target of 6 ps in the run of 843fe13 and by 2.7 ps after
+# one of 10 ps in the run of d5b854f, both on the write FIFOs' paths into
+# bank 0.
+set block(repair,cts) {setup 20 hold 10}
+set block(repair,route) {setup 5 hold 15}
 
 # floorplan targets
 set block(utilization) 0.53
