@@ -359,3 +359,15 @@ three trees. R3-1 is closed: on the block of 843fe13 the crossings check passes
 and no ring-to-core crossing is among the shift-mode hold misses. DR10 is covered by the four-state check, which passes
 in both reset orders on the synthesised netlist of 843fe13 after R4-2's
 ring-reset qualification and the reset of the rotation unit's used bits.
+
+On the release block (the clean-checkout run finished at d5b854f,
+``runs/release_third.rst``) the measure gives 256.5 to 369.3 ps and 112.9 ps
+of skew, 96.1 ps over the registers alone, after a fourth tree with the
+retap loop timed afresh and small buffers on the leaves that drive only
+clock gates (``runs/cts_retap.rst``). DR7 and the skew part of DR8 stay open,
+and the register files RF2 and RF3, 35 and 70 um from their gate clone, are
+the latest sinks. The same run covers DR10 again (four-state check in both
+reset orders) and R3-1 (crossings pass), and its rtl check pairs every
+register since synthesis keeps the bits that only load a one
+(``runs/synth_pairing.rst``). The idle power that the root gates serve is
+12.3% of the workload's in that run, against 15%.

@@ -6,10 +6,9 @@ supply domain and two clocks. Its die is 271.62 x 182.52 um
 (``runs/place_first.rst``), and the block has no pin on its north edge. You
 build its views with ``make handoff`` and place it as a hard macro.
 
-The block is not signed off. Figures on this page are from the latest routed
-run, the clean-checkout run at 843fe13 (``runs/release_second.rst``), unless
-another run is named. They will be replaced by the figures of the release
-run.
+The block is not signed off. Figures on this page are from release 1.0,
+the clean-checkout run finished at d5b854f (``runs/release_third.rst``),
+unless another run is named.
 
 Clocks
 ------
@@ -33,16 +32,17 @@ shift the tester pulses both in phase.
 
 Your neighbours balance against the insertion delay from the ``clk`` pin to
 the block's registers and its 16 macro clock pins. On the routed block of
-843fe13, ``make clock-budget`` measured 245.9 to 365.4 ps with 119.6 ps of
-skew at the slow corner on extracted parasitics (``runs/release_second.rst``).
-This misses the block's own budget of 350 ps and 80 ps, and the release
-run's figure will replace it. That record gives no routed figure for
-``rclk``. At the clock-tree stage its flops lay at 172.9 to 190.6 ps at the
-slow corner, on estimated parasitics (``runs/cts_slvt.rst``).
+d5b854f, ``make clock-budget`` measured 256.5 to 369.3 ps with 112.9 ps of
+skew at the slow corner on extracted parasitics, with a mean of 313.7 ps
+over the registers (``runs/release_third.rst``). This misses the block's own
+budget of 350 ps and 80 ps. The 322 ``rclk`` flops lie at 148.9 to 190.2 ps,
+with a mean of 174.2 ps.
 
-The Liberty models of the same block give the tree of ``clk`` as clock-tree
-arcs of 225.1 to 361.2 ps at the slow corner, 180.9 to 285.1 ps at the
-typical and 158.3 to 246.3 ps at the fast corner (``runs/handoff.rst``).
+The Liberty models of the block of 843fe13 gave the tree of ``clk`` as
+clock-tree arcs of 225.1 to 361.2 ps at the slow corner, 180.9 to 285.1 ps
+at the typical and 158.3 to 246.3 ps at the fast corner
+(``runs/handoff.rst``). Rebuild the models from the release block with
+``make handoff`` before you balance against them.
 
 Every port budget of the next section counts from the mean arrival of its
 clock at the block's registers, so you balance your own launch and capture
@@ -164,18 +164,18 @@ analysis takes each ``fakeram_256x128`` at 3.0 mW and each
 ``fakeregfile_128x64`` at 2.0 mW. If your bump array lands differently over
 the block, the drop must be analysed again.
 
-The static drop is 1.30% on ``VDD`` and 1.17% on ``VSS``
-(``runs/release_second.rst``) against a limit of 2% per rail. That figure
+The static drop is 1.33% on ``VDD`` and 1.21% on ``VSS``
+(``runs/release_third.rst``) against a limit of 2% per rail. That figure
 assumes ideal supplies at the bumps. In a hierarchy the drops of the levels
 add, so the 2% is shared between the chip's grid and the block's. Under a
-chip-wide 2% and with the figures above, the chip may drop at most 0.70% on
-``VDD`` and 0.83% on ``VSS`` at the block's bumps.
+chip-wide 2% and with the figures above, the chip may drop at most 0.67% on
+``VDD`` and 0.79% on ``VSS`` at the block's bumps.
 
 Scan
 ----
 
 The block has eight scan chains, chain k from ``scan_in[k]`` to
-``scan_out[k]``, of 2,578 or 2,579 flops each (``runs/release_second.rst``).
+``scan_out[k]``, of 2,579 or 2,580 flops each (``runs/release_third.rst``).
 Chains 0 to 6 are on ``clk``. Chain 7 ends on the 322 ``rclk`` flops
 (``runs/cts_slvt.rst``) behind the lockup latch ``scan_lockup``
 (``DLLx1_ASAP7_75t_L``), which is transparent while its clock is low. Every
@@ -193,7 +193,7 @@ is timed in shift only as a crossing.
 
 The shift constraints give every port 2 ns outside the block, on both clocks
 at 100 MHz. ``make scan-shift`` passed through all eight chains of the final
-netlist, 20,628 flops (``runs/release_second.rst``).
+netlist, 20,633 flops (``runs/release_third.rst``).
 
 SRAM macros
 -----------
@@ -265,28 +265,24 @@ the block's ports when you time the chip with them (``runs/handoff.rst``).
 What is not signed off
 ----------------------
 
-The clean-checkout run ended ``SIGNOFF OPEN`` with 23 checks passing
-(``runs/release_second.rst``). The open rows below are those of
-``signoff/pending`` at the time of writing. The release run will update
-them, so read that file for the current list.
+The release run ended ``SIGNOFF OPEN`` with 24 checks passing
+(``runs/release_third.rst``). The open rows below are those of
+``signoff/pending`` at the release. Read that file for the current list.
 
 ========================  ==========================================================
-Row                       Open at the time of writing
+Row                       Open at the release
 ========================  ==========================================================
-``pdsc:slack``            Setup -18.7 ps at SS on 7 endpoints, hold -9.6 ps at FF on
-                          4 write-FIFO scan inputs and -0.5 ps at TT from
-                          ``scan_in[5]``
-``pdsc:clocks``           Clock-pin slew over 60 ps at TT on 169 of 20,629 pins
-``pdsc:electrical``       160 pins over the 320 ps slew limit at SS, one over its
-                          capacitance
-``idle_power``            Standard-cell power in idle at 15.1% of the workload's,
-                          against 15%
+``pdsc:slack``            Hold -2.7 ps at FF on 6 endpoints, the write FIFO into
+                          bank 0's data pins. Setup is met.
+``pdsc:clocks``           Clock-pin slew over 60 ps at TT on 142 of 20,634 pins,
+                          and two port registers 52.5 ps from the mean arrival
+                          against 50
+``pdsc:electrical``       72 pins over the 320 ps slew limit at SS, 1 at TT
 ``clock_insertion_skew``  Insertion and skew over the block's budget at SS (see
                           Clocks)
-``correlation``           Slack of the pre-route estimate 41.1 ps RMS from the
-                          extraction, against 20
 ``stage_margins``         Two of the last three recorded runs miss the 30 ps margin
 ========================  ==========================================================
 
-The ECO round that should repair the first three rows stops in its detailed
-route, so this block was finished from the routed database.
+The release block is finished from the routed database. The ECO round that
+should repair the first three rows routes clean, but in the release run its
+repair made the block 158 ps slower, and its fix has not yet been routed.

@@ -30,6 +30,9 @@ synth_pairing       synthesis           \-          \-            \-          \-
 cts_retap           clock tree          -10.5       \-            +7.0 fast   not run     not run    \-               ``cts_retap.rst``
 idle_split          analysis, routed    \-          \-            \-          \-          \-         28,778          ``idle_split.rst``
 handoff             hand-off views      -18.7       -51.7         \-          \-          \-         28,778          ``handoff.rst``
+eco_reroute         ECO round, routed   -7.7        -14.4         not run     \-          not run    28,786          ``eco_reroute.rst``
+release_third       GDS, sign-off       +21.5       0             -2.7 fast   0           0          28,837          ``release_third.rst``
+release_third ECO   GDS, ECO round      -137.3      -1,595.1      -1.3 fast   0           not run    28,875          ``release_third.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

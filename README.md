@@ -10,23 +10,24 @@ ASAP7 at a 1.0 GHz core clock, with 12 SRAM macros and one interpolator lane.
 
 ![Finished block](runs/pdsc_final.png)
 
-The finished block, 271.6 x 182.5 um, drawn by
+The finished block of the release, 271.6 x 182.5 um, drawn by
 `make picture PICTURE_STAGE=6_final PICTURE_OUT=runs/pdsc_final.png` with one
 colour per unit: compounding blue, rotation green, line memory purple,
 sequencer orange, lane red, output brown, tree and repair buffers grey, and
 the SRAM macros hatched.
 
-The block is **not signed off**. The clean-checkout run of `make signoff` at
-843fe13 (`runs/release_second.rst`) routed the block with no router or DRC
-violation and ran the whole sign-off, which ended `SIGNOFF OPEN`: 23 checks
-pass, and four stay open on their pending rows. Setup misses by 18.7 ps on 7
-endpoints and hold by 9.6 ps on 4, 160 pins exceed the slew limit, and 169
-clock pins exceed 60 ps of clock slew. The rtl check, which could not pair 45
-registers that synthesis renamed, passes on the same block with them listed
-as retimed.
-The ECO round that should repair the first three stops in its detailed route,
-so the block is finished from the routed database. Open items are listed in
-`signoff/pending`.
+**Release 1.0** is the clean-checkout run of `make signoff` started at
+4cd6193 and finished at d5b854f (`runs/release_third.rst`). The block is
+**not signed off**. The sign-off ended `SIGNOFF OPEN` with 24 checks
+passing, the rtl check among them, and three open: hold misses by 2.7 ps at
+the fast corner on 6 endpoints, 72 pins exceed the slew limit at the slow
+corner, and 142 clock pins exceed 60 ps of clock slew, with two port
+registers 2.5 ps over the port skew limit. Setup is met in every mode and
+corner. Of the project's own checks, clock insertion and skew and the stage
+margins fail, and every other check passes. The open items, with their
+figures and causes, are listed in `signoff/pending`. The release block is
+finished from the routed database, because the ECO round made that block
+158 ps slower. Its fix is in the flow but has not yet been routed.
 
 **RTL freeze.** The RTL is frozen as of b85aa27, which is the RTL of the
 clean-checkout run at 843fe13. Its last changes each answer a report: the
@@ -40,35 +41,38 @@ starting utilization in a 3:2 outline, the frozen RTL gives a die of
 
 ![Routed GDS](runs/pdsc_routed.png)
 
-The routed GDS as KLayout draws it with the kit's layer colours
-(`make routed-picture`), the supply mesh on top.
+The routed GDS of the release as KLayout draws it with the kit's layer
+colours (`make routed-picture`), the supply mesh on top.
 
 ## Targets
 
-Figures are from the clean-checkout run at 843fe13 (`runs/release_second.rst`)
-unless another run is named.
+Figures are from the release run (`runs/release_third.rst`, synthesis to
+routing at 4cd6193, finishing and sign-off at d5b854f) unless another run is
+named. Figures on paths through the SRAM macros rest on typical-only views,
+derated by 10%, and are estimates.
 
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at the slow corner | setup WNS -18.7 ps on 7 endpoints (lane depth select to its capture flops) | `runs/release_second.rst`, 843fe13 |
-| Hold | met at the fast corner | -9.6 ps on 4 endpoints (scan inputs of the write FIFO), -0.5 ps on one at TT | `runs/release_second.rst`, 843fe13 |
-| Workload pixel duty | at least 90% | 97.7% | sign-off bench, 843fe13 |
-| Input stall inside an A-scan | 0 cycles | 0 | sign-off bench, 843fe13 |
-| Testbench | every run passes | 12 of 12 on the RTL and on both netlists, and the idle run | sign-off bench and gatesim, 843fe13 |
-| Coverage | 90% of lines and branches | passes | sign-off coverage, 843fe13 |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30 (four survivors change no output), 18 of 20 | sign-off mutants, 843fe13 |
-| Size | about 50,000 instances (limit 100,000) | 89,397 cells synthesised, 96,661 routed, one lane | `runs/release_second.rst` |
-| Starting utilization | 53% in a 3:2 outline | 53.3%, core 267.3 x 178.2 um | `runs/release_second.rst` |
-| SLVT share | at most 35% of instances | 6.8% on the routed block | `make vt`, 843fe13 |
-| Clock insertion and skew | 350 ps and 80 ps | 245.9 to 365.4 ps, skew 119.6 ps on the routed block (slow, extracted), missed after three trees; best 227.6 to 334.6 ps and 106.9 ps in `runs/route_clean.rst` | `make clock-budget`, 843fe13 |
-| Flops behind clock gates | at least 90% | 99.4% | `make gating`, 843fe13 |
-| Scan | eight chains of every flop, shifted through | 2,578 or 2,579 flops a chain, shift simulation passes on the final netlist | `make scan-shift`, 843fe13 |
-| Idle power | at most 15% of full load | 15.1% of the standard-cell power (6.111 of 40.556 mW), missed; 14.8% in `runs/route_clean.rst` | `make idle-power`, 843fe13 |
-| Static IR drop | at most 2% per rail | VDD 1.30%, VSS 1.17% | sign-off ir, 843fe13 |
-| Routing and DRC | no violation | 0 router violations, DRC clean on the sampled windows | sign-off routing and drc, 843fe13 |
-| Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, 843fe13 |
-| Correlation | capacitance within 10%, slack within 20 ps RMS | capacitance -1.4% (met), slack 41.1 ps RMS (missed) | `make correlation`, 843fe13 |
-| Stage margins | within 30 ps of the extracted WNS on three runs | 27.9, 4.1 and -4.8 ps in this run; of the last three runs, two miss | `make stage-margins`, `runs/stage_margins.csv` |
+| Core clock | 1.0 GHz at the slow corner | setup met, +21.5 ps at SS in func (estimate: the worst paths run through the lane) | sign-off slack, d5b854f |
+| Hold | met at the fast corner | -2.7 ps on 6 endpoints at FF (write FIFO into bank 0's data pins, an estimate); met at SS and TT | sign-off slack, d5b854f |
+| Workload pixel duty | at least 90% | 97.7% | sign-off bench, d5b854f |
+| Input stall inside an A-scan | 0 cycles | 0 | sign-off bench, d5b854f |
+| Testbench | every run passes | 12 of 12 on the RTL and on both netlists, and the idle run | sign-off bench and gatesim, d5b854f |
+| Coverage | 90% of lines and branches | 99.58% of lines, 97.85% of branches | sign-off coverage, d5b854f |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control | sign-off mutants, d5b854f |
+| Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 89,707 cells synthesised, 97,610 placed (84,731 logic cells), one lane | sign-off size, d5b854f |
+| Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, d5b854f |
+| Starting utilization | 53% in a 3:2 outline | 53.4%, core 267.3 x 178.2 um | `make fpcheck`, d5b854f |
+| SLVT share | at most 35% of instances | 6.9% | `make vt`, d5b854f |
+| Clock insertion and skew | 350 ps and 80 ps | 256.5 to 369.3 ps, skew 112.9 ps (slow, extracted), missed after four trees; best 227.6 to 334.6 ps and 106.9 ps in `runs/route_clean.rst` | `make clock-budget`, d5b854f |
+| Flops behind clock gates | at least 90% | 99.4% | `make gating`, d5b854f |
+| Scan | eight chains of every flop, shifted through | 2,579 or 2,580 flops a chain, shift simulation passes on the final netlist | `make scan-shift`, d5b854f |
+| Idle power | at most 15% of full load | 12.3% of the standard-cell power (4.838 of 39.246 mW) | `make idle-power`, d5b854f |
+| Static IR drop | at most 2% per rail | VDD 1.33%, VSS 1.21% | sign-off ir, d5b854f |
+| Routing and DRC | no violation | 0 router violations, DRC clean on the sampled windows | sign-off routing and drc, d5b854f |
+| Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, d5b854f |
+| Correlation | capacitance within 10%, slack within 20 ps RMS | +0.9% and 16.3 ps RMS for the global-route estimate (placement estimate +6.8%, 19.4 ps) | `make correlation`, d5b854f |
+| Stage margins | within 30 ps of the extracted WNS on three runs | -84.5, -20.0 and -19.4 ps in this run, with margins set before the parasitics were fitted; margins now taken from this run | `make stage-margins`, `runs/stage_margins.csv` |
 
 ## Using it
 
@@ -94,9 +98,9 @@ of its inputs changes.
 command on it, and then the project's own checks of what the command does
 not measure: `gating`, `vt`, `fpcheck`, `scan-shift`, `clock-budget`,
 `correlation`, `stage-margins`, `idle-power` and `fourstate`. It takes
-hours. The ECO round between routing and finishing repairs the routed block
-on its own extraction and routes it again (`ECO=0` leaves it out). Each
-stage prints its peak memory. One detailed route needs about 41 GB at 8
+hours. It finishes from the routed block, and `ECO=1` puts the ECO round
+in between, which repairs the routed block on its own extraction and routes
+it again. Each stage prints its peak memory. One detailed route needs about 41 GB at 8
 threads, so run one at a time on a 48 GB machine.
 
 `make handoff` writes the views for chip integration from the finished
