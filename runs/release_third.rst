@@ -140,3 +140,15 @@ full runs judge them.
 
 Not run: the ECO round with the fix, and the three consecutive runs that the
 stage margins need.
+
+Hand-off views
+--------------
+
+``make handoff ECO=0`` then built every view from the release block in the
+same clone, in about 6 minutes: the GDS (155.5 MB), the abstract (211 pins),
+both netlists, the SPEF, an SDC for each mode (406 port delays each, no
+``source`` and no helper call left) and the three Liberty models (303 arcs
+each). Of these, the pin count of the abstract, the clocks and port delays
+of both SDCs and the arc count of the models were read on this block; the
+comparison of the models with the block's own timing was made on the block
+of 843fe13 (``runs/handoff.rst``) and not repeated.
