@@ -181,6 +181,66 @@ in ``flow/pdsc/setup.tcl``. Its parasitics were fitted to its own routed
 block (``runs/correlation_fit.rst``), so fit them again once a new block has
 been routed.
 
+Correlation and stage margins of ``pdsc``
+-----------------------------------------
+
+The pre-route wire values of ``pdsc`` were fitted by ``make rc-fit`` to the
+extraction of the routed block of 843fe13 (``runs/correlation_fit.rst``).
+Each layer's values come from a least-squares fit of every net's extracted
+wire resistance and capacitance on its routed length per layer, over
+22,700 signal nets longer than 5 um, with the cut resistances of the
+sign-off extraction taken out first (17.2 ohm on V1 to V3, 11.8 on V4 and
+V5, 8.2 on V6 and V7). The placement estimate, which sees only Steiner
+length, takes the fitted resistance and capacitance per um of that length.
+
+=================  ============  ============  ==========================
+Layer or estimate  ohm/um        fF/um         Kit's value before the fit
+=================  ============  ============  ==========================
+M2                 30.86         0.1704        46.2 ohm/um, 0.1845 fF/um
+M3                 31.89         0.1612        36.3, 0.1540
+M4                 18.23         0.1813        20.3, 0.1894
+M5                 19.00         0.1716        19.3, 0.1716
+M6                 11.91         0.1661        11.9, 0.1761
+M7                 12.55         0.1987        12.5, 0.1470
+placement, signal  41.7          0.192         30.5, 0.175 (mean of M2 to M5)
+placement, clock   34.5          0.144         19.3, 0.172 (M5)
+=================  ============  ============  ==========================
+
+``make correlation`` compares the global-route estimate of the final block
+with its extraction at the slow corner. The requirement is capacitance
+within 10% over nets longer than 20 um and slack within 20 ps RMS at the
+1,000 worst setup endpoints.
+
+=================================  ===========  ==========  =====================
+Block                              Capacitance  Slack RMS   Run
+=================================  ===========  ==========  =====================
+843fe13, kit values, placement     -1.4%        41.1 ps     ``runs/release_second.rst``
+843fe13, fitted, global route      +1.0%        14.9 ps     ``runs/correlation_fit.rst``
+d5b854f (release), global route    +0.9%        16.3 ps     ``runs/release_third.rst``
+d5b854f (release), placement       +6.8%        19.4 ps     ``runs/release_third.rst``
+=================================  ===========  ==========  =====================
+
+A stage margin is the amount by which a stage's setup WNS is expected to
+exceed the extracted WNS of the finished block, and each of the last three
+full runs must put every stage's WNS less its margin within 30 ps of the
+extracted WNS (``make stage-margins``, ``runs/stage_margins.csv``). The
+margins now in ``flow/pdsc/setup.tcl`` (placement -45 ps, clock tree 0 ps,
+routing -15 ps) are the differences measured in the release run, in which
+placement read -23.0 ps, the clock tree +21.5 ps and routing +7.1 ps against
++21.5 ps extracted. The runs recorded so far used earlier margins:
+
+=============================  =========  =========  =========  ==========
+Run                            Placement  Tree       Routing    Extracted
+=============================  =========  =========  =========  ==========
+843fe13                        +27.9      +4.1       -4.8       -18.7
+d5b854f, ECO round             +74.3      +138.8     +139.4     -137.3
+d5b854f, release               -84.5      -20.0      -19.4      +21.5
+=============================  =========  =========  =========  ==========
+
+The first three columns give each stage's WNS less its margin less the
+extracted WNS, in ps. The next three full runs on the margins above are still
+to be made.
+
 Names still tied to ``pdsc``
 ----------------------------
 
