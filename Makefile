@@ -110,10 +110,10 @@ $(BUILD)/5_1_eco.hash: FORCE $(BUILD)/5_route.odb
 $(BUILD)/5_1_eco.odb: $(BUILD)/5_1_eco.hash
 	$(STAGE) 5_1_eco flow/lib/eco.tcl
 
-# The block is finished from the routed database. ECO=1 puts the ECO round
-# in between, which routes clean but has not yet improved a block
-# (runs/release_third.rst).
-ECO ?= 0
+# The block is finished from the ECO round's database. The round keeps the
+# routed block when it misses nothing or when the round makes it worse.
+# ECO=0 finishes from the routed database directly.
+ECO ?= 1
 FINISH_FROM := $(if $(filter 0,$(ECO)),5_route,5_1_eco)
 export FLOW_FINISH_FROM := $(FINISH_FROM)
 

@@ -35,6 +35,31 @@ proc clock_leaf_nets {root} {
     return $leaves
 }
 
+# Nets of the tree from the clock ports down, through the tree's buffers
+# and the clock gates.
+proc clock_tree_nets {} {
+    global clock
+    set db_block [ord::get_db_block]
+    set nets {}
+    set pending [lmap clock_object [all_clocks] {$db_block findNet [get_property $clock_object name]}]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set output [$inst getFirstOutput]
+            if {[[$iterm getMTerm] getIoType] ne "INPUT" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            if {$master in [concat $clock(buffers) $clock(root_buffer)] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return $nets
+}
+
 # take the macro clock pins off their nets
 set macro_clock_pins {}
 foreach inst [$db_block getInsts] {
@@ -177,6 +202,61 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -apply_ndr $clock(ndr)
 
+# Move every leaf buffer of the tree to the middle of its loads, and give a
+# moved leaf a repeater halfway up its input wire when that wire is long.
+# On sparse branches, such as the ungated registers and some gate clones,
+# the tool left leaves at their tree points up to 100 um from their
+# registers, and 176 clock pins read over 60 ps of slew at the slow corner.
+set leaves_moved 0
+set repeaters 0
+foreach tree_net [clock_tree_nets] {
+    if {[$tree_net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set inst [[$tree_net getFirstOutput] getInst]
+    if {[[$inst getMaster] getName] ni $clock(buffers)} {
+        continue
+    }
+    set loads [lmap iterm [$tree_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads] || [llength [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] getName] in $clock(buffers) ? 1 : [continue]}}]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    lassign [$inst getLocation] x y
+    if {abs($centre_x - $x) + abs($centre_y - $y) <= $clock(leaf_offset) * 1000} {
+        continue
+    }
+    $inst setLocation $centre_x $centre_y
+    incr leaves_moved
+    set input [$inst findITerm A]
+    set upper [$input getNet]
+    if {[$upper getFirstOutput] eq "NULL"} {
+        continue
+    }
+    lassign [[[$upper getFirstOutput] getInst] getLocation] upper_x upper_y
+    if {abs($upper_x - $centre_x) + abs($upper_y - $centre_y) <= $clock(repeater_distance) * 1000} {
+        continue
+    }
+    set repeater [odb::dbInst_create $db_block [$inst getMaster] "[$inst getName]_repeater"]
+    set net [odb::dbNet_create $db_block "[$inst getName]_repeater"]
+    $input disconnect
+    [$repeater findITerm A] connect $upper
+    [$repeater findITerm Y] connect $net
+    $input connect $net
+    $repeater setLocation [expr {($upper_x + $centre_x) / 2}] [expr {($upper_y + $centre_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    incr repeaters
+}
+flow_log "cts: $leaves_moved leaf buffers moved to the middle of their loads, $repeaters repeaters on their input wires"
+
 # Drive the clock gates with the smallest tree buffer. The tree above the
 # gates toggles in idle too, and its leaves drove four gate pins or so
 # each with the strongest buffer, most of the idle power.
@@ -254,9 +334,67 @@ foreach entry $macro_clock_pins {
 }
 flow_log "cts: macro clock pins on $macro_buffers buffers of their own beside the register leaves"
 
-# stitch the chains again, flops of one clock leaf next to each other
-set stitch_by_leaf 1
-source flow/lib/stitch.tcl
+# Split off the far loads of every tree net that still has a clock pin over
+# clock(slew) ps at the slow corner, onto a buffer of the net's driver type
+# placed among them, or the strongest tree buffer below a clock gate. The
+# loads left are a register or two placed away from their leaf, and gate
+# leaves on the smallest buffer. A macro's clock buffer is never split off,
+# because a level more made the register files at the west edge 10 to 17 ps
+# later, and one placed halfway to its pin made them up to 14 ps later.
+estimate_parasitics -placement
+set macro_buffer_names [lmap tap $macro_taps {[lindex $tap 0] getName}]
+set strongest [[ord::get_db] findMaster [lindex $clock(buffers) end]]
+set splits 0
+set slow_pins 0
+foreach net [clock_tree_nets] {
+    if {[$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    set worst 0
+    set sta_net [get_nets [$net getName]]
+    if {![llength $sta_net]} {
+        error "cts: the timer has no net [$net getName]"
+    }
+    foreach pin [get_pins -of_objects $sta_net] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $clock(split_distance) * 1000 && [[$iterm getInst] getName] ni $macro_buffer_names} {
+            lappend far $iterm
+        }
+    }
+    if {$worst <= $clock(slew)} {
+        continue
+    }
+    incr slow_pins
+    if {![llength $far]} {
+        continue
+    }
+    set master [expr {[[$driver getMaster] getName] in $clock(buffers) ? [$driver getMaster] : $strongest}]
+    set buffer [odb::dbInst_create $db_block $master "[$driver getName]_split_$splits"]
+    set split_net [odb::dbNet_create $db_block "[$driver getName]_split_$splits"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    incr splits
+}
+flow_log "cts: $slow_pins tree nets with a clock pin over $clock(slew) ps, far loads of $splits split onto buffers of their own"
 
 # legalize the tree
 estimate_parasitics -placement
@@ -413,6 +551,13 @@ if {[llength $unclocked]} {
     error "cts: no clk arrival at [llength $unclocked] macro clock pins ([join $unclocked {, }])"
 }
 
+# Stitch the chains again, flops of one clock leaf next to each other, now
+# that the tree is timed, so that each chain can start and end on a flop
+# clocked near the registers' mean.
+set stitch_by_leaf 1
+source flow/lib/stitch.tcl
+estimate_parasitics -placement
+
 # repair setup, then hold at both corners
 repair_timing -setup -setup_margin [dict get $block(repair,cts) setup]
 repair_timing -hold -hold_margin [dict get $block(repair,cts) hold]
@@ -469,22 +614,10 @@ dict for {key times} $groups {
 
 # count the tree's buffers from the clock ports down
 set buffers 0
-set pending [lmap clock_object [all_clocks] {$db_block findNet [get_property $clock_object name]}]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set output [$inst getFirstOutput]
-        if {[[$iterm getMTerm] getIoType] ne "INPUT" || $output eq "NULL" || [$output getNet] eq "NULL"} {
-            continue
-        }
-        if {$master in $clock(buffers)} {
-            incr buffers
-            lappend pending [$output getNet]
-        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-            lappend pending [$output getNet]
-        }
+foreach net [clock_tree_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in [concat $clock(buffers) $clock(root_buffer)]} {
+        incr buffers
     }
 }
 

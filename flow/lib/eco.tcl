@@ -16,6 +16,31 @@ foreach corner $block(corners) {
 }
 flow_report_timing 5_1_eco_before
 
+# worst setup and hold slack in ps over both corners, and the pins over
+# their slew and capacitance limits
+proc eco_misses {} {
+    return [list \
+        setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        hold [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count]]
+}
+
+proc eco_log_misses {stage misses} {
+    flow_log [format "%s: setup %.1f ps, hold %.1f ps, %d pins over the slew limit, %d over the capacitance limit" \
+        $stage {*}[dict values $misses]]
+}
+
+# Keep the routed block when it misses nothing, because a round reroutes
+# every net and takes an hour.
+set before_misses [eco_misses]
+eco_log_misses 5_1_eco_before $before_misses
+if {[dict get $before_misses setup] >= 0 && [dict get $before_misses hold] >= 0 && [dict get $before_misses slew] == 0 && [dict get $before_misses capacitance] == 0} {
+    file copy -force $flow(build)/5_route.odb $flow(build)/5_1_eco.odb
+    flow_log "5_1_eco: the routed block misses nothing, kept as it is"
+    exit
+}
+
 # note each cell's master and place before the repairs
 set before {}
 foreach inst [$db_block getInsts] {
@@ -106,6 +131,40 @@ detailed_route \
     -output_drc $flow(reports)/5_1_eco_drc.rpt \
     -droute_end_iter 10 \
     -verbose 1
-flow_log "5_1_eco: [detailed_route_num_drvs] violations after detailed routing"
+set violations [detailed_route_num_drvs]
+flow_log "5_1_eco: $violations violations after detailed routing"
 check_antennas -report_file $flow(reports)/5_1_eco_antenna.rpt
+
+# Extract the rerouted block and keep the routed one instead when the round
+# made setup or hold worse than both zero and the routed block, put more
+# pins over a limit, or left router violations. In the run of d5b854f a round lost 158 ps of setup
+# in its new route (runs/release_third.rst).
+extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
+write_spef $flow(build)/5_1_eco.spef
+foreach corner $block(corners) {
+    read_spef -corner $corner $flow(build)/5_1_eco.spef
+}
+flow_report_timing 5_1_eco_after
+set after_misses [eco_misses]
+eco_log_misses 5_1_eco_after $after_misses
+set worse {}
+foreach kind {setup hold} {
+    if {[dict get $after_misses $kind] < min(0, [dict get $before_misses $kind])} {
+        lappend worse $kind
+    }
+}
+foreach kind {slew capacitance} {
+    if {[dict get $after_misses $kind] > [dict get $before_misses $kind]} {
+        lappend worse $kind
+    }
+}
+if {$violations > 0} {
+    lappend worse "router violations"
+}
+if {[llength $worse]} {
+    write_db $flow(build)/5_1_eco_rejected.odb
+    file copy -force $flow(build)/5_route.odb $flow(build)/5_1_eco.odb
+    flow_log "5_1_eco: the round made [join $worse {, }] worse, the routed block is kept (rejected round in $flow(build)/5_1_eco_rejected.odb)"
+    exit
+}
 flow_save 5_1_eco

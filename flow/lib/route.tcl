@@ -53,15 +53,35 @@ flow_report_timing 5_1_global_route
 # Repair what the routed estimate shows, slew again behind the new hold
 # buffers, legalize, and route globally again. An incremental route after
 # legalisation ended congested (GRT-0116), where a full one from the same
-# placement had no overflow.
-repair_design
+# placement had no overflow. The hold cells are barred outside hold repair,
+# as in the ECO round, so that no delay cell becomes a repeater.
+set hold_cells [get_lib_cells */HB*]
+set_dont_use $hold_cells
+repair_design -slew_margin [dict get $block(repair,route) slew]
 repair_timing -setup -setup_margin [dict get $block(repair,route) setup]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin [dict get $block(repair,route) hold]
-repair_design
+set_dont_use $hold_cells
+repair_design -slew_margin [dict get $block(repair,route) slew]
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $flow(reports)/5_route_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 flow_report_timing 5_2_global_route_repaired
+
+# Repair slew once more on the new route. Its detours and the wires of the
+# legalized hold buffers put 50 pins over the limit in the run of d5b854f
+# (a hold buffer into a bank's write data, a gate wired 100 um across the
+# rotation unit), and sign-off read 72.
+set violations [sta::max_slew_violation_count]
+flow_log "5_2_global_route_repaired: $violations pins over the slew limit"
+if {$violations > 0} {
+    repair_design -slew_margin [dict get $block(repair,route) slew]
+    detailed_placement
+    global_route -congestion_iterations 100 -congestion_report_file $flow(reports)/5_route_congestion_final.rpt -verbose
+    estimate_parasitics -global_routing
+    flow_report_timing 5_3_global_route_final
+    flow_log "5_3_global_route_final: [sta::max_slew_violation_count] pins over the slew limit"
+}
 
 # Fill every gap before detailed routing, with decaps where they fit, so the
 # router sees the final rows. Each row takes fill of its own Vt implant.

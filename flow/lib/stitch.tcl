@@ -176,6 +176,67 @@ foreach entry [lsort -integer -index 0 $by_x] {
 }
 lappend chains [stitch_snake $strip $band]
 
+# Start and end each chain of the core clock on the flop, among its first
+# and last clock(port_choice) flops, whose clock arrives closest to the
+# registers' mean at the slow corner. The scan ports' flops are port
+# registers, which sign-off holds to 50 ps of that mean, and a chain end on
+# an early leaf missed by 2.5 ps in the run of d5b854f. Synchroniser stages
+# stay where they are.
+if {$by_leaf} {
+    set arrival {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        dict set arrival [[sta::sta_to_db_pin $pin] getInst] [sta::time_sta_ui [dict get $corners slow]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+    proc stitch_nearest {members indices arrival mean} {
+        global follower second_stage
+        set best ""
+        set best_offset 0
+        foreach index $indices {
+            set inst [lindex $members $index]
+            if {[dict exists $follower $inst] || [dict exists $second_stage $inst] || ![dict exists $arrival $inst]} {
+                continue
+            }
+            set offset [expr {abs([dict get $arrival $inst] - $mean)}]
+            if {$best eq "" || $offset < $best_offset} {
+                set best $index
+                set best_offset $offset
+            }
+        }
+        return $best
+    }
+    set moved_ends 0
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set members [lindex $chains $chain]
+        set count [llength $members]
+        set window [expr {min($clock(port_choice), $count / 2)}]
+        set indices {}
+        for {set index 0} {$index < $count} {incr index} {
+            lappend indices $index
+        }
+        set first [stitch_nearest $members [lrange $indices 0 [expr {$window - 1}]] $arrival $mean]
+        if {$first eq ""} {
+            error "stitch: no flop among the first $window of chain $chain shows a clk arrival"
+        }
+        if {$first != 0} {
+            set members [linsert [lreplace $members $first $first] 0 [lindex $members $first]]
+            incr moved_ends
+        }
+        if {$chain < $chain_count - 1} {
+            set last [stitch_nearest $members [lrange $indices end-[expr {$window - 1}] end] $arrival $mean]
+            if {$last eq ""} {
+                error "stitch: no flop among the last $window of chain $chain shows a clk arrival"
+            }
+            if {$last != $count - 1} {
+                set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+                incr moved_ends
+            }
+        }
+        lset chains $chain $members
+    }
+    flow_log [format "stitch: %d chain ends moved to flops clocked near the mean of %.1f ps" $moved_ends $mean]
+}
+
 # connect a pin to a net, first taking it off its old one
 proc stitch_connect {iterm net} {
     if {[$iterm getNet] ne "NULL"} {

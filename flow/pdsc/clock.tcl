@@ -33,3 +33,18 @@ set clock(leaf_diameter) 25
 # Leaf buffers that drive only clock gates, at most this many, take the
 # smallest tree buffer.
 set clock(gate_leaf_loads) 8
+
+# Leaf buffers further than clock(leaf_offset) um from the middle of their
+# loads are moved there, with a repeater on an input wire longer than
+# clock(repeater_distance) um. Sign-off holds every clock pin to 60 ps of
+# slew at the typical corner, and the tree is built to that at the slow
+# corner, where loads further than clock(split_distance) um from a driver
+# whose pins miss it get a buffer of their own.
+set clock(leaf_offset) 15
+set clock(repeater_distance) 40
+set clock(slew) 60
+set clock(split_distance) 30
+
+# Each chain of the core clock starts and ends on the flop, among its first
+# and last clock(port_choice), clocked closest to the registers' mean.
+set clock(port_choice) 200

@@ -55,9 +55,11 @@ set block(margin,route) {setup -15 hold 0}
 # which was 14 ps pessimistic in that run. Hold missed by 9.6 ps at FF
 # after a routing target of 6 ps in the run of 843fe13 and by 2.7 ps after
 # one of 10 ps in the run of d5b854f, both on the write FIFOs' paths into
-# bank 0.
+# bank 0. Routing keeps 10% of slew margin (percent of the limit), because
+# the extraction read 9.5% more than the global-route estimate on the worst
+# pin of that run.
 set block(repair,cts) {setup 20 hold 10}
-set block(repair,route) {setup 5 hold 15}
+set block(repair,route) {setup 5 hold 15 slew 10}
 
 # floorplan targets
 set block(utilization) 0.53
