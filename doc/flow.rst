@@ -20,7 +20,9 @@ File                            Contents
                                 grid, sourced by the floorplan stage
 ``flow/BLOCK/clock.tcl``        The ``clock(...)`` settings: tree buffers and root buffer,
                                 macro clock pins and their count, the late-tap limit, the
-                                non-default rule, registers per clock gate, leaf diameter
+                                non-default rule, registers per clock gate, leaf diameter,
+                                the slew target and the distances for moving, repeating and
+                                splitting leaves, and the chain-end window
 ``flow/BLOCK/eco.tcl``          ``eco(setup_margin)``, ``eco(hold_margin)`` in ps, ``eco(slew_margin)``,
                                 ``eco(cap_margin)`` in percent of the limit
 ``flow/sdc/BLOCK_func.sdc``     Functional mode
@@ -71,8 +73,16 @@ The scan stage swaps every flop for its scan twin, ties each clock gate's
 test pin to ``scan_en`` and merges the gates that synthesis inferred with
 their root gates. Global placement stitches the chains by location
 (``flow/lib/stitch.tcl``) and stops when the constraints leave an endpoint
-or a clock open. The clock-tree stage stitches them again by clock leaf.
-``ECO=0`` finishes the block from the routed database without the ECO round.
+or a clock open. The clock-tree stage stitches them again by clock leaf, and
+starts and ends each chain on a flop clocked near the register mean.
+
+The ECO round extracts the routed block and repairs setup, hold, slew and
+capacitance on that extraction, then routes every net again from its guides.
+When the routed block misses nothing, the round keeps it as it is. When the
+rerouted block comes out worse in setup or hold than both zero and the
+routed block, or has more pins over a limit or router violations, the round
+keeps the routed block and saves its own as ``5_1_eco_rejected.odb``.
+``ECO=0`` finishes the block from the routed database without the round.
 
 The technology set-up is built from the installed ASAP7 kit at every build,
 so no kit file is copied into the repository. It checks every list against

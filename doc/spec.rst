@@ -639,7 +639,11 @@ nearby registers, so that the tree after a gate has two levels or so, and
 each macro clock pin gets a buffer of its own beside it, fed from the input
 net of the nearest register leaf. A buffer whose macro is clocked more than
 15 ps after the registers' mean is fed from one level higher up, never from
-above a clock gate.
+above a clock gate. Every clock pin must see at most 60 ps of slew at the
+typical corner, so the tree is built to 60 ps at the slow corner. A leaf
+buffer is placed in the middle of its loads, with a repeater on an input wire
+longer than 40 um, and loads more than 30 um from the driver of a net that
+still misses get a buffer of their own.
 
 Port budgets. Input ports have 1,000 - 400 = 600 ps to their capture flop
 after the mean clock arrival, outputs 500 ps from their launch flop. Every

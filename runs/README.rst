@@ -33,6 +33,9 @@ handoff             hand-off views      -18.7       -51.7         \-          \-
 eco_reroute         ECO round, routed   -7.7        -14.4         not run     \-          not run    28,786          ``eco_reroute.rst``
 release_third       GDS, sign-off       +21.5       0             -2.7 fast   0           0          28,837          ``release_third.rst``
 release_third ECO   GDS, ECO round      -137.3      -1,595.1      -1.3 fast   0           not run    28,875          ``release_third.rst``
+route_slew          analysis, global    +7.1        0             \-          0           \-          28,837          ``route_slew.rst``
+                    route
+clock_slew          clock tree          +23.9       0             +2.0 fast   not run     not run    28,793          ``clock_slew.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

@@ -98,9 +98,10 @@ of its inputs changes.
 command on it, and then the project's own checks of what the command does
 not measure: `gating`, `vt`, `fpcheck`, `scan-shift`, `clock-budget`,
 `correlation`, `stage-margins`, `idle-power` and `fourstate`. It takes
-hours. It finishes from the routed block, and `ECO=1` puts the ECO round
-in between, which repairs the routed block on its own extraction and routes
-it again. Each stage prints its peak memory. One detailed route needs about 41 GB at 8
+hours. The ECO round between routing and finishing repairs the routed
+block on its own extraction and routes it again, and keeps the routed block
+when that misses nothing or when the new route comes out worse. `ECO=0`
+finishes from the routed block directly. Each stage prints its peak memory. One detailed route needs about 41 GB at 8
 threads, so run one at a time on a 48 GB machine.
 
 `make handoff` writes the views for chip integration from the finished
