@@ -371,3 +371,13 @@ reset orders) and R3-1 (crossings pass), and its rtl check pairs every
 register since synthesis keeps the bits that only load a one
 (``runs/synth_pairing.rst``). The idle power that the root gates serve is
 12.3% of the workload's in that run, against 15%.
+
+The clean-checkout run at 6099398 (``runs/release_fourth.rst``) measures
+370.4 ps of insertion and 112.9 ps of skew after a fifth tree, whose leaves
+were moved to their registers and whose far loads were split off for clock-pin
+slew (``runs/clock_slew.rst``). Every clock pin is under 60 ps at TT and the
+port registers lie within 21.5 ps of the mean there, but DR7 and the skew part
+of DR8 stay open, with the register files RF2 and RF3 and two split-off
+registers of the ungated branch as the latest sinks. The same run covers DR10
+(four-state check in both reset orders) and R3-1 (crossings pass) again, and
+its idle power is 12.4% of the workload's.

@@ -228,6 +228,8 @@ Block                              Capacitance  Slack RMS   Run
 843fe13, fitted, global route      +1.0%        14.9 ps     ``runs/correlation_fit.rst``
 d5b854f (release), global route    +0.9%        16.3 ps     ``runs/release_third.rst``
 d5b854f (release), placement       +6.8%        19.4 ps     ``runs/release_third.rst``
+6099398, global route              +1.1%        17.4 ps     ``runs/release_fourth.rst``
+6099398, placement                 +7.3%        19.0 ps     ``runs/release_fourth.rst``
 =================================  ===========  ==========  =====================
 
 A stage margin is the amount by which a stage's setup WNS is expected to
@@ -237,7 +239,8 @@ extracted WNS (``make stage-margins``, ``runs/stage_margins.csv``). The
 margins now in ``flow/pdsc/setup.tcl`` (placement -45 ps, clock tree 0 ps,
 routing -15 ps) are the differences measured in the release run, in which
 placement read -23.0 ps, the clock tree +21.5 ps and routing +7.1 ps against
-+21.5 ps extracted. The runs recorded so far used earlier margins:
++21.5 ps extracted. The run of 6099398 is the first on these margins, and
+the runs before it used earlier ones:
 
 =============================  =========  =========  =========  ==========
 Run                            Placement  Tree       Routing    Extracted
@@ -245,6 +248,7 @@ Run                            Placement  Tree       Routing    Extracted
 843fe13                        +27.9      +4.1       -4.8       -18.7
 d5b854f, ECO round             +74.3      +138.8     +139.4     -137.3
 d5b854f, release               -84.5      -20.0      -19.4      +21.5
+6099398                        -2.0       -0.1       -8.2       +24.0
 =============================  =========  =========  =========  ==========
 
 The first three columns give each stage's WNS less its margin less the

@@ -283,6 +283,8 @@ Row                       Open at the release
 ``stage_margins``         Two of the last three recorded runs miss the 30 ps margin
 ========================  ==========================================================
 
-The release block is finished from the routed database. The ECO round that
-should repair the first three rows routes clean, but in the release run its
-repair made the block 158 ps slower, and its fix has not yet been routed.
+The release block is finished from the routed database. In the later run of
+6099398 the ECO round cleared the last three of these rows and left hold
+1.4 ps short on one endpoint, but it saved its block without the router's
+patch wires, so that block failed routing, drc and lvs and was not released
+(``runs/release_fourth.rst``).

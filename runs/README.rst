@@ -36,6 +36,7 @@ release_third ECO   GDS, ECO round      -137.3      -1,595.1      -1.3 fast   0 
 route_slew          analysis, global    +7.1        0             \-          0           \-          28,837          ``route_slew.rst``
                     route
 clock_slew          clock tree          +23.9       0             +2.0 fast   not run     not run    28,793          ``clock_slew.rst``
+release_fourth      GDS, sign-off       +24.0       0             -1.4 fast   0           26,415     29,017          ``release_fourth.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

@@ -135,10 +135,16 @@ set violations [detailed_route_num_drvs]
 flow_log "5_1_eco: $violations violations after detailed routing"
 check_antennas -report_file $flow(reports)/5_1_eco_antenna.rpt
 
+# Save the rerouted block before it is extracted, because extract_parasitics
+# drops the router's patch wires. Saved after the extraction, the block of
+# 6099398 lost them and broke minimum area, corner spacing and V1 enclosure
+# at tens of thousands of places (runs/release_fourth.rst).
+write_db $flow(build)/5_1_eco_routed.odb
+
 # Extract the rerouted block and keep the routed one instead when the round
 # made setup or hold worse than both zero and the routed block, put more
-# pins over a limit, or left router violations. In the run of d5b854f a round lost 158 ps of setup
-# in its new route (runs/release_third.rst).
+# pins over a limit, or left router violations. In the run of d5b854f a
+# round lost 158 ps of setup in its new route (runs/release_third.rst).
 extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
 write_spef $flow(build)/5_1_eco.spef
 foreach corner $block(corners) {
@@ -162,9 +168,10 @@ if {$violations > 0} {
     lappend worse "router violations"
 }
 if {[llength $worse]} {
-    write_db $flow(build)/5_1_eco_rejected.odb
+    file rename -force $flow(build)/5_1_eco_routed.odb $flow(build)/5_1_eco_rejected.odb
     file copy -force $flow(build)/5_route.odb $flow(build)/5_1_eco.odb
     flow_log "5_1_eco: the round made [join $worse {, }] worse, the routed block is kept (rejected round in $flow(build)/5_1_eco_rejected.odb)"
     exit
 }
-flow_save 5_1_eco
+file rename -force $flow(build)/5_1_eco_routed.odb $flow(build)/5_1_eco.odb
+flow_log "wrote $flow(build)/5_1_eco.odb"

@@ -27,7 +27,16 @@ corner. Of the project's own checks, clock insertion and skew and the stage
 margins fail, and every other check passes. The open items, with their
 figures and causes, are listed in `signoff/pending`. The release block is
 finished from the routed database, because the ECO round made that block
-158 ps slower. Its fix is in the flow but has not yet been routed.
+158 ps slower.
+
+**Latest run.** The clean-checkout run at 6099398 (`runs/release_fourth.rst`)
+rebuilt the clock tree's leaves for slew, repaired slew after the last global
+route and kept the ECO round's rerouted block. Setup (+24.0 ps), slew,
+capacitance, clock-pin slew (worst 52.1 ps at TT) and port skew pass, and
+hold misses by 1.4 ps on one endpoint. Its ECO round saved the block after
+extracting it, which drops the router's patch wires, so routing, drc and lvs
+fail on that block and it is not released. The round now saves the block
+first, and that change has not yet run in a full run.
 
 **RTL freeze.** The RTL is frozen as of b85aa27, which is the RTL of the
 clean-checkout run at 843fe13. Its last changes each answer a report: the
@@ -54,7 +63,9 @@ derated by 10%, and are estimates.
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
 | Core clock | 1.0 GHz at the slow corner | setup met, +21.5 ps at SS in func (estimate: the worst paths run through the lane) | sign-off slack, d5b854f |
-| Hold | met at the fast corner | -2.7 ps on 6 endpoints at FF (write FIFO into bank 0's data pins, an estimate); met at SS and TT | sign-off slack, d5b854f |
+| Hold | met at the fast corner | -2.7 ps on 6 endpoints at FF (write FIFO into bank 0's data pins, an estimate); met at SS and TT. -1.4 ps on 1 endpoint in the run of 6099398 | sign-off slack, d5b854f and 6099398 |
+| Slew and capacitance | Liberty's limits | 72 pins over the slew limit at SS; none over any limit in the run of 6099398 | sign-off electrical, d5b854f and 6099398 |
+| Clock-pin slew | at most 60 ps at TT | 180.0 ps, 142 pins over; 52.1 ps, none over, in the run of 6099398 | sign-off clocks, d5b854f and 6099398 |
 | Workload pixel duty | at least 90% | 97.7% | sign-off bench, d5b854f |
 | Input stall inside an A-scan | 0 cycles | 0 | sign-off bench, d5b854f |
 | Testbench | every run passes | 12 of 12 on the RTL and on both netlists, and the idle run | sign-off bench and gatesim, d5b854f |
@@ -64,15 +75,15 @@ derated by 10%, and are estimates.
 | Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, d5b854f |
 | Starting utilization | 53% in a 3:2 outline | 53.4%, core 267.3 x 178.2 um | `make fpcheck`, d5b854f |
 | SLVT share | at most 35% of instances | 6.9% | `make vt`, d5b854f |
-| Clock insertion and skew | 350 ps and 80 ps | 256.5 to 369.3 ps, skew 112.9 ps (slow, extracted), missed after four trees; best 227.6 to 334.6 ps and 106.9 ps in `runs/route_clean.rst` | `make clock-budget`, d5b854f |
+| Clock insertion and skew | 350 ps and 80 ps | 256.5 to 369.3 ps, skew 112.9 ps (slow, extracted), missed after four trees; 370.4 ps and 112.9 ps after the fifth (6099398); best 227.6 to 334.6 ps and 106.9 ps in `runs/route_clean.rst` | `make clock-budget`, d5b854f and 6099398 |
 | Flops behind clock gates | at least 90% | 99.4% | `make gating`, d5b854f |
 | Scan | eight chains of every flop, shifted through | 2,579 or 2,580 flops a chain, shift simulation passes on the final netlist | `make scan-shift`, d5b854f |
 | Idle power | at most 15% of full load | 12.3% of the standard-cell power (4.838 of 39.246 mW) | `make idle-power`, d5b854f |
 | Static IR drop | at most 2% per rail | VDD 1.33%, VSS 1.21% | sign-off ir, d5b854f |
-| Routing and DRC | no violation | 0 router violations, DRC clean on the sampled windows | sign-off routing and drc, d5b854f |
+| Routing and DRC | no violation | 0 router violations, DRC clean on the sampled windows; fail in the run of 6099398, whose ECO block lost its patch wires | sign-off routing and drc, d5b854f and 6099398 |
 | Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, d5b854f |
 | Correlation | capacitance within 10%, slack within 20 ps RMS | +0.9% and 16.3 ps RMS for the global-route estimate (placement estimate +6.8%, 19.4 ps) | `make correlation`, d5b854f |
-| Stage margins | within 30 ps of the extracted WNS on three runs | -84.5, -20.0 and -19.4 ps in this run, with margins set before the parasitics were fitted; margins now taken from this run | `make stage-margins`, `runs/stage_margins.csv` |
+| Stage margins | within 30 ps of the extracted WNS on three runs | -84.5, -20.0 and -19.4 ps in this run, with margins set before the parasitics were fitted; -2.0, -0.1 and -8.2 ps in the run of 6099398, the first on the present margins | `make stage-margins`, `runs/stage_margins.csv` |
 
 ## Using it
 
