@@ -82,9 +82,10 @@ V2 stand on each other have no M2 between them in the DEF (none in the
 block of d5b854f), and drc reads them as V1.M2.EN.2 (24,119 markers), with
 M2.S.6, M3.S.6, M4.S.2 and V1.S.3 besides. lvs finds 27 short wire ends of
 the database missing from the GDS. The ECO round now saves its block before
-it extracts it. A shortened round on this run's routed block (one router
-pass) was used to check that the saved block keeps its patches, and no full
-round has run with the change.
+it extracts it. A shortened round with the change on this run's routed block
+was started to see that the saved block keeps its patches, and the kernel
+stopped it for memory in its second router pass, beside a CI run. So the
+change has not run, neither shortened nor in full.
 
 Own checks
 ----------
