@@ -36,10 +36,27 @@ routed block read::
 
   flow: 5_1_eco_before: setup 10.7 ps, hold -25.0 ps, 46 pins over the slew limit, 0 over the capacitance limit
 
-The hold miss is new, worst at bank 3's ``wd_in[43]``. The routing stage's
-last two slew repairs come after its hold repair, with no hold repair after
-them, and buffer the hold cells' nets into the banks. That is the likely
-cause, and the path was not traced. The ECO round repaired 38 nets for slew, 10 cells for setup and
+The hold miss is new, worst at bank 3's ``wd_in[43]`` and four more bits
+of that bank. The routing stage's last two slew repairs come after its hold
+repair, with no hold repair after them. The path was traced afterwards on
+this run's routed block with its extraction, at FF::
+
+  u_lmem/g_fifo[3].head_data[43]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   32.3  201.7
+  u_lmem/hold9018/Y (HB4xp67_ASAP7_75t_R)                         38.7  240.6
+  u_lmem/_11827_/Y (INVx1_ASAP7_75t_L)                              6.1  246.8
+  u_lmem/hold9019/Y (BUFx2_ASAP7_75t_R)                            20.7  267.7
+  u_lmem/u_bank3.u_macro/wd_in[43] (fakeram_256x128)                     270.0
+  clock at the bank 245.0 (at the flop 169.4), library hold time 50.0
+  slack -25.0
+
+``hold9019`` is a hold buffer that has become a ``BUFx2``, and 129 of the
+block's hold buffers are ``BUFx2`` in the saved global-route block, while
+the hold cells are barred from the slew repairs. The last slew repair
+(23 cells resized, 39 buffers inserted) changed delays on paths that hold
+repair had padded, and the bank's clock pin, 77 ps later than the flop's,
+leaves little room. The routing stage and the ECO round therefore repair
+hold again after every slew repair (from the commit that follows this
+record). The ECO round repaired 38 nets for slew, 10 cells for setup and
 61 endpoints for hold, routed every net again from its guides and came out
 better in every figure, so it kept its block::
 

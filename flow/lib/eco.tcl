@@ -47,22 +47,29 @@ foreach inst [$db_block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, setup and hold with the extracted parasitics, and slew again
-# behind the new hold buffers. The hold cells are barred from every repair
-# but hold, because repair_design took HB1xp67 as the repeater of long
-# wires, and three of them in a row made a path 158 ps slower once routed.
-# Placed cells are locked around the legalisation, so that only new and
-# resized cells move.
+# Repair slew, setup and hold with the extracted parasitics, slew again
+# behind the new hold buffers, and hold again behind that slew repair,
+# which resizes and buffers cells on padded paths (runs/release_fourth.rst).
+# The hold cells are barred from every repair but hold, because
+# repair_design took HB1xp67 as the repeater of long wires, and three of
+# them in a row made a path 158 ps slower once routed. Placed cells are
+# locked around the legalisation, so that only new and resized cells move.
+proc eco_repair_hold {} {
+    global eco
+    set hold_cells [get_lib_cells */HB*]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $eco(hold_margin)
+    set_dont_use $hold_cells
+}
+
 remove_fillers
 global_route -start_incremental
-set hold_cells [get_lib_cells */HB*]
-set_dont_use $hold_cells
+set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin)
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco(hold_margin)
-set_dont_use $hold_cells
+eco_repair_hold
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+eco_repair_hold
 set locked {}
 foreach inst [$db_block getInsts] {
     set name [$inst getName]

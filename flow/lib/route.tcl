@@ -50,19 +50,31 @@ global_route -congestion_iterations 100 -congestion_report_file $flow(reports)/5
 estimate_parasitics -global_routing
 flow_report_timing 5_1_global_route
 
+# Repair hold after each slew repair as well, which resizes and buffers
+# cells on paths that hold repair has padded, and nothing checks hold after
+# it. In the run of 6099398 the last slew repair (23 cells resized, 39
+# buffers) followed hold repair, and bank 3's wd_in[43], behind a hold
+# buffer that had become a BUFx2, missed hold by 25 ps at FF once routed.
+proc route_repair_hold {} {
+    global block
+    set hold_cells [get_lib_cells */HB*]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin [dict get $block(repair,route) hold]
+    set_dont_use $hold_cells
+    flow_log "5_route: [sta::max_slew_violation_count] pins over the slew limit after hold repair"
+}
+
 # Repair what the routed estimate shows, slew again behind the new hold
 # buffers, legalize, and route globally again. An incremental route after
 # legalisation ended congested (GRT-0116), where a full one from the same
 # placement had no overflow. The hold cells are barred outside hold repair,
 # as in the ECO round, so that no delay cell becomes a repeater.
-set hold_cells [get_lib_cells */HB*]
-set_dont_use $hold_cells
+set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin [dict get $block(repair,route) slew]
 repair_timing -setup -setup_margin [dict get $block(repair,route) setup]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin [dict get $block(repair,route) hold]
-set_dont_use $hold_cells
+route_repair_hold
 repair_design -slew_margin [dict get $block(repair,route) slew]
+route_repair_hold
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $flow(reports)/5_route_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
@@ -76,6 +88,7 @@ set violations [sta::max_slew_violation_count]
 flow_log "5_2_global_route_repaired: $violations pins over the slew limit"
 if {$violations > 0} {
     repair_design -slew_margin [dict get $block(repair,route) slew]
+    route_repair_hold
     detailed_placement
     global_route -congestion_iterations 100 -congestion_report_file $flow(reports)/5_route_congestion_final.rpt -verbose
     estimate_parasitics -global_routing
