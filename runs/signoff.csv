@@ -1,16 +1,16 @@
 name,figure,value
 pdsc,bench_input_stall_cycles,0
 pdsc,bench_pixel_duty_pct,97.7
-pdsc,cell_area_um2,16452.2
+pdsc,cell_area_um2,16464.6
 pdsc,core_area_um2,47632.9
 pdsc,die_area_um2,49576.1
 pdsc,excepted_endpoints,542
 pdsc,exceptions,16
-pdsc,hold_slack_ns,-0.001417
+pdsc,hold_slack_ns,0.009449
 pdsc,max_delays_ns,11
 pdsc,period_ns,1
-pdsc,power_mw,85.1499
-pdsc,setup_slack_ns,0.024032
+pdsc,power_mw,85.1565
+pdsc,setup_slack_ns,0.026266
 pdsc,synth_cells,89707
 pdsc,timed_endpoints,86945
-pdsc,wire_length_um,711091
+pdsc,wire_length_um,709988
