@@ -381,3 +381,11 @@ of DR8 stay open, with the register files RF2 and RF3 and two split-off
 registers of the ungated branch as the latest sinks. The same run covers DR10
 (four-state check in both reset orders) and R3-1 (crossings pass) again, and
 its idle power is 12.4% of the workload's.
+
+The clean-checkout run at ee89ece (``runs/release_fifth.rst``), release
+1.1, built the same tree and measures 371.8 ps of insertion and 112.7 ps of
+skew, so DR7 and the skew part of DR8 stay open. Its block meets setup and
+hold in every mode and corner, including the write FIFOs into the banks'
+data pins at FF (+9.4 ps), and every check of the sign-off command passes on
+it. The same run covers DR10 (four-state check in both reset orders) and
+R3-1 (crossings pass) again, and its idle power is 12.4% of the workload's.

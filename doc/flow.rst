@@ -76,6 +76,11 @@ their root gates. Global placement stitches the chains by location
 or a clock open. The clock-tree stage stitches them again by clock leaf, and
 starts and ends each chain on a flop clocked near the register mean.
 
+The routing stage and the ECO round repair hold again after every slew
+repair. A slew repair resizes and buffers cells on paths that hold repair
+has already padded, and in the run of 6099398 that cost 25 ps of hold at a
+bank's write data (``runs/release_fourth.rst``).
+
 The ECO round extracts the routed block and repairs setup, hold, slew and
 capacitance on that extraction, then routes every net again from its guides.
 When the routed block misses nothing, the round keeps it as it is. When the
@@ -226,10 +231,12 @@ Block                              Capacitance  Slack RMS   Run
 =================================  ===========  ==========  =====================
 843fe13, kit values, placement     -1.4%        41.1 ps     ``runs/release_second.rst``
 843fe13, fitted, global route      +1.0%        14.9 ps     ``runs/correlation_fit.rst``
-d5b854f (release), global route    +0.9%        16.3 ps     ``runs/release_third.rst``
-d5b854f (release), placement       +6.8%        19.4 ps     ``runs/release_third.rst``
+d5b854f, global route              +0.9%        16.3 ps     ``runs/release_third.rst``
+d5b854f, placement                 +6.8%        19.4 ps     ``runs/release_third.rst``
 6099398, global route              +1.1%        17.4 ps     ``runs/release_fourth.rst``
 6099398, placement                 +7.3%        19.0 ps     ``runs/release_fourth.rst``
+ee89ece, global route              +0.8%        17.2 ps     ``runs/release_fifth.rst``
+ee89ece, placement                 +7.2%        20.7 ps     ``runs/release_fifth.rst``
 =================================  ===========  ==========  =====================
 
 A stage margin is the amount by which a stage's setup WNS is expected to
@@ -237,10 +244,10 @@ exceed the extracted WNS of the finished block, and each of the last three
 full runs must put every stage's WNS less its margin within 30 ps of the
 extracted WNS (``make stage-margins``, ``runs/stage_margins.csv``). The
 margins now in ``flow/pdsc/setup.tcl`` (placement -45 ps, clock tree 0 ps,
-routing -15 ps) are the differences measured in the release run, in which
+routing -15 ps) are the differences measured in the run of d5b854f, in which
 placement read -23.0 ps, the clock tree +21.5 ps and routing +7.1 ps against
-+21.5 ps extracted. The run of 6099398 is the first on these margins, and
-the runs before it used earlier ones:
++21.5 ps extracted. The runs of 6099398 and ee89ece are on these margins,
+and the runs before them used earlier ones:
 
 =============================  =========  =========  =========  ==========
 Run                            Placement  Tree       Routing    Extracted
@@ -249,11 +256,12 @@ Run                            Placement  Tree       Routing    Extracted
 d5b854f, ECO round             +74.3      +138.8     +139.4     -137.3
 d5b854f, release               -84.5      -20.0      -19.4      +21.5
 6099398                        -2.0       -0.1       -8.2       +24.0
+ee89ece                        -4.3       -2.4       -10.7      +26.3
 =============================  =========  =========  =========  ==========
 
 The first three columns give each stage's WNS less its margin less the
-extracted WNS, in ps. The next three full runs on the margins above are still
-to be made.
+extracted WNS, in ps. Two full runs on the margins above lie within 30 ps at
+every stage, and a third is still to be made.
 
 Names still tied to ``pdsc``
 ----------------------------

@@ -6,9 +6,9 @@ supply domain and two clocks. Its die is 271.62 x 182.52 um
 (``runs/place_first.rst``), and the block has no pin on its north edge. You
 build its views with ``make handoff`` and place it as a hard macro.
 
-The block is not signed off. Figures on this page are from release 1.0,
-the clean-checkout run finished at d5b854f (``runs/release_third.rst``),
-unless another run is named.
+The block is not signed off. Figures on this page are from release 1.1,
+the clean-checkout run at ee89ece (``runs/release_fifth.rst``), unless
+another run is named.
 
 Clocks
 ------
@@ -32,11 +32,11 @@ shift the tester pulses both in phase.
 
 Your neighbours balance against the insertion delay from the ``clk`` pin to
 the block's registers and its 16 macro clock pins. On the routed block of
-d5b854f, ``make clock-budget`` measured 256.5 to 369.3 ps with 112.9 ps of
-skew at the slow corner on extracted parasitics, with a mean of 313.7 ps
-over the registers (``runs/release_third.rst``). This misses the block's own
-budget of 350 ps and 80 ps. The 322 ``rclk`` flops lie at 148.9 to 190.2 ps,
-with a mean of 174.2 ps.
+ee89ece, ``make clock-budget`` measured 259.1 to 371.8 ps with 112.7 ps of
+skew at the slow corner on extracted parasitics, with a mean of 315.2 ps
+over the registers (``runs/release_fifth.rst``). This misses the block's own
+budget of 350 ps and 80 ps. The 322 ``rclk`` flops lie at 147.9 to 216.4 ps,
+with a mean of 176.2 ps.
 
 The Liberty models of the block of 843fe13 gave the tree of ``clk`` as
 clock-tree arcs of 225.1 to 361.2 ps at the slow corner, 180.9 to 285.1 ps
@@ -164,18 +164,18 @@ analysis takes each ``fakeram_256x128`` at 3.0 mW and each
 ``fakeregfile_128x64`` at 2.0 mW. If your bump array lands differently over
 the block, the drop must be analysed again.
 
-The static drop is 1.33% on ``VDD`` and 1.21% on ``VSS``
-(``runs/release_third.rst``) against a limit of 2% per rail. That figure
+The static drop is 1.33% on ``VDD`` and 1.19% on ``VSS``
+(``runs/release_fifth.rst``) against a limit of 2% per rail. That figure
 assumes ideal supplies at the bumps. In a hierarchy the drops of the levels
 add, so the 2% is shared between the chip's grid and the block's. Under a
 chip-wide 2% and with the figures above, the chip may drop at most 0.67% on
-``VDD`` and 0.79% on ``VSS`` at the block's bumps.
+``VDD`` and 0.81% on ``VSS`` at the block's bumps.
 
 Scan
 ----
 
 The block has eight scan chains, chain k from ``scan_in[k]`` to
-``scan_out[k]``, of 2,579 or 2,580 flops each (``runs/release_third.rst``).
+``scan_out[k]``, of 2,579 or 2,580 flops each (``runs/release_fifth.rst``).
 Chains 0 to 6 are on ``clk``. Chain 7 ends on the 322 ``rclk`` flops
 (``runs/cts_slvt.rst``) behind the lockup latch ``scan_lockup``
 (``DLLx1_ASAP7_75t_L``), which is transparent while its clock is low. Every
@@ -193,7 +193,7 @@ is timed in shift only as a crossing.
 
 The shift constraints give every port 2 ns outside the block, on both clocks
 at 100 MHz. ``make scan-shift`` passed through all eight chains of the final
-netlist, 20,633 flops (``runs/release_third.rst``).
+netlist, 20,633 flops (``runs/release_fifth.rst``).
 
 SRAM macros
 -----------
@@ -265,26 +265,16 @@ the block's ports when you time the chip with them (``runs/handoff.rst``).
 What is not signed off
 ----------------------
 
-The release run ended ``SIGNOFF OPEN`` with 24 checks passing
-(``runs/release_third.rst``). The open rows below are those of
-``signoff/pending`` at the release. Read that file for the current list.
+Every check of the sign-off command passes on the release block, and with
+the pending list of 2be5e18 the command gives ``SIGNOFF PASS pdsc``
+(``runs/release_fifth.rst``). Two of the project's own checks stay open,
+and ``signoff/pending`` lists them:
 
 ========================  ==========================================================
 Row                       Open at the release
 ========================  ==========================================================
-``pdsc:slack``            Hold -2.7 ps at FF on 6 endpoints, the write FIFO into
-                          bank 0's data pins. Setup is met.
-``pdsc:clocks``           Clock-pin slew over 60 ps at TT on 142 of 20,634 pins,
-                          and two port registers 52.5 ps from the mean arrival
-                          against 50
-``pdsc:electrical``       72 pins over the 320 ps slew limit at SS, 1 at TT
 ``clock_insertion_skew``  Insertion and skew over the block's budget at SS (see
                           Clocks)
-``stage_margins``         Two of the last three recorded runs miss the 30 ps margin
+``stage_margins``         The last three recorded runs include one on earlier
+                          margins that misses the 30 ps bar
 ========================  ==========================================================
-
-The release block is finished from the routed database. In the later run of
-6099398 the ECO round cleared the last three of these rows and left hold
-1.4 ps short on one endpoint, but it saved its block without the router's
-patch wires, so that block failed routing, drc and lvs and was not released
-(``runs/release_fourth.rst``).

@@ -1,0 +1,116 @@
+Fifth clean-checkout run of make signoff
+========================================
+
+``make signoff THREADS=8`` ran at ee89ece from a fresh clone with an empty
+``build/`` folder and an empty ``HOME``, with the ECO round on. It took 210
+minutes. Every check of the sign-off command passed on the block, and the
+run still ended ``SIGNOFF FAIL``, because the pending rows of slack,
+routing, drc and lvs had nothing left under them::
+
+  SIGNOFF FAIL pdsc (not signed off): 23 passed; failed: routing, drc, lvs, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  fail pending/*: nothing fails under the pending row pdsc:slack: remove the row
+
+Those rows were removed at 2be5e18, and the command was run again on the
+same build with that pending list (``--out build/signoff/pdsc_pending``,
+26 minutes)::
+
+  PASS  slack        36 of 36 items passed, 777 s
+  PASS  routing      6 of 6 items passed, 1585 s
+  SIGNOFF PASS pdsc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+That verdict is of the command alone, on a build made at ee89ece and judged
+with the pending list of 2be5e18, and not of one clean-checkout run at one
+commit. Of the project's own checks, clock insertion and skew and the
+three-run window of the stage margins fail, so the block is not signed off.
+The worst setup path now lies inside the rotation unit
+(``u_rot/record_sector[1]`` to ``u_rot/rot_count[0][11]``), and the worst
+hold path at FF is the write FIFO into bank 0's ``wd_in[39]`` (+9.4 ps, an
+estimate on the macro's typical-only view).
+
+Stages
+------
+
+=================  ========  ===========  ===================================
+Stage              Time (s)  Peak (GB)    Result at the stage
+=================  ========  ===========  ===================================
+floorplan          90        2.1
+scan               5         0.5
+global placement   646       1.8
+placement          63        1.7          setup -23.0 ps
+clock tree         584       2.8          setup +23.9 ps, hold at FF +2.0 ps
+routing            5,069     43.1         setup +0.6 ps (global-route
+                                          estimate), 0 router violations
+ECO round          4,014     43.6         setup +26.3 ps, hold +9.4 ps
+                                          extracted, 0 router violations
+finishing          143       3.7          setup +26.3 ps, hold +9.4 ps
+=================  ========  ===========  ===================================
+
+Synthesis, floorplan, placement and the clock tree repeated the run of
+6099398 exactly. The routing stage now repairs hold after each slew repair
+(``release_fourth.rst`` traces the 25 ps miss of that run to a slew repair
+after the last hold repair). The first pass inserted the same 1,818 hold
+buffers. After the second global route the slew repair resized 23 cells and
+inserted 39 buffers, and the hold repair behind it found 166 endpoints and
+inserted 160 hold buffers, so that slew repair and the new route together
+had moved hold by more than the 15 ps target on that many endpoints.
+Extracted, the routed block read::
+
+  flow: 5_1_eco_before: setup -0.4 ps, hold -2.1 ps, 56 pins over the slew limit, 0 over the capacitance limit
+
+Hold went from -25.0 ps to -2.1 ps. The slew pins are hold buffers into the
+banks' write data (worst ``u_lmem/hold9427/Y``, 545 ps against 320 ps) and
+the fanout of one rotation-unit net (``u_rot/_14689_/Y``, 404 ps), where
+the third global route's estimate showed 13 pins over. The ECO round
+repaired 30 nets for slew, 2 endpoints for setup and 37 for hold, found
+no hold miss behind its second slew repair, and kept its rerouted block::
+
+  flow: 5_1_eco: 0 violations after detailed routing
+  flow: 5_1_eco_after: setup 26.3 ps, hold 9.4 ps, 0 pins over the slew limit, 0 over the capacitance limit
+
+The round saved the block before extracting it, so the router's patch wires
+stayed, and routing, drc and lvs pass again.
+
+Sign-off figures
+----------------
+
+==============================  ======================  ======================
+Sign-off figure                 6099398                 ee89ece
+==============================  ======================  ======================
+Setup at SS                     +24.0 ps                +26.3 ps
+Hold at FF                      -1.4 ps, 1 endpoint     +9.4 ps
+Hold at TT and SS               met                     +15.9 ps and +22.0 ps
+Pins over the slew limit, SS    0                       0
+Worst clock-pin slew, TT        52.1 ps                 46.6 ps
+Port-register skew, SS, clk     21.5 ps                 21.7 ps
+routing, drc, lvs               fail (patches lost)     pass
+Router violations               0                       0
+Cells                           99,222                  99,344
+Standard-cell area              16,452 um2              16,465 um2
+Wire length                     711,091 um              709,988 um
+IR drop                         1.33%                   1.33%
+Power, workload                 85.15 mW                85.16 mW
+==============================  ======================  ======================
+
+Own checks
+----------
+
+=================  ======================================================
+Check              Result
+=================  ======================================================
+gating             99.4% of 20,634 flops behind clock gates, pass
+vt                 SLVT 6.8% of 99,344 cells, pass
+fpcheck            pass
+scan-shift         pass, 8 chains, 20,633 flops, 0 faults
+clock-budget       fail, insertion 371.8 ps, skew 112.7 ps at SS
+correlation        pass, capacitance +0.8%, slack 17.2 ps RMS over the
+                   1,000 worst endpoints (placement estimate +7.2%,
+                   20.7 ps)
+stage-margins      this run -4.3, -2.4 and -10.7 ps, within 30 ps; fail
+                   over the last three runs, which still hold the run of
+                   d5b854f on earlier margins (-84.5 ps at placement)
+idle-power         pass, 12.4% (4.891 of 39.391 mW)
+fourstate          pass in both reset orders
+=================  ======================================================
+
+The runs of 6099398 and ee89ece are the two on the present margins. A third
+run on this flow closes the window or shows that it does not.

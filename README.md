@@ -16,27 +16,20 @@ colour per unit: compounding blue, rotation green, line memory purple,
 sequencer orange, lane red, output brown, tree and repair buffers grey, and
 the SRAM macros hatched.
 
-**Release 1.0** is the clean-checkout run of `make signoff` started at
-4cd6193 and finished at d5b854f (`runs/release_third.rst`). The block is
-**not signed off**. The sign-off ended `SIGNOFF OPEN` with 24 checks
-passing, the rtl check among them, and three open: hold misses by 2.7 ps at
-the fast corner on 6 endpoints, 72 pins exceed the slew limit at the slow
-corner, and 142 clock pins exceed 60 ps of clock slew, with two port
-registers 2.5 ps over the port skew limit. Setup is met in every mode and
-corner. Of the project's own checks, clock insertion and skew and the stage
-margins fail, and every other check passes. The open items, with their
-figures and causes, are listed in `signoff/pending`. The release block is
-finished from the routed database, because the ECO round made that block
-158 ps slower.
-
-**Latest run.** The clean-checkout run at 6099398 (`runs/release_fourth.rst`)
-rebuilt the clock tree's leaves for slew, repaired slew after the last global
-route and kept the ECO round's rerouted block. Setup (+24.0 ps), slew,
-capacitance, clock-pin slew (worst 52.1 ps at TT) and port skew pass, and
-hold misses by 1.4 ps on one endpoint. Its ECO round saved the block after
-extracting it, which drops the router's patch wires, so routing, drc and lvs
-fail on that block and it is not released. The round now saves the block
-first, and that change has not yet run in a full run.
+**Release 1.1** is the clean-checkout run of `make signoff` at ee89ece
+(`runs/release_fifth.rst`). The block is **not signed off**. Every check of
+the sign-off command passes on it. That run ended `SIGNOFF FAIL` only
+because four pending rows had nothing left under them, and with those rows
+removed at 2be5e18 the command, run again on the same build, gave
+`SIGNOFF PASS pdsc` with 28 checks passing. Setup (+26.3 ps at SS) and hold
+(+9.4 ps at FF) are met in every mode and corner, with no pin over a slew
+or capacitance limit and no routing, DRC or LVS error. Of the project's own
+checks, clock insertion and skew fail after five clock trees (371.8 ps and
+112.7 ps against 350 ps and 80 ps), and the stage margins pass on this run
+and the one before it but not yet over three runs. Every other own check
+passes. These two items, with their figures and causes, are listed in
+`signoff/pending`. Release 1.0 (d5b854f, `runs/release_third.rst`) is
+superseded.
 
 **RTL freeze.** The RTL is frozen as of b85aa27, which is the RTL of the
 clean-checkout run at 843fe13. Its last changes each answer a report: the
@@ -55,35 +48,35 @@ colours (`make routed-picture`), the supply mesh on top.
 
 ## Targets
 
-Figures are from the release run (`runs/release_third.rst`, synthesis to
-routing at 4cd6193, finishing and sign-off at d5b854f) unless another run is
+Figures are from the release run (`runs/release_fifth.rst`, ee89ece, with
+the sign-off verdict of the same build at 2be5e18) unless another run is
 named. Figures on paths through the SRAM macros rest on typical-only views,
 derated by 10%, and are estimates.
 
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at the slow corner | setup met, +21.5 ps at SS in func (estimate: the worst paths run through the lane) | sign-off slack, d5b854f |
-| Hold | met at the fast corner | -2.7 ps on 6 endpoints at FF (write FIFO into bank 0's data pins, an estimate); met at SS and TT. -1.4 ps on 1 endpoint in the run of 6099398 | sign-off slack, d5b854f and 6099398 |
-| Slew and capacitance | Liberty's limits | 72 pins over the slew limit at SS; none over any limit in the run of 6099398 | sign-off electrical, d5b854f and 6099398 |
-| Clock-pin slew | at most 60 ps at TT | 180.0 ps, 142 pins over; 52.1 ps, none over, in the run of 6099398 | sign-off clocks, d5b854f and 6099398 |
-| Workload pixel duty | at least 90% | 97.7% | sign-off bench, d5b854f |
-| Input stall inside an A-scan | 0 cycles | 0 | sign-off bench, d5b854f |
-| Testbench | every run passes | 12 of 12 on the RTL and on both netlists, and the idle run | sign-off bench and gatesim, d5b854f |
-| Coverage | 90% of lines and branches | 99.58% of lines, 97.85% of branches | sign-off coverage, d5b854f |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control | sign-off mutants, d5b854f |
-| Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 89,707 cells synthesised, 97,610 placed (84,731 logic cells), one lane | sign-off size, d5b854f |
-| Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, d5b854f |
-| Starting utilization | 53% in a 3:2 outline | 53.4%, core 267.3 x 178.2 um | `make fpcheck`, d5b854f |
-| SLVT share | at most 35% of instances | 6.9% | `make vt`, d5b854f |
-| Clock insertion and skew | 350 ps and 80 ps | 256.5 to 369.3 ps, skew 112.9 ps (slow, extracted), missed after four trees; 370.4 ps and 112.9 ps after the fifth (6099398); best 227.6 to 334.6 ps and 106.9 ps in `runs/route_clean.rst` | `make clock-budget`, d5b854f and 6099398 |
-| Flops behind clock gates | at least 90% | 99.4% | `make gating`, d5b854f |
-| Scan | eight chains of every flop, shifted through | 2,579 or 2,580 flops a chain, shift simulation passes on the final netlist | `make scan-shift`, d5b854f |
-| Idle power | at most 15% of full load | 12.3% of the standard-cell power (4.838 of 39.246 mW) | `make idle-power`, d5b854f |
-| Static IR drop | at most 2% per rail | VDD 1.33%, VSS 1.21% | sign-off ir, d5b854f |
-| Routing and DRC | no violation | 0 router violations, DRC clean on the sampled windows; fail in the run of 6099398, whose ECO block lost its patch wires | sign-off routing and drc, d5b854f and 6099398 |
-| Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, d5b854f |
-| Correlation | capacitance within 10%, slack within 20 ps RMS | +0.9% and 16.3 ps RMS for the global-route estimate (placement estimate +6.8%, 19.4 ps) | `make correlation`, d5b854f |
-| Stage margins | within 30 ps of the extracted WNS on three runs | -84.5, -20.0 and -19.4 ps in this run, with margins set before the parasitics were fitted; -2.0, -0.1 and -8.2 ps in the run of 6099398, the first on the present margins | `make stage-margins`, `runs/stage_margins.csv` |
+| Core clock | 1.0 GHz at the slow corner | setup met, +26.3 ps at SS in func (worst path inside the rotation unit) | sign-off slack, ee89ece |
+| Hold | met at the fast corner | +9.4 ps at FF (write FIFO into bank 0's data pins, an estimate), +15.9 ps at TT, +22.0 ps at SS | sign-off slack, ee89ece |
+| Slew and capacitance | Liberty's limits | none over any limit; worst slew 291 ps against 320 ps at SS | sign-off electrical, ee89ece |
+| Clock-pin slew | at most 60 ps at TT | 46.6 ps, none over; port registers of `clk` within 21.7 ps of the mean arrival at SS | sign-off clocks, ee89ece |
+| Workload pixel duty | at least 90% | 97.7% | sign-off bench, ee89ece |
+| Input stall inside an A-scan | 0 cycles | 0 | sign-off bench, ee89ece |
+| Testbench | every run passes | 12 of 12 on the RTL and on both netlists, and the idle run | sign-off bench and gatesim, ee89ece |
+| Coverage | 90% of lines and branches | 99.58% of lines, 97.85% of branches | sign-off coverage, ee89ece |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control | sign-off mutants, ee89ece |
+| Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 89,707 cells synthesised, 99,344 placed (84,731 logic cells), one lane | sign-off size, ee89ece |
+| Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, ee89ece |
+| Starting utilization | 53% in a 3:2 outline | 53.4%, core 267.3 x 178.2 um | `make fpcheck`, ee89ece |
+| SLVT share | at most 35% of instances | 6.8% | `make vt`, ee89ece |
+| Clock insertion and skew | 350 ps and 80 ps | 259.1 to 371.8 ps, skew 112.7 ps (slow, extracted), missed after five trees; best 227.6 to 334.6 ps and 106.9 ps in `runs/route_clean.rst` | `make clock-budget`, ee89ece |
+| Flops behind clock gates | at least 90% | 99.4% | `make gating`, ee89ece |
+| Scan | eight chains of every flop, shifted through | 2,579 or 2,580 flops a chain, shift simulation passes on the final netlist | `make scan-shift`, ee89ece |
+| Idle power | at most 15% of full load | 12.4% of the standard-cell power (4.891 of 39.391 mW) | `make idle-power`, ee89ece |
+| Static IR drop | at most 2% per rail | VDD 1.33%, VSS 1.19% | sign-off ir, ee89ece |
+| Routing, DRC and LVS | no violation | 0 router violations, DRC clean on the sampled windows, LVS passes | sign-off routing, drc and lvs, ee89ece |
+| Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, ee89ece |
+| Correlation | capacitance within 10%, slack within 20 ps RMS | +0.8% and 17.2 ps RMS for the global-route estimate (placement estimate +7.2%, 20.7 ps) | `make correlation`, ee89ece |
+| Stage margins | within 30 ps of the extracted WNS on three runs | -4.3, -2.4 and -10.7 ps in this run and -2.0, -0.1 and -8.2 ps in the run of 6099398, the two on the present margins; the third run back (d5b854f, earlier margins) misses by 84.5 ps | `make stage-margins`, `runs/stage_margins.csv` |
 
 ## Using it
 
