@@ -38,11 +38,11 @@ over the registers (``runs/release_fifth.rst``). This misses the block's own
 budget of 350 ps and 80 ps. The 322 ``rclk`` flops lie at 147.9 to 216.4 ps,
 with a mean of 176.2 ps.
 
-The Liberty models of the block of 843fe13 gave the tree of ``clk`` as
-clock-tree arcs of 225.1 to 361.2 ps at the slow corner, 180.9 to 285.1 ps
-at the typical and 158.3 to 246.3 ps at the fast corner
-(``runs/handoff.rst``). Rebuild the models from the release block with
-``make handoff`` before you balance against them.
+The Liberty models of the release block give the tree of ``clk`` as
+clock-tree arcs of 239.5 to 368.2 ps at the slow corner, 193.3 to 294.9 ps
+at the typical and 169.8 to 257.3 ps at the fast corner
+(``runs/release_fifth.rst``). The models and their comparison with the
+block are described in ``runs/handoff.rst``.
 
 Every port budget of the next section counts from the mean arrival of its
 clock at the block's registers, so you balance your own launch and capture

@@ -114,3 +114,16 @@ fourstate          pass in both reset orders
 
 The runs of 6099398 and ee89ece are the two on the present margins. A third
 run on this flow closes the window or shows that it does not.
+
+Hand-off views and pictures
+---------------------------
+
+``make handoff THREADS=4``, ``make picture PICTURE_STAGE=6_final`` and
+``make routed-picture`` ran afterwards in the same checkout at 2be5e18 on
+this build, and rebuilt no stage of the flow. The views are those of
+``handoff.rst`` (``pdsc.gds`` 156 MB, ``pdsc.spef`` 172 MB, three Liberty
+models of 303 arcs each), and their clock-tree arcs of ``clk`` (rise) are
+239.5 to 368.2 ps at slow, 193.3 to 294.9 ps at typical and 169.8 to
+257.3 ps at fast. The models were not compared with the block again, so
+the margins that ``handoff.rst`` gives for them rest on the block of
+843fe13. The two pictures of the README are of this block.
