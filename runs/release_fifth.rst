@@ -127,3 +127,28 @@ models of 303 arcs each), and their clock-tree arcs of ``clk`` (rise) are
 257.3 ps at fast. The models were not compared with the block again, so
 the margins that ``handoff.rst`` gives for them rest on the block of
 843fe13. The two pictures of the README are of this block.
+
+Surviving mutants
+-----------------
+
+The mutants check passes (26 of 30, and 18 of 20 in control), and six
+mutants survive the testbench. No test was added for them in this run, so
+they stay open as misses of the testbench:
+
+====  ==========================================  ===============================================
+No.   Mutant                                      What a test would need
+====  ==========================================  ===============================================
+4     ``u_lmem.favoured`` stuck at 0              Two lanes asking one bank. With one lane the
+                                                  arbiter's result looks the same either way
+                                                  (from reading the code, not proved)
+9     root gate enable of ``u_seq`` stuck at 1    A check that the unit's gated clock stops when
+                                                  the block is idle
+18    bank 2's ``ce`` stuck at 1                  A check that a bank is enabled only in cycles
+                                                  with a read or a write
+19    a root gate's ``test_en`` stuck at 1        The same check as mutant 9, for that gate
+97    ``u_seq.u_emit`` load condition stuck at 1  Not analysed in this run
+103   ``u_seq.u_walk.result_first`` stuck at 1    Not analysed in this run
+====  ==========================================  ===============================================
+
+Mutants 9, 18 and 19 change power and not the ports, so only a check on the
+clock gates or the bank enables inside the block can see them.
