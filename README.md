@@ -18,7 +18,7 @@ the SRAM macros hatched.
 
 **Release 1.1** is the clean-checkout run of `make signoff` at ee89ece
 (`runs/release_fifth.rst`). The block is **not signed off**. Every check of
-the sign-off command passes on it. That run ended `SIGNOFF FAIL` only
+the sign-off command that applies to the block passes on it. That run ended `SIGNOFF FAIL` only
 because four pending rows had nothing left under them, and with those rows
 removed at 2be5e18 the command, run again on the same build, gave
 `SIGNOFF PASS pdsc` with 28 checks passing. Setup (+26.3 ps at SS) and hold
