@@ -70,6 +70,30 @@ no hold miss behind its second slew repair, and kept its rerouted block::
 The round saved the block before extracting it, so the router's patch wires
 stayed, and routing, drc and lvs pass again.
 
+The slew pins that the estimate missed were read afterwards on this run's
+routed block, with its extraction at SS. Their nets are routed several
+times longer than the distance between their pins, which no pre-route or
+global-route estimate shows:
+
+=====================================  =========  ==========  ========  =========
+Driver, load                           Pin span   Routed      Wire      Slew
+=====================================  =========  ==========  ========  =========
+``u_lmem/hold9427``, bank 0            17.9 um    about 102   17.7 fF   545 ps
+``wd_in[81]``                                     um
+``u_lmem/hold9350``, bank 0            18.7 um    about 85    16.3 fF   506 ps
+``wd_in[95]``                                     um
+``u_rot/_14689_`` (AO21x1), one gate   96.9 um    about 180   30.5 fF   404 ps
+                                                  um
+=====================================  =========  ==========  ========  =========
+
+The routed lengths are summed from the wire segments of the database, M2 to
+M5 for the two bank nets and mostly M5 and M6 for the third. Hold buffers
+into the banks' write data sit close to the pins but reach them by long
+detours, which the global-route estimate of about 3.5 fF cannot foresee.
+The cause of the detours (access to the macro's pins, or congestion in the
+channel) was not traced. The ECO round repairs these nets from the
+extraction, so the flow relies on it.
+
 Sign-off figures
 ----------------
 
