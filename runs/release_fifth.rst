@@ -59,8 +59,9 @@ Extracted, the routed block read::
 
 Hold went from -25.0 ps to -2.1 ps. The slew pins are hold buffers into the
 banks' write data (worst ``u_lmem/hold9427/Y``, 545 ps against 320 ps) and
-the fanout of one rotation-unit net (``u_rot/_14689_/Y``, 404 ps), where
-the third global route's estimate showed 13 pins over. The ECO round
+about 45 pins of the rotation unit (worst ``u_rot/_14692_/A2``, 428 ps,
+behind ``u_rot/_14689_/Y``), where the third global route's estimate
+showed 13 pins over. The ECO round
 repaired 30 nets for slew, 2 endpoints for setup and 37 for hold, found
 no hold miss behind its second slew repair, and kept its rerouted block::
 
@@ -75,18 +76,15 @@ routed block, with its extraction at SS. Their nets are routed several
 times longer than the distance between their pins, which no pre-route or
 global-route estimate shows:
 
-=====================================  =========  ==========  ========  =========
-Driver, load                           Pin span   Routed      Wire      Slew
-=====================================  =========  ==========  ========  =========
-``u_lmem/hold9427``, bank 0            17.9 um    about 102   17.7 fF   545 ps
-``wd_in[81]``                                     um
-``u_lmem/hold9350``, bank 0            18.7 um    about 85    16.3 fF   506 ps
-``wd_in[95]``                                     um
-``u_rot/_14689_`` (AO21x1), one gate   96.9 um    about 180   30.5 fF   404 ps
-                                                  um
-=====================================  =========  ==========  ========  =========
+=============================================  ========  ========  =======  =======
+Driver and load                                Span      Routed    Wire     Slew
+=============================================  ========  ========  =======  =======
+``u_lmem/hold9427`` to bank 0 ``wd_in[81]``    18.1 um   102 um    17.7 fF  545 ps
+``u_lmem/hold9350`` to bank 0 ``wd_in[95]``    18.7 um   85 um     16.3 fF  506 ps
+``u_rot/_14689_`` (AO21x1) to one gate         96.9 um   180 um    30.5 fF  404 ps
+=============================================  ========  ========  =======  =======
 
-The routed lengths are summed from the wire segments of the database, M2 to
+The routed lengths are summed, roughly, from the wire segments of the database, M2 to
 M5 for the two bank nets and mostly M5 and M6 for the third. Hold buffers
 into the banks' write data sit close to the pins but reach them by long
 detours, which the global-route estimate of about 3.5 fF cannot foresee.
