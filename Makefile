@@ -174,6 +174,19 @@ $(HANDOFF_CORNERS:%=$(BUILD)/handoff_lib_%.hash): $(BUILD)/handoff_lib_%.hash: F
 $(HANDOFF_LIBS): $(HANDOFF)/$(BLOCK)_%.lib: $(BUILD)/handoff_lib_%.hash
 	HANDOFF_CORNER=$* $(STAGE) handoff_$* flow/lib/handoff_model.tcl
 
+# Each model against the block at its corner, within the port margins of the
+# integration notes. The block and the model are timed in sessions of their
+# own, and every corner runs even when one fails.
+.PHONY: handoff-check
+handoff-check: $(HANDOFF)/$(BLOCK).spef $(HANDOFF)/$(BLOCK)_func.sdc $(HANDOFF_LIBS)
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_VIEW=block $(STAGE) handoff_check_block_$$corner flow/check/handoff_compare.tcl || { status=1; continue; }; \
+	    HANDOFF_CORNER=$$corner HANDOFF_VIEW=model $(STAGE) handoff_check_model_$$corner flow/check/handoff_compare.tcl || status=1; \
+	    grep -E '^handoff_compare: (corner|PASS|FAIL|.* (slack|arrival) )' $(BUILD)/logs/handoff_check_model_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # Checks of the flow
 # ---------------------------------------------------------------------------

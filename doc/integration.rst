@@ -259,8 +259,12 @@ scan shift on the netlist with ``pdsc_shift.sdc``. The drivers of the clock
 ports are left out of the models' constraints, because the tool adds their
 delay to every arc. The models leave out the 5% derates and keep one
 clock-to-output value per arc, so they are optimistic against the block.
-Until they carry the derates, add 25 ps of setup and 35 ps of hold margin at
-the block's ports when you time the chip with them (``runs/handoff.rst``).
+Until they carry the derates, add 25 ps of setup and 40 ps of hold margin at
+the block's ports when you time the chip with them. The hold margin covers
+35.3 ps measured at the slow corner on the release 1.1 block, about 27 ps of
+which is the left-out derate on a clock tree of up to 370 ps, and it must
+grow with the tree. ``make handoff-check`` compares each model with its
+block against these margins (``runs/handoff.rst``).
 
 What is not signed off
 ----------------------

@@ -89,42 +89,132 @@ Each model was compared with the block at its corner. The block was timed
 on the database and the SPEF, and the model as the one cell of a top-level
 netlist in OpenSTA. Both read the same ``pdsc_func.sdc`` with its reference
 pins taken out, so that each port delay counts from the clock edge at the
-port, and the model kept the SDC's global 5% derates. Slack and arrival are
-in ps, block / model:
-
-======================================  =======  ===============  =============
-Check                                   Corner   Block / model    Model - block
-======================================  =======  ===============  =============
-setup, ``s_axis_tdata[0]``              slow     663.9 / 680.6    +16.7
-hold, ``s_axis_tdata[0]``               slow     -201.3 / -177.2  +24.1
-setup, ``m_axis_tready``                slow     425.3 / 442.9    +17.6
-late arrival, ``m_axis_tdata[0]``       slow     427.4 / 427.2    -0.2
-early arrival, ``m_axis_tdata[0]``      slow     362.2 / 383.7    +21.5
-setup, ``s_axis_tdata[0]``              typical  668.3 / 680.8    +12.5
-early arrival, ``m_axis_tdata[0]``      typical  278.3 / 293.8    +15.5
-setup, ``s_axis_tdata[0]``              fast     672.6 / 683.0    +10.4
-hold, ``s_axis_tdata[0]``               fast     -163.5 / -148.3  +15.2
-early arrival, ``m_axis_tdata[0]``      fast     233.0 / 245.5    +12.5
-======================================  =======  ===============  =============
-
-Over 12 ports (``s_axis_tdata[0]``, ``[37]``, ``s_axis_tvalid``,
-``m_axis_tready``, ``ring_di``, ``scan_in[0]`` and the outputs
-``m_axis_tdata[0]``, ``[37]``, ``m_axis_tvalid``, ``s_axis_tready``,
-``ring_do``, ``scan_out[7]``) at three corners, the late clock-to-output
-arrival agrees within 1 ps. The model is optimistic elsewhere:
+port, and the model kept the SDC's global 5% derates. Over 12 ports
+(``s_axis_tdata[0]``, ``[37]``, ``s_axis_tvalid``, ``m_axis_tready``,
+``ring_di``, ``scan_in[0]`` and the outputs ``m_axis_tdata[0]``, ``[37]``,
+``m_axis_tvalid``, ``s_axis_tready``, ``ring_do``, ``scan_out[7]``) at three
+corners of the block of 843fe13, the late clock-to-output arrival agreed
+within 1 ps. The model was optimistic elsewhere:
 
 - Its setup and hold values leave out the 5% derates, which a top level
-  can't apply to a constraint arc. Setup slack is 6 to 23 ps better than
+  can't apply to a constraint arc. Setup slack was 6 to 23 ps better than
   the block's and hold slack 10 to 32 ps.
 - It has one clock-to-output value per arc, taken from the late path, so
-  the early arrival of an output is 7 to 22 ps later than the block's and
+  the early arrival of an output was 7 to 22 ps later than the block's and
   output hold at the top looks that much better.
 
-Until the models carry the derates, you should add 25 ps of setup and 35 ps
-of hold margin at the block's ports when you time the chip with these
-models. The negative hold slacks are expected here, because without the
+From this comparison the integration notes first asked for 25 ps of setup
+and 35 ps of hold margin at the block's ports. The negative hold slacks are expected here, because without the
 reference pin a 0 ps minimum input delay counts from the clock edge at the
 port, about 300 ps ahead of the registers' clock.
+
+Comparison with the release 1.1 block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` repeats the comparison on any build, with the same
+12 ports. At each corner the block and the model are timed in OpenROAD
+sessions of their own, with only that corner's libraries loaded. The check
+fails when a figure or a file is missing and when a model is more optimistic
+than the margins of the Pohang-DSC integration notes (Hand-off views), which
+it reads from there. A model is optimistic when its slack is larger, its
+early output arrival later or its late output arrival earlier than the
+block's. Hold slack and early arrival are held to the hold margin, setup
+slack and late arrival to the setup margin.
+
+The figures below are from the block of the clean-checkout run at ee89ece
+("Fifth clean-checkout run of make signoff") and the views written from it
+at 2be5e18. They were produced by ``make handoff-check THREADS=1`` with the
+working tree at 1bb2829, in a build folder of its own that holds that run's
+``6_final.odb`` and ``handoff/``, with every view named in ``-o`` so that
+make took the views as they were. Slack and arrival are in ps, and Diff is
+model minus block. Setup and hold are slacks, late and early are the
+arrivals at an output.
+
+====================  =====  ======  ======  =====  ======  ======  =====  ======  ======  =====
+\                            Slow                   Typical                Fast
+---------------------------  ---------------------  ---------------------  ---------------------
+Port                  Check  Block   Model   Diff   Block   Model   Diff   Block   Model   Diff
+====================  =====  ======  ======  =====  ======  ======  =====  ======  ======  =====
+``s_axis_tdata[0]``   setup   597.3   619.9  +22.6   629.7   647.1  +17.3   649.4   663.8  +14.4
+``s_axis_tdata[0]``   hold   -178.7  -146.5  +32.1  -162.4  -139.7  +22.7  -155.9  -138.1  +17.9
+``s_axis_tdata[37]``  setup   580.5   601.7  +21.2   617.7   634.0  +16.3   640.8   654.4  +13.6
+``s_axis_tdata[37]``  hold   -160.5  -125.3  +35.3  -150.6  -125.8  +24.8  -147.5  -128.2  +19.3
+``s_axis_tvalid``     setup   632.9   648.1  +15.2   647.3   660.0  +12.7   657.1   668.4  +11.3
+``s_axis_tvalid``     hold   -162.2  -130.1  +32.1  -148.4  -126.0  +22.3  -148.1  -130.7  +17.5
+``m_axis_tready``     setup   457.4   476.7  +19.3   490.1   505.4  +15.3   507.4   520.3  +12.9
+``m_axis_tready``     hold   -200.7  -173.4  +27.4  -171.6  -152.1  +19.5  -162.0  -146.5  +15.5
+``ring_di``           setup  5500.9  5509.5   +8.6  5507.1  5514.8   +7.7  5512.8  5519.6   +6.8
+``ring_di``           hold   -113.7   -96.0  +17.7   -94.6   -82.6  +11.9   -90.8   -81.4   +9.4
+``scan_in[0]``        setup   701.8   718.4  +16.5   687.3   701.1  +13.8   673.7   685.9  +12.2
+``scan_in[0]``        hold   -256.2  -233.2  +23.0  -200.7  -184.0  +16.7  -173.1  -159.3  +13.8
+``m_axis_tdata[0]``   setup    -4.9    -3.3   +1.7   110.2   110.5   +0.2   170.9   170.7   -0.2
+``m_axis_tdata[0]``   late    474.9   473.3   -1.7   359.8   359.5   -0.2   299.1   299.3   +0.2
+``m_axis_tdata[0]``   hold    396.1   417.9  +21.8   300.8   317.0  +16.1   249.2   262.4  +13.2
+``m_axis_tdata[0]``   early   404.1   425.9  +21.8   308.8   325.0  +16.1   257.2   270.4  +13.2
+``m_axis_tdata[37]``  setup    -3.0    -1.5   +1.6   111.6   111.7   +0.1   171.9   171.6   -0.3
+``m_axis_tdata[37]``  late    473.0   471.5   -1.6   358.4   358.3   -0.1   298.1   298.4   +0.3
+``m_axis_tdata[37]``  hold    394.5   416.4  +21.9   299.7   315.9  +16.2   248.2   261.6  +13.3
+``m_axis_tdata[37]``  early   402.5   424.4  +21.9   307.7   323.9  +16.2   256.2   269.6  +13.3
+``m_axis_tvalid``     setup   -32.9   -31.3   +1.6    92.3    92.4   +0.1   159.8   159.5   -0.3
+``m_axis_tvalid``     late    502.9   501.3   -1.6   377.7   377.6   -0.1   310.2   310.5   +0.3
+``m_axis_tvalid``     hold    423.6   445.1  +21.5   317.2   333.2  +16.0   259.5   272.6  +13.1
+``m_axis_tvalid``     early   431.6   453.1  +21.5   325.2   341.2  +16.0   267.5   280.6  +13.1
+``s_axis_tready``     setup    31.3    35.4   +4.1   165.4   167.0   +1.7   236.0   236.6   +0.6
+``s_axis_tready``     late    538.7   534.6   -4.1   404.6   403.0   -1.7   334.0   333.4   -0.6
+``s_axis_tready``     hold    451.4   467.7  +16.3   341.8   355.2  +13.4   281.2   292.4  +11.2
+``s_axis_tready``     early   459.4   475.7  +16.3   349.8   363.2  +13.4   289.2   300.4  +11.2
+``ring_do``           setup  5097.0  5100.0   +3.0  5199.1  5200.0   +0.9  5254.3  5254.5   +0.2
+``ring_do``           late    373.0   370.0   -3.0   270.9   270.0   -0.9   215.7   215.5   -0.2
+``ring_do``           hold    301.7   320.1  +18.5   221.5   235.2  +13.7   175.3   186.1  +10.7
+``ring_do``           early   309.7   328.1  +18.5   229.5   243.2  +13.7   183.3   194.1  +10.7
+``scan_out[7]``       setup  9089.1  9092.1   +3.0  9219.7  9220.6   +0.9  9290.9  9291.1   +0.2
+``scan_out[7]``       late    480.9   477.9   -3.0   350.3   349.4   -0.9   279.1   278.9   -0.2
+``scan_out[7]``       hold    406.2   417.3  +11.2   289.8   298.4   +8.6   227.3   234.5   +7.2
+``scan_out[7]``       early   414.2   425.3  +11.2   297.8   306.4   +8.6   235.3   242.5   +7.2
+====================  =====  ======  ======  =====  ======  ======  =====  ======  ======  =====
+
+Typical and fast pass. At slow the hold slack of ``s_axis_tdata[37]`` is
+0.3 ps more optimistic than the margin allows, so the check fails::
+
+  handoff_compare: slow     s_axis_tdata[37] hold slack        -160.5    -125.3     +35.3 over the 35 ps margin by 0.3 ps
+  handoff_compare: FAIL slow model more optimistic than the margins in 1 of 36 figures: s_axis_tdata[37] hold slack over the 35 ps margin by 0.3 ps
+  handoff_compare: PASS typical, 36 figures of 12 ports within 25 ps setup and 35 ps hold
+  handoff_compare: PASS fast, 36 figures of 12 ports within 25 ps setup and 35 ps hold
+
+Against the block of 843fe13, the hold slack and the late arrival differ by a
+little more:
+
+==============================  ===================  ===================
+Model - block (ps)              843fe13              ee89ece
+==============================  ===================  ===================
+setup slack, inputs             6 to 23              6.8 to 22.6
+hold slack, inputs              10 to 32             9.4 to 35.3
+early arrival, outputs          7 to 22              7.2 to 21.9
+late arrival, outputs           within 1             within 4.1
+==============================  ===================  ===================
+
+Most of the hold difference comes from the derates. With the derates set to
+1.0 in both sessions, the hold slack of ``s_axis_tdata[37]`` at slow is
+-133.0 ps on the block and -124.3 ps on the model, 8.7 ps apart, so about 27
+ps of the 35.3 ps comes from the derates that the model leaves out. That
+part scales with the clock tree, which is longer on this block than on the
+block of 843fe13 (up to 371.8 ps against 361.2 ps at slow). The hold margin
+of the integration notes was therefore raised to 40 ps, and the same command
+then passed at all three corners::
+
+  handoff_compare: PASS slow, 36 figures of 12 ports within 25 ps setup and 40 ps hold
+  handoff_compare: PASS typical, 36 figures of 12 ports within 25 ps setup and 40 ps hold
+  handoff_compare: PASS fast, 36 figures of 12 ports within 25 ps setup and 40 ps hold
+
+The check was also seen to fail on bad inputs at the typical corner. A copy
+of ``pdsc_typical.lib`` with every hold constraint lowered by 20 ps failed
+on five input hold figures, over the margin by 1.7 to 9.8 ps. A copy without
+the clock-to-output arc of ``ring_do`` failed with ``FAIL typical model has
+no setup path at ring_do``, an unreadable figure of the block session with
+``FAIL can't parse 'ring_do late n/a'``, and a missing ``pdsc_fast.lib``
+with ``FAIL no .../pdsc_fast.lib``. Each block session took 47 to 54 s on
+one thread with a peak of up to 1.76 GB, and each model session 5 to 6 s
+and 0.39 GB.
 
 Constraints
 -----------

@@ -109,7 +109,9 @@ finishes from the routed block directly. Each stage prints its peak memory. One 
 threads, so run one at a time on a 48 GB machine.
 
 `make handoff` writes the views for chip integration from the finished
-block into `build/pdsc/handoff/` (`doc/integration.rst`), and `make rc-fit`
+block into `build/pdsc/handoff/` (`doc/integration.rst`), `make
+handoff-check` compares each corner's timing model with the block at its
+ports (`runs/handoff.rst`), and `make rc-fit`
 fits the pre-route wire R and C to the finished block's extraction
 (`runs/correlation_fit.rst`).
 
