@@ -88,9 +88,36 @@ The routed lengths are summed, roughly, from the wire segments of the database, 
 M5 for the two bank nets and mostly M5 and M6 for the third. Hold buffers
 into the banks' write data sit close to the pins but reach them by long
 detours, which the global-route estimate of about 3.5 fF cannot foresee.
-The cause of the detours (access to the macro's pins, or congestion in the
-channel) was not traced. The ECO round repairs these nets from the
-extraction, so the flow relies on it.
+The ECO round repairs these nets from the extraction, so the flow relies on
+it.
+
+The detours were traced afterwards on the routed block (``5_route.odb``)
+with OpenROAD's Python interface. Bank 0 (``R180``) spans x = 157.2 to
+173.9 um and y = 96.4 to 180.4 um, and its pins lie on its east edge, in
+the channel it shares with bank 1. ``u_lmem/hold9427`` sits at x = 155.6 um
+on the bank's west side, 18 um from its pin in a straight line, so its wire
+runs south under the bank to y = 83.2 um, east to x = 175.0 um and north
+up the channel to y = 117.8 um. Its driver, the write FIFO's head register
+logic ``u_lmem/_11389_``, sits further west at x = 146.6 um. Counting the
+drivers of every bank input that sit above a bank's lower edge on the side
+away from its pins:
+
+=========  ===========  =========================================
+Bank       Pins face    Inputs driven from the far side
+=========  ===========  =========================================
+0          east         87 of 128 ``wd_in``, ``we_in``, ``ce_in``
+1          west         none
+2          east         none
+3          west         67 of 128 ``wd_in``
+=========  ===========  =========================================
+
+The placer sees the banks' pins but not the bank as an obstacle to the
+wire. Bank 0's write FIFO is fed from the compounding unit in the west, so
+its cells settle on the bank's west side, where the wire length it counts
+is the same as under the bank. Bank 3's FIFO spreads into the 23.5 um strip
+between the bank and the east edge. A fix belongs in the floorplan, for
+example a region that holds each bank's write FIFO below the banks, and it
+has not been tried.
 
 Sign-off figures
 ----------------
