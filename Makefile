@@ -224,6 +224,13 @@ bench:
 
 test: model-test bench
 
+# Cases that the design fails today, each as an extra bench run. The
+# sign-off command runs extra benches under its coverage check, so this
+# target fails for as long as one of them does.
+.PHONY: known-misses
+known-misses:
+	signoff run signoff/$(BLOCK)_misses.toml --only coverage --out build/signoff/$(BLOCK)_misses
+
 # ---------------------------------------------------------------------------
 # Layout picture
 # ---------------------------------------------------------------------------

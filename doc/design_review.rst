@@ -291,10 +291,43 @@ four-state simulation with every word committed whole.
      - None. The ring recovers after the core reset.
      - Bench run ``ring_reset`` with ``+power_up=ring_first``
 
+Found after release 1.1
+-----------------------
+
+A case built to test a surviving mutant of the walk's start search found a
+fault in the specification itself. It was worked through the reference model
+and run on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - At 32 lines per turn, profiles that match one line late in sector 15
+       and one line early in sector 0 give a table of -2046 and +2047 at the
+       two ends, and the slope limit makes the corrected angle flat across
+       the +X axis. The start search (the first element whose angle is below
+       that of element 0) then puts the flat tiles of rings 17 and 18 at the
+       end of their walk, after line 0 has been released. The third frame
+       of W = 128 ends after 16,352 of its 16,384 pixels.
+     - Medium
+     - None yet. The specification needs a start rule, or a slope limit,
+       that keeps a flat stretch at the start of the walk. The RTL follows
+       the specification and is frozen until that is decided.
+     - Case ``plateau``, run by ``make known-misses``, which fails on the RTL
+       today. The model's walk checks flag the same frame, and
+       ``model/make_cases.py`` lists the case as a known miss
+
 Status
 ------
 
-Every bench run named in the tables passes (``make test``), and so do the
+Every bench run named in the tables passes (``make test``), except the
+known miss R6-1 (``make known-misses``), and so do the
 model tests named there (``python3 model/test_model.py``). The first
 synthesis put the line memory, write FIFOs included, at 8,250 cells
 (``runs/synth_first.rst``, DR6). The floorplan check holds the banks'

@@ -385,6 +385,11 @@ ring's walk then has T + 3 steps. Step s visits element (t* - 1 + s) mod T
 for s < T and element (t* - 1 + s - T) mod T for s >= T. The three first and
 three last steps cover the elements that the frame's start ray can cut.
 
+This rule is known to fail where the corrected angle is flat across the +X
+axis (a table of about -2,046 and +2,047 at sectors 0 and 15). The elements
+of the flat stretch then come last in their walk, after line 0 has been
+released, and the frame ends short (Pohang-DSC design review, R6-1).
+
 A tile wraps when the frame angles of its four corner pixels span more than
 32768, which happens only where the start ray cuts it. The piece of a step is:
 

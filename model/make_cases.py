@@ -420,8 +420,39 @@ def contrast():
     return case
 
 
+def plateau():
+    case = Case("plateau", "Known miss. A 16 x 16 frame of 32 lines, a frame of 17 lines whose "
+                "profiles match the previous rotation at one line late near stamp 0xf000 and one "
+                "line early at 0x0002, and a 128 x 128 frame of 32 lines from stamp 0x0000. The "
+                "resulting table runs from -2046 in sector 0 to +2047 in sector 15, so the "
+                "corrected angle is flat across the +X axis. The start search of the specification "
+                "then sends the tiles of that flat stretch in rings 17 and 18 to the end of their "
+                "walk, after line 0 has been released, and the model's walk checks fail on the "
+                "third frame.", 20)
+    small = case_config(r_pix=1, **raster(16, 0, 12))
+    large = case_config(r_pix=1, **raster(128, 0, 64))
+    case.configure(small)
+    case.rotation(even_stamps(0x8004, 32))
+
+    # Shift three profiles by one line, so that their best lag is one line
+    offsets = {0xF004: -2048, 0xF804: -2048, 0x0002: 2046}
+    stamps = even_stamps(0x8004, 16, model.TURN // 2) + [0x0002]
+    for j, stamp in enumerate(stamps):
+        offset = offsets.get(stamp)
+        case.ascan(stamp, mark=j == 0, lag=(lambda _, offset=offset: offset) if offset else None)
+    case.configure(large)
+    case.rotation(even_stamps(0x0000, 32))
+    case.ascan(0x0000, mark=True)
+    case.wait_frames(3)
+    return case
+
+
 BUILDERS = (workload, backpressure, rotation, framing, centre, close, depth, resets, ring_one, ring_two,
-            power_order, ring_first, contrast)
+            power_order, ring_first, contrast, plateau)
+
+# Cases that the specification and the design are known to fail. They are
+# written despite their walk problems, which are printed and not counted.
+KNOWN_MISSES = ("plateau",)
 
 
 # Cycle estimate
@@ -611,8 +642,16 @@ def main(argv=None):
             started = time.time()
             core = model.run_stim(folder / "stim.txt")
             problems = model.compare_case(folder, core)
+            walk = []
             for frame in core.finished_frames():
-                problems += [f"frame {frame.number}: {problem}" for problem in model.check_frame(frame)]
+                walk += [f"frame {frame.number}: {problem}" for problem in model.check_frame(frame)]
+            if builder.__name__ in KNOWN_MISSES:
+                for problem in walk:
+                    print(f"make_cases: {builder.__name__}: known miss: {problem}")
+                if not walk:
+                    problems.append("listed as a known miss, but its walk checks pass")
+            else:
+                problems += walk
             for problem in problems:
                 print(f"make_cases: {builder.__name__}: {problem}")
             verdict = "FAILED" if problems else "ok"
@@ -631,7 +670,10 @@ def main(argv=None):
         problems = []
         for frame in core.finished_frames():
             problems += [f"frame {frame.number}: {problem}" for problem in model.check_frame(frame)]
-        if problems:
+        if problems and case.name in KNOWN_MISSES:
+            for problem in problems:
+                print(f"make_cases: {case.name}: known miss: {problem}")
+        elif problems:
             for problem in problems:
                 print(f"make_cases: {case.name}: {problem}")
             print(f"make_cases: {case.name}: walk checks failed, case not written")

@@ -181,23 +181,40 @@ Surviving mutants
 -----------------
 
 The mutants check passes (26 of 30, and 18 of 20 in control), and six
-mutants survive the testbench. No test was added for them in this run, so
-they stay open as misses of the testbench:
+mutants survive the testbench. Each was then traced from its line to the
+ports. The mutant bench was rebuilt from the command's ``mutated.v`` with a
+copy of the testbench that prints every port in every cycle, valid or not,
+and each mutant was compared with the unmutated design on the twelve runs
+and on three more cases (dropped pieces under back-pressure, and two steep
+correction tables). No port-level check that the specification supports
+can catch any of them, so no test was added:
 
 ====  ==========================================  ===============================================
-No.   Mutant                                      What a test would need
+No.   Mutant                                      What a port shows
 ====  ==========================================  ===============================================
-4     ``u_lmem.favoured`` stuck at 0              Two lanes asking one bank. With one lane the
-                                                  arbiter's result looks the same either way
-                                                  (from reading the code, not proved)
-9     root gate enable of ``u_seq`` stuck at 1    A check that the unit's gated clock stops when
-                                                  the block is idle
-18    bank 2's ``ce`` stuck at 1                  A check that a bank is enabled only in cycles
-                                                  with a read or a write
-19    a root gate's ``test_en`` stuck at 1        The same check as mutant 9, for that gate
-97    ``u_seq.u_emit`` load condition stuck at 1  Not analysed in this run
-103   ``u_seq.u_walk.result_first`` stuck at 1    Not analysed in this run
+4     ``u_lmem.favoured`` stuck at 0              Nothing. With one lane the arbiter's two passes
+                                                  see only lane 0, so grant and bank pins are the
+                                                  same (the clash lines are never covered either)
+9     root gate enable of ``u_seq`` stuck at 1    Only beat order. The ring-record drum keeps
+                                                  turning while idle, so the first beat of a frame
+                                                  comes from another ring, an order that the
+                                                  interface leaves free
+18    bank 2's ``ce`` stuck at 1                  Nothing. The bank also reads while idle, and a
+                                                  lane captures only the banks it was granted
+19    a root gate's ``test_en`` stuck at 1        Nothing. Every register of the compounding unit
+                                                  waits for a valid beat or refills before use
+97    ``u_seq.u_emit`` load condition stuck at 1  Nothing. ``px_drop`` is used only when a lane
+                                                  takes a pixel, and a dropped piece is issued
+                                                  only with nothing in flight
+103   ``u_seq.u_walk.result_first`` stuck at 1    Only piece timing, where the corrected angle is
+                                                  flat just below +X, and the order within each
+                                                  ring stays the same
 ====  ==========================================  ===============================================
 
-Mutants 9, 18 and 19 change power and not the ports, so only a check on the
-clock gates or the bank enables inside the block can see them.
+The case built for mutant 103 found a fault of the specification instead:
+with the corrected angle flat across +X, the unmutated RTL ends a frame after
+16,352 of 16,384 pixels. It is design review finding R6-1, kept as the case
+``plateau`` and run by ``make known-misses``, which fails today::
+
+  ERROR coverage     1 of 2 items passed, 58 s
+        error run: run test=contrast,case=plateau of pdsc_tb does not pass: BENCH FAIL at cycle 35003: frame 2: TLAST after 4139 beats and 16352 of 16384 pixels
