@@ -380,15 +380,21 @@ a pixel ring it is pixel ((u + W - 1)/2, (v + W - 1)/2).
 Ring order. At the switch the sequencer finds, for each ring of T elements,
 the start element t*. It evaluates the frame angle e(t) of each element's
 centre (a tile's centre is a grid point between its pixels) and takes t* as
-the smallest t in 1 to T-1 with e(t) < e(0), or 0 if there is none. The
-ring's walk then has T + 3 steps. Step s visits element (t* - 1 + s) mod T
-for s < T and element (t* - 1 + s - T) mod T for s >= T. The three first and
-three last steps cover the elements that the frame's start ray can cut.
+the smallest t in 1 to T-1 with e(t) < e(0), or with e(t) = e(0) and
+t >= T/2, or 0 if there is none. The ring's walk then has T + 3 steps. Step s
+visits element (t* - 1 + s) mod T for s < T and element (t* - 1 + s - T)
+mod T for s >= T. The three first and three last steps cover the elements
+that the frame's start ray can cut.
 
-This rule is known to fail where the corrected angle is flat across the +X
-axis (a table of about -2,046 and +2,047 at sectors 0 and 15). The elements
-of the flat stretch then come last in their walk, after line 0 has been
-released, and the frame ends short (Pohang-DSC design review, R6-1).
+The elements with t >= T/2 lie below the X axis. Where the corrected angle
+is flat across the +X axis (a table of about -2,046 and +2,047 at sectors 0
+and 15), the first and the last elements of a ring can both have the frame
+angle of element 0, and only the last ones lie past the start ray. A flat
+stretch is shorter than one sector, because the correction can fall by at
+most 4,094 across it, so a tie in the second half always lies past the ray
+and a tie in the first half never does. The condition therefore holds from
+t* to T-1 and nowhere before t*, which lets the sequencer find t* by a search
+over the element index, and e falls at t*, e(t*) < e(t* - 1).
 
 A tile wraps when the frame angles of its four corner pixels span more than
 32768, which happens only where the start ray cuts it. The piece of a step is:

@@ -421,14 +421,14 @@ def contrast():
 
 
 def plateau():
-    case = Case("plateau", "Known miss. A 16 x 16 frame of 32 lines, a frame of 17 lines whose "
-                "profiles match the previous rotation at one line late near stamp 0xf000 and one "
-                "line early at 0x0002, and a 128 x 128 frame of 32 lines from stamp 0x0000. The "
-                "resulting table runs from -2046 in sector 0 to +2047 in sector 15, so the "
-                "corrected angle is flat across the +X axis. The start search of the specification "
-                "then sends the tiles of that flat stretch in rings 17 and 18 to the end of their "
-                "walk, after line 0 has been released, and the model's walk checks fail on the "
-                "third frame.", 20)
+    case = Case("plateau", "A 16 x 16 frame of 32 lines, a frame of 17 lines whose profiles match "
+                "the previous rotation at one line late near stamp 0xf000 and one line early at "
+                "0x0002, and a 128 x 128 frame of 32 lines from stamp 0x0000. The resulting table "
+                "runs from -2046 in sector 0 to +2047 in sector 15, so the corrected angle is flat "
+                "across the +X axis, and the last tile of each of rings 11 to 18 has the frame "
+                "angle of element 0. The start search must count these tiles as past the start "
+                "ray, so that they are drawn at the start of their walk and not after line 0 has "
+                "been released.", 20)
     small = case_config(r_pix=1, **raster(16, 0, 12))
     large = case_config(r_pix=1, **raster(128, 0, 64))
     case.configure(small)
@@ -452,7 +452,7 @@ BUILDERS = (workload, backpressure, rotation, framing, centre, close, depth, res
 
 # Cases that the specification and the design are known to fail. They are
 # written despite their walk problems, which are printed and not counted.
-KNOWN_MISSES = ("plateau",)
+KNOWN_MISSES = ()
 
 
 # Cycle estimate

@@ -785,8 +785,11 @@ class Piece:
 
 
 def start_element(angles):
+    # Count a tie with element 0 in the second half as past the start ray, because a flat stretch
+    # across +X gives the last elements of the ring the angle of element 0
+    half = len(angles) // 2
     for t in range(1, len(angles)):
-        if angles[t] < angles[0]:
+        if angles[t] < angles[0] or (t >= half and angles[t] == angles[0]):
             return t
     return 0
 

@@ -226,6 +226,23 @@ def test_centre_pieces_span_at_most_14_intervals():
     assert any("spans 15 line intervals" in problem for problem in problems)
 
 
+def test_start_search_puts_a_flat_stretch_across_plus_x_first():
+    table = (-2046,) + (0,) * 14 + (2047,)
+    stamps = [round(j * model.TURN / 32) for j in range(32)]
+    frame = model.frame_from_stamps(model.Config(w8=16, r_pix=1), stamps, 0, table)
+    assert model.check_frame(frame) == []
+
+    # Check that the last element of a ring that ties with element 0 starts the walk
+    rings, walks = model.frame_walk(frame)
+    ring = rings[17]
+    phi, _ = model.cordic(ring.centres[:, 0], ring.centres[:, 1])
+    centre = model.frame_angle(phi, table, 0)
+    count = len(centre)
+    assert centre[-1] == centre[0]
+    assert model.start_element(centre) == count - 1
+    assert walks[17][0].element in (count - 2, count - 1)
+
+
 # Stamp search and frame close
 
 def test_pixels_past_line_n_use_the_last_wedge_at_full_fraction():
