@@ -520,7 +520,7 @@ module pdsc_seq_walk
   logic               cordic_valid;
   logic [10:0]        cordic_x;
   logic [10:0]        cordic_y;
-  logic [TAG_W-1:0]   cordic_tag;
+  logic [TAG_W:0]     cordic_tag;
 
   pdsc_seq_elem u_point_elem (
     .m     (point_m),
@@ -556,19 +556,19 @@ module pdsc_seq_walk
       cordic_x <= 11'(place_u);
       cordic_y <= 11'(place_v);
     end
-    cordic_tag <= place_tag;
+    cordic_tag <= {place_v[9], place_tag};
   end
 
-  // evaluate angles
+  // evaluate angles, tagged with the point's side of the X axis
   logic               phi_valid;
   logic [15:0]        phi;
-  logic [TAG_W-1:0]   phi_tag;
+  logic [TAG_W:0]     phi_tag;
   logic               result_valid;
   logic [15:0]        result_a;
-  logic [TAG_W-1:0]   result_tag;
+  logic [TAG_W:0]     result_tag;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  pdsc_cordic #(.TAG_W(TAG_W)) u_cordic (
+  pdsc_cordic #(.TAG_W(TAG_W + 1)) u_cordic (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (cordic_valid),
@@ -582,7 +582,7 @@ module pdsc_seq_walk
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  pdsc_corr #(.TAG_W(TAG_W)) u_corr (
+  pdsc_corr #(.TAG_W(TAG_W + 1)) u_corr (
     .clk       (clk),
     .rst       (rst),
     .in_valid  (phi_valid),
@@ -640,8 +640,10 @@ module pdsc_seq_walk
           corner_max <= result_a;
         end
       end
+      // A candidate below the X axis that ties with element 0 lies past
+      // the start ray, where the corrected angle is flat across +X.
       if (~result_long & ~result_first) begin
-        below_first[result_index[1:0] - 2'd1] <= result_a < first_a;
+        below_first[result_index[1:0] - 2'd1] <= {result_a, ~result_tag[TAG_W]} < {first_a, 1'b1};
       end
       if (result_long & (result_index == 5'd16)) begin
         centre_late <= result_a[15];
