@@ -224,8 +224,8 @@ bench:
 
 test: model-test bench
 
-# Cases that the design fails today, each as an extra bench run. The
-# sign-off command runs extra benches under its coverage check, so this
+# Cases kept apart from the sign-off's bench, each as an extra bench run.
+# The sign-off command runs extra benches under its coverage check, so this
 # target fails for as long as one of them does.
 .PHONY: known-misses
 known-misses:

@@ -316,19 +316,23 @@ and run on the RTL.
        end of their walk, after line 0 has been released. The third frame
        of W = 128 ends after 16,352 of its 16,384 pixels.
      - Medium
-     - None yet. The specification needs a start rule, or a slope limit,
-       that keeps a flat stretch at the start of the walk. The RTL follows
-       the specification and is frozen until that is decided.
-     - Case ``plateau``, run by ``make known-misses``, which fails on the RTL
-       today. The model's walk checks flag the same frame, and
-       ``model/make_cases.py`` lists the case as a known miss
+     - The start rule also takes an element with t >= T/2 (below the X
+       axis) whose angle equals that of element 0, so t* is the element at
+       which the frame angle falls. The sequencer's search carries each
+       point's side of the axis with its angle.
+     - Case ``plateau``, run on the RTL by ``make known-misses`` as the extra
+       bench of the known-misses configuration, which passes. The model's
+       walk checks pass on the case, and a model test walks its table at
+       W = 128
 
 Status
 ------
 
-Every bench run named in the tables passes (``make test``), except the
-known miss R6-1 (``make known-misses``), and so do the
-model tests named there (``python3 model/test_model.py``). The first
+Every bench run named in the tables passes (``make test``), and so do the
+model tests named there (``python3 model/test_model.py``). The case of R6-1
+runs apart from the sign-off's bench under ``make known-misses``, because
+the sign-off allows twelve bench runs and all twelve are taken, and it
+passes there since the start rule was changed. The first
 synthesis put the line memory, write FIFOs included, at 8,250 cells
 (``runs/synth_first.rst``, DR6). The floorplan check holds the banks'
 orientation and the 12 um channels (DR8, DR9) on the placed block.

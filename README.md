@@ -31,13 +31,16 @@ passes. These two items, with their figures and causes, are listed in
 `signoff/pending`. Release 1.0 (d5b854f, `runs/release_third.rst`) is
 superseded.
 
-One functional fault is known. Where the corrected angle is flat across the
-+X axis, which a table of about -2,046 and +2,047 at its two ends gives at
-32 lines per turn, the walk sends a few tiles past the release of line 0 and
-the frame ends 32 pixels short. The fault lies in the specification's start
-rule, and the RTL follows it. The case `plateau` shows it and fails under
-`make known-misses`, apart from the sign-off runs (`doc/design_review.rst`,
-R6-1).
+One functional fault was found after release 1.1, and it is fixed in the
+specification and the RTL (Pohang-DSC design review, R6-1). Where the
+corrected angle is flat across the +X axis, which a table of about -2,046
+and +2,047 at its two ends gives at 32 lines per turn, the old start rule
+sent a few tiles past the release of line 0 and the frame ended 32 pixels
+short. The rule now counts an element below the X axis whose angle equals
+that of element 0 as past the start ray. The case `plateau` shows the fault,
+and `make known-misses`, which runs it apart from the sign-off's twelve
+bench runs, now passes. The fix changes the sequencer's RTL after the freeze
+below, so the release figures are those of the RTL before it.
 
 **RTL freeze.** The RTL is frozen as of b85aa27, which is the RTL of the
 clean-checkout run at 843fe13. Its last changes each answer a report: the
@@ -69,7 +72,7 @@ derated by 10%, and are estimates.
 | Clock-pin slew | at most 60 ps at TT | 46.6 ps, none over; port registers of `clk` within 21.7 ps of the mean arrival at SS | sign-off clocks, ee89ece |
 | Workload pixel duty | at least 90% | 97.7% | sign-off bench, ee89ece |
 | Input stall inside an A-scan | 0 cycles | 0 | sign-off bench, ee89ece |
-| Testbench | every run passes | 12 of 12 on the RTL and on both netlists, and the idle run; the known miss `plateau` fails | sign-off bench and gatesim, ee89ece; `make known-misses` |
+| Testbench | every run passes | 12 of 12 on the RTL and on both netlists, and the idle run. With the start-rule fix, 12 of 12 and `plateau` pass on the RTL | sign-off bench and gatesim, ee89ece; sign-off bench and `make known-misses`, 21ef104 |
 | Coverage | 90% of lines and branches | 99.58% of lines, 97.85% of branches | sign-off coverage, ee89ece |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control | sign-off mutants, ee89ece |
 | Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 89,707 cells synthesised, 99,344 placed (84,731 logic cells), one lane | sign-off size, ee89ece |
@@ -100,8 +103,9 @@ The test command is
 
 It runs the reference model's tests and checks the generated cases, then the
 sign-off's lock, design, bench, coverage and mutant checks on the RTL.
-`make known-misses` runs the cases that the design is known to fail, and it
-fails for as long as one of them does. The
+`make known-misses` runs the cases that are kept apart from the sign-off's
+twelve bench runs, and it fails for as long as one of them does. Its one
+case, `plateau`, now passes. The
 physical flow runs stage by stage (`make synth`, `floorplan`, `scan`,
 `global_place`, `place`, `cts`, `route`, `eco`, `finish`, `gds`), and
 `make ci-flow` and `make fpcheck` are the flow checks that CI runs.
