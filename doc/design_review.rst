@@ -324,6 +324,17 @@ and run on the RTL.
        bench of the known-misses configuration, which passes. The model's
        walk checks pass on the case, and a model test walks its table at
        W = 128
+   * - R6-2
+     - Random frames with steep legal tables, walked in the reference model
+       while R6-1 was checked, still fail the model's walk checks in some
+       frames under both start rules. Of 800 frames with the start ray on a
+       flat stretch, 89 have a piece over 14 line intervals and 139 a pixel
+       that reads a line outside its piece's lines in mid-ring. Of 600
+       general frames, 9 have a step-0 piece that starts after step 1 near
+       the start ray.
+     - Not known
+     - None. The cases have not been analysed, and none was run on the RTL.
+     - Not covered
 
 Status
 ------

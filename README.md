@@ -46,8 +46,10 @@ below, so the release figures are those of the RTL before it.
 clean-checkout run at 843fe13. Its last changes each answer a report: the
 write FIFOs' head register the setup path into bank 3 (-106.2 ps,
 `runs/release_first.rst`), and the ring-reset qualification and the reset of
-the rotation unit's used bits the four-state check. The runs since call for
-no RTL change, and what remains open is layout work. At the 53%
+the rotation unit's used bits the four-state check. The one change since, in
+the sequencer's start search, answers design review finding R6-1. Random
+steep tables still fail the reference model's walk checks in some frames
+(R6-2), which has not been analysed. At the 53%
 starting utilization in a 3:2 outline, the frozen RTL gives a die of
 271.62 x 182.52 um (49,576 um2) around a core of 267.30 x 178.20 um
 (47,633 um2, 53.3% utilization).
