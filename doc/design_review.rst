@@ -296,7 +296,8 @@ Found after release 1.1
 
 A case built to test a surviving mutant of the walk's start search found a
 fault in the specification itself. It was worked through the reference model
-and run on the RTL.
+and run on the RTL. The walk-check failures that random steep tables
+then gave were reduced to small cases in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -321,20 +322,45 @@ and run on the RTL.
        which the frame angle falls. The sequencer's search carries each
        point's side of the axis with its angle.
      - Case ``plateau``, run on the RTL by ``make known-misses`` as the extra
-       bench of the known-misses configuration, which passes. The model's
+       bench of the known-misses configuration, where it passes. The model's
        walk checks pass on the case, and a model test walks its table at
        W = 128
    * - R6-2
-     - Random frames with steep legal tables, walked in the reference model
-       while R6-1 was checked, still fail the model's walk checks in some
-       frames under both start rules. Of 800 frames with the start ray on a
-       flat stretch, 89 have a piece over 14 line intervals and 139 a pixel
-       that reads a line outside its piece's lines in mid-ring. Of 600
-       general frames, 9 have a step-0 piece that starts after step 1 near
-       the start ray.
-     - Not known
-     - None. The cases have not been analysed, and none was run on the RTL.
-     - Not covered
+     - Random frames with steep tables failed the model's walk checks in
+       three ways, and each way is shown by a table that the rotation unit
+       builds or by the zero table. Profiles that match one line early in
+       sector 2 and one line late in sector 3 at 32 lines per turn give
+       -2047 and +2047 there, so the corrected angle climbs at twice the
+       raster angle between the two sector centres. At 100 lines per turn
+       with R_PIX = 1, a tile of ring 2 then spans 15 line intervals and
+       needs 17 lines. The CORDIC can put an edge pixel of a tile up to 20
+       units past the angles of its corners, and a line that starts in that
+       gap leaves the pixel outside its piece's lines (W = 88). A start ray
+       about 32 degrees off an axis makes the part of ring 2's last tile past
+       the ray start 570 units after the next tile, which is past line 1 at
+       68 lines per turn. With the spans widened by 64, as the sequencer
+       widens them, a fourth way showed. Where the start ray passes between
+       a tile's corners and an edge pixel, the tile is not split, and the
+       pixel past the ray is drawn with the rest of the tile at the end of
+       the walk, after lines 0 and 1 have been released.
+     - Medium
+     - Open. The R_PIX rule allows for a corrected angle that rises at the
+       raster angle only. A rule for twice that rate, R_PIX >= 2N / 97 -
+       0.5, would hold up to about 510 lines per turn at W = 1,024, and a
+       limit on the step between neighbouring sector corrections would hold
+       at any N. A tile could count as cut by the start ray when its corner
+       span widened by 64 reaches 0 or 65535, and then be split by its
+       pixels. The other two ways are limits of the model's checks only,
+       because the sequencer widens every span by 64 and holds line 0 until
+       a ring's second piece is decided. The 570 units given for that hold
+       are those of a zero table, and steep tables give up to about 800.
+     - Cases ``steep_rise``, ``corner_gap``, ``late_split`` and ``ray_gap``,
+       listed as known misses of the model's walk checks and run on the RTL
+       by ``make known-misses``. ``corner_gap`` and ``late_split`` pass.
+       ``steep_rise`` fails because the deadlock rule drops the 16 pixels
+       of the long tile, as the specification has it, while the model
+       expects none. ``ray_gap`` fails with the two pixels past the ray
+       dropped
 
 Status
 ------
@@ -343,7 +369,9 @@ Every bench run named in the tables passes (``make test``), and so do the
 model tests named there (``python3 model/test_model.py``). The case of R6-1
 runs apart from the sign-off's bench under ``make known-misses``, because
 the sign-off allows twelve bench runs and all twelve are taken, and it
-passes there since the start rule was changed. The first
+passes there since the start rule was changed. The four cases of R6-2 run
+there too, and ``steep_rise`` and ``ray_gap`` fail, so ``make known-misses``
+fails until R6-2 is fixed. The first
 synthesis put the line memory, write FIFOs included, at 8,250 cells
 (``runs/synth_first.rst``, DR6). The floorplan check holds the banks'
 orientation and the 12 um channels (DR8, DR9) on the placed block.

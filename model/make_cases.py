@@ -447,12 +447,80 @@ def plateau():
     return case
 
 
-BUILDERS = (workload, backpressure, rotation, framing, centre, close, depth, resets, ring_one, ring_two,
-            power_order, ring_first, contrast, plateau)
+def steep_rise():
+    case = Case("steep_rise", "Two 16 x 16 frames of 32 and 5 lines, and a third of 100 lines from "
+                "stamp 0x0000 drawn with a table of -2047 in sector 2 and +2047 in sector 3. The "
+                "second rotation's profiles match the first at one line early in sector 2 and one line "
+                "late in sector 3. Between the two sector centres the corrected angle rises at twice "
+                "the raster angle, so a tile of ring 2 spans more than 14 line intervals although "
+                "R_PIX = 1 meets the rule for 100 lines. Its piece needs more lines than the 16 slots "
+                "hold.", 27)
+    case.notes.append("The specification has the sequencer judge that piece again on its exact span "
+                      "and then issue it as dropped. The model does not cover this, so the expected "
+                      "third frame has no dropped pixel, and the run time estimate leaves out the "
+                      "stall.")
+    config = case_config(r_pix=1, **raster(16, 0, 12))
+    case.configure(config)
+    case.rotation(even_stamps(0xA000, 32))
 
-# Cases that the specification and the design are known to fail. They are
-# written despite their walk problems, which are printed and not counted.
-KNOWN_MISSES = ()
+    # Shift the profiles of sectors 2 and 3 by one line each way
+    offsets = {0x2000: 2048, 0x2800: 2048, 0x3000: -2048, 0x3800: -2048}
+    for j, stamp in enumerate(range(0x1800, 0x4000, 0x800)):
+        offset = offsets.get(stamp)
+        case.ascan(stamp, mark=j == 0, lag=(lambda _, offset=offset: offset) if offset else None)
+    case.rotation(even_stamps(0x0000, 100))
+    case.ascan(0x0000, mark=True)
+    case.wait_frames(3)
+    return case
+
+
+def corner_gap():
+    case = Case("corner_gap", "One 88 x 88 frame of 16 lines from stamp 0x1f82 with a zero table, and "
+                "the next line 0. The CORDIC puts an edge pixel of four tiles of ring 11, near the "
+                "axes, up to 8 units past the angles of the tile's corners, and lines 2, 6, 10 and 14 "
+                "start between the corners and that pixel. The pixel then needs the line after the "
+                "one that lets its tile issue, which the widening of the span by 64 covers.", 21)
+    case.configure(case_config(r_pix=1, **raster(88, 0, 44)))
+    case.rotation(even_stamps(0x1F82, 16))
+    case.ascan(0x1F82, mark=True)
+    case.wait_frames(1)
+    return case
+
+
+def late_split():
+    case = Case("late_split", "One 16 x 16 frame of 68 lines from stamp 0x1714 with a zero table, and "
+                "the next line 0. The start ray cuts the last tile of ring 2 so that its part past "
+                "the ray starts 570 units after the first corner of the next tile, which is past "
+                "line 1. The ring's first piece then needs line 1 onwards and its second needs line "
+                "0, which the ring holds until its second piece is decided.", 22)
+    case.configure(case_config(r_pix=1, **raster(16, 0, 12)))
+    case.rotation(even_stamps(0x1714, 68))
+    case.ascan(0x1714, mark=True)
+    case.wait_frames(1)
+    return case
+
+
+def ray_gap():
+    case = Case("ray_gap", "One 88 x 88 frame of 17 lines from stamp 0xff7e with a zero table, and "
+                "the next line 0. The start ray passes between the corners of the last tile of ring "
+                "11 and one of its edge pixels, which the CORDIC puts 8 units past them. The corners "
+                "span less than half a turn, so the tile is not split and is drawn whole at the end "
+                "of the walk, while that pixel needs lines 0 and 1.", 23)
+    case.configure(case_config(r_pix=1, **raster(88, 0, 44)))
+    case.rotation(even_stamps(0xFF7E, 17))
+    case.ascan(0xFF7E, mark=True)
+    case.wait_frames(1)
+    return case
+
+
+BUILDERS = (workload, backpressure, rotation, framing, centre, close, depth, resets, ring_one, ring_two,
+            power_order, ring_first, contrast, plateau, steep_rise, corner_gap, late_split,
+            ray_gap)
+
+# Cases whose walk checks fail, either on a limit of the specification or on
+# a check that is stricter than the sequencer (Pohang-DSC design review, R6-2).
+# They are written despite their walk problems, which are printed and not counted.
+KNOWN_MISSES = ("steep_rise", "corner_gap", "late_split", "ray_gap")
 
 
 # Cycle estimate
@@ -478,7 +546,7 @@ class FramePlan:
         self.release_after = last_needed
 
 
-def estimate_cycles(commands, core):
+def estimate_cycles(commands, core, stalls=False):
     plans = {frame.number: FramePlan(frame) for frame in core.finished_frames()}
     membership = {}
     for frame in core.finished_frames():
@@ -522,10 +590,10 @@ def estimate_cycles(commands, core):
             good = command.beats == model.BEATS and command.tlast_at == model.BEATS - 1
             if good and line_count >= model.SLOTS:
                 oldest = line_count - model.SLOTS
-                if oldest not in released:
+                if oldest not in released and not stalls:
                     raise model.ModelError(f"estimate: line {line_count} waits on line {oldest}, "
                                            "which no piece lets go")
-                start = max(start, released[oldest])
+                start = max(start, released.get(oldest, start))
             end = start + command.beats
             last_start, last_gap, last_end = start, command.gap, end
             bench_time = end
@@ -679,7 +747,7 @@ def main(argv=None):
             print(f"make_cases: {case.name}: walk checks failed, case not written")
             return 1
         fill_status(case, core)
-        cycles = estimate_cycles(case.commands, core)
+        cycles = estimate_cycles(case.commands, core, stalls=case.name in KNOWN_MISSES)
         folder = out / case.name
         write_case(case, core, folder)
         (folder / "case.txt").write_text(case_text(case, core, cycles))

@@ -38,8 +38,8 @@ and +2,047 at its two ends gives at 32 lines per turn, the old start rule
 sent a few tiles past the release of line 0 and the frame ended 32 pixels
 short. The rule now counts an element below the X axis whose angle equals
 that of element 0 as past the start ray. The case `plateau` shows the fault,
-and `make known-misses`, which runs it apart from the sign-off's twelve
-bench runs, now passes. The fix changes the sequencer's RTL after the freeze
+and it now passes under `make known-misses`, which runs it apart from the
+sign-off's twelve bench runs. The fix changes the sequencer's RTL after the freeze
 below, so the release figures are those of the RTL before it.
 
 **RTL freeze.** The RTL is frozen as of b85aa27, which is the RTL of the
@@ -47,9 +47,11 @@ clean-checkout run at 843fe13. Its last changes each answer a report: the
 write FIFOs' head register the setup path into bank 3 (-106.2 ps,
 `runs/release_first.rst`), and the ring-reset qualification and the reset of
 the rotation unit's used bits the four-state check. The one change since, in
-the sequencer's start search, answers design review finding R6-1. Random
-steep tables still fail the reference model's walk checks in some frames
-(R6-2), which has not been analysed. At the 53%
+the sequencer's start search, answers design review finding R6-1. Two faults of
+the specification that the RTL follows remain open (R6-2). A steep table can
+stretch a tile past the 16 line-memory slots, and a start ray that passes
+between a tile's corners and an edge pixel leaves that pixel without its
+lines, so pixels are dropped in both. At the 53%
 starting utilization in a 3:2 outline, the frozen RTL gives a die of
 271.62 x 182.52 um (49,576 um2) around a core of 267.30 x 178.20 um
 (47,633 um2, 53.3% utilization).
@@ -106,8 +108,9 @@ The test command is
 It runs the reference model's tests and checks the generated cases, then the
 sign-off's lock, design, bench, coverage and mutant checks on the RTL.
 `make known-misses` runs the cases that are kept apart from the sign-off's
-twelve bench runs, and it fails for as long as one of them does. Its one
-case, `plateau`, now passes. The
+twelve bench runs, and it fails for as long as one of them does. Of its
+cases, `plateau`, `corner_gap` and `late_split` pass, while `steep_rise` and
+`ray_gap` fail on the open faults of R6-2. The
 physical flow runs stage by stage (`make synth`, `floorplan`, `scan`,
 `global_place`, `place`, `cts`, `route`, `eco`, `finish`, `gds`), and
 `make ci-flow` and `make fpcheck` are the flow checks that CI runs.
