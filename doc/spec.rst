@@ -397,7 +397,12 @@ t* to T-1 and nowhere before t*, which lets the sequencer find t* by a search
 over the element index, and e falls at t*, e(t*) < e(t* - 1).
 
 A tile wraps when the frame angles of its four corner pixels span more than
-32768, which happens only where the start ray cuts it. The piece of a step is:
+32768, which happens where the start ray passes between its corners. The
+CORDIC's rounding can put an edge pixel of a tile a few units outside the
+angles of its corners, so the ray can also pass between the corners and that
+pixel. A tile with a corner pixel within 64 of the start ray (a < 64 or
+a >= 65472) therefore also wraps when its pixels have frame angles both below
+32768 and at or above it. The piece of a step is:
 
 ====================  ===========================  ===========================
 Step                  Tile wraps                   Tile does not wrap

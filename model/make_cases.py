@@ -504,8 +504,8 @@ def ray_gap():
     case = Case("ray_gap", "One 88 x 88 frame of 17 lines from stamp 0xff7e with a zero table, and "
                 "the next line 0. The start ray passes between the corners of the last tile of ring "
                 "11 and one of its edge pixels, which the CORDIC puts 8 units past them. The corners "
-                "span less than half a turn, so the tile is not split and is drawn whole at the end "
-                "of the walk, while that pixel needs lines 0 and 1.", 23)
+                "span less than half a turn but lie within 64 of the ray, so the tile must be split, "
+                "and that pixel drawn at the start of the walk while lines 0 and 1 are held.", 23)
     case.configure(case_config(r_pix=1, **raster(88, 0, 44)))
     case.rotation(even_stamps(0xFF7E, 17))
     case.ascan(0xFF7E, mark=True)
@@ -513,14 +513,27 @@ def ray_gap():
     return case
 
 
+def ray_gap_mirror():
+    case = Case("ray_gap_mirror", "One 88 x 88 frame of 17 lines from stamp 0x0088 with a zero table, "
+                "and the next line 0. The start ray passes between the corners of the first tile of "
+                "ring 11 and one of its edge pixels, which the CORDIC puts before the ray while the "
+                "corners lie past it. The tile must be split, so that the pixel is drawn at the end "
+                "of the walk, once line 17 is stored.", 24)
+    case.configure(case_config(r_pix=1, **raster(88, 0, 44)))
+    case.rotation(even_stamps(0x0088, 17))
+    case.ascan(0x0088, mark=True)
+    case.wait_frames(1)
+    return case
+
+
 BUILDERS = (workload, backpressure, rotation, framing, centre, close, depth, resets, ring_one, ring_two,
             power_order, ring_first, contrast, plateau, steep_rise, corner_gap, late_split,
-            ray_gap)
+            ray_gap, ray_gap_mirror)
 
 # Cases whose walk checks fail, either on a limit of the specification or on
 # a check that is stricter than the sequencer (Pohang-DSC design review, R6-2).
 # They are written despite their walk problems, which are printed and not counted.
-KNOWN_MISSES = ("steep_rise", "corner_gap", "late_split", "ray_gap")
+KNOWN_MISSES = ("steep_rise", "corner_gap", "late_split")
 
 
 # Cycle estimate

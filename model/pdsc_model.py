@@ -27,6 +27,7 @@ CORRECTION_LIMIT = 2047
 RECIP_MAX = (1 << 20) - 1
 N_LANES = 2
 PIXELS_PER_BEAT = 4
+RAY_MARGIN = 64
 # Keep T[4] = 652 from the specification's table, although its rounding rule gives 651
 CORDIC_ATAN = (8192, 4836, 2555, 1297, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 LAG_ORDER = (0,) + tuple(lag for step in range(1, MAX_LAG + 1) for lag in (-step, step))
@@ -805,14 +806,19 @@ def walk_ring(index, ring, a, frame):
         element = (start - 1 + step) % count
         pixels = ring.pixels[element]
         corner_angles = a[ring.corners[element]]
-        wraps = ring.kind == "tile" and int(corner_angles.max() - corner_angles.min()) > HALF_TURN
+        late = a[pixels] >= HALF_TURN
+
+        # Take a tile with a corner near the start ray as cut when its pixels lie on both sides,
+        # because an edge pixel can lie a few units outside the angles of its corners
+        near = corner_angles.min() < RAY_MARGIN or corner_angles.max() >= TURN - RAY_MARGIN
+        wraps = ring.kind == "tile" and (int(corner_angles.max() - corner_angles.min()) > HALF_TURN
+                                         or (near and late.any() and not late.all()))
 
         # Select the pixels of this step
         split = False
         if wraps and (step < 3 or step >= count):
             split = True
-            keep = a[pixels] < HALF_TURN if step < 3 else a[pixels] >= HALF_TURN
-            pixels = pixels[keep]
+            pixels = pixels[~late] if step < 3 else pixels[late]
         elif not wraps and (step == 0 or step > count):
             continue
         if pixels.size == 0:

@@ -243,6 +243,21 @@ def test_start_search_puts_a_flat_stretch_across_plus_x_first():
     assert walks[17][0].element in (count - 2, count - 1)
 
 
+def test_walk_splits_a_tile_whose_edge_pixel_lies_past_the_start_ray():
+    stamps = [(0xFF7E + round(j * model.TURN / 17)) % model.TURN for j in range(17)]
+    frame = model.frame_from_stamps(model.Config(w8=11, r_pix=1), stamps, 0xFF7E)
+    assert model.check_frame(frame) == []
+
+    # Check that the last tile of ring 11 is split although its corners span little
+    rings, walks = model.frame_walk(frame)
+    a = model.draw_frame(frame).a.reshape(-1)
+    pieces = [piece for piece in walks[13] if piece.split]
+    assert [piece.step for piece in pieces] == [0, len(rings[13].pixels)]
+    corners = a[rings[13].corners[pieces[0].element]]
+    assert corners.max() - corners.min() < model.HALF_TURN
+    assert (a[pieces[0].pixels] < 64).all() and pieces[0].pixels.size == 2
+
+
 # Stamp search and frame close
 
 def test_pixels_past_line_n_use_the_last_wedge_at_full_fraction():
