@@ -729,6 +729,11 @@ module pdsc_seq_walk
   logic [3:0]  d1_state;
   logic        d1_wrap;
   logic        d1_late_all;
+  logic        d1_near_late;
+  logic        d1_near_early;
+  logic        d1_both;
+  logic        d1_cut;
+  logic        d1_defer;
 
   logic [1:0]  d1_outcome;
   logic [3:0]  d1_next_state;
@@ -753,6 +758,17 @@ module pdsc_seq_walk
   assign d1_state    = unblock(d1_record.state);
   assign d1_wrap     = (corner_max - corner_min) > 16'd32768;
   assign d1_late_all = corner_min[15];
+
+  // An edge pixel can lie a few units outside the angles of its corners, so
+  // a tile with a corner within 64 of the start ray is cut when its pixels
+  // lie on both sides. A corner group defers such a tile to a pixel pass,
+  // except a tile just past the ray before the walk turns late, which the
+  // middle steps draw whole.
+  assign d1_near_late  = &corner_max[15:6];
+  assign d1_near_early = ~|corner_min[15:6];
+  assign d1_both       = ~early_min[15] & late_max[15];
+  assign d1_cut        = d1_wrap | ((d1_near_late | d1_near_early) & d1_both);
+  assign d1_defer      = d1_wrap | d1_near_late | ((d1_state == ST_LATE) & d1_near_early);
 
   // Widen every span by 64 to cover the angle error, which can put an edge
   // pixel of a tile outside the angles of its corners. A full window with
@@ -856,7 +872,7 @@ module pdsc_seq_walk
       endcase
     end else if (~d1_long) begin
       // corner group of a middle step
-      if (d1_wrap) begin
+      if (d1_defer) begin
         d1_outcome = OUTCOME_DEFER;
       end else if ((d1_state == ST_MID) | corner_min[15]) begin
         d1_outcome    = OUTCOME_ISSUE;
@@ -871,7 +887,7 @@ module pdsc_seq_walk
       // window is full.
       d1_early = (d1_state == ST_S0) | (d1_state == ST_S1) | (d1_state == ST_S2);
       d1_keep  = ((d1_state == ST_S0) | (d1_state == ST_S1)) & ~tight;
-      if (d1_wrap) begin
+      if (d1_cut) begin
         d1_outcome = OUTCOME_ISSUE;
         d1_mask    = d1_early ? early_mask : ~early_mask;
         span_lo    = d1_early ? early_lo : late_lo;
@@ -885,7 +901,7 @@ module pdsc_seq_walk
         ST_S0:   d1_next_state = ST_S1;
         ST_S1:   d1_next_state = ST_S2;
         ST_S2:   d1_next_state = ST_MID;
-        ST_WRAP: d1_next_state = (d1_wrap ? centre_late : d1_late_all) ? ST_LATE : ST_L2;
+        ST_WRAP: d1_next_state = (d1_cut ? centre_late : d1_late_all) ? ST_LATE : ST_L2;
         default: d1_next_state = ST_DONE;
       endcase
     end

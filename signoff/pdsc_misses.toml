@@ -5,8 +5,8 @@ name = "pdsc-misses"
 
 # The corrected angle is flat across +X, where the old start rule ended the
 # frame 32 pixels short (Pohang-DSC design review, R6-1). The cases of R6-2
-# follow it, and steep_rise and ray_gap fail on faults of the specification
-# that are still open. They run here because the sign-off's twelve bench runs
+# and R6-3 follow it, and steep_rise fails on a fault of the specification
+# that is still open. They run here because the sign-off's twelve bench runs
 # are taken.
 [[extra_bench]]
 top = "pdsc_tb"
@@ -14,4 +14,4 @@ files = ["tb/pdsc_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=contrast +case=plateau", "+test=contrast +case=steep_rise",
             "+test=contrast +case=corner_gap", "+test=contrast +case=late_split",
-            "+test=contrast +case=ray_gap"]
+            "+test=contrast +case=ray_gap", "+test=contrast +case=ray_gap_mirror"]
