@@ -339,28 +339,48 @@ then gave were reduced to small cases in the same way.
        about 32 degrees off an axis makes the part of ring 2's last tile past
        the ray start 570 units after the next tile, which is past line 1 at
        68 lines per turn. With the spans widened by 64, as the sequencer
-       widens them, a fourth way showed. Where the start ray passes between
-       a tile's corners and an edge pixel, the tile is not split, and the
-       pixel past the ray is drawn with the rest of the tile at the end of
-       the walk, after lines 0 and 1 have been released.
+       widens them, a fourth way showed, which is given as R6-3.
      - Medium
      - Open. The R_PIX rule allows for a corrected angle that rises at the
        raster angle only. A rule for twice that rate, R_PIX >= 2N / 97 -
        0.5, would hold up to about 510 lines per turn at W = 1,024, and a
        limit on the step between neighbouring sector corrections would hold
-       at any N. A tile could count as cut by the start ray when its corner
-       span widened by 64 reaches 0 or 65535, and then be split by its
-       pixels. The other two ways are limits of the model's checks only,
+       at any N. The other two ways are limits of the model's checks only,
        because the sequencer widens every span by 64 and holds line 0 until
        a ring's second piece is decided. The 570 units given for that hold
        are those of a zero table, and steep tables give up to about 800.
-     - Cases ``steep_rise``, ``corner_gap``, ``late_split`` and ``ray_gap``,
-       listed as known misses of the model's walk checks and run on the RTL
-       by ``make known-misses``. ``corner_gap`` and ``late_split`` pass.
+     - Cases ``steep_rise``, ``corner_gap`` and ``late_split``, listed as
+       known misses of the model's walk checks and run on the RTL by
+       ``make known-misses``. ``corner_gap`` and ``late_split`` pass.
        ``steep_rise`` fails because the deadlock rule drops the 16 pixels
        of the long tile, as the specification has it, while the model
-       expects none. ``ray_gap`` fails with the two pixels past the ray
-       dropped
+       expects none
+   * - R6-3
+     - Where the start ray passes between a tile's corners and an edge
+       pixel that the CORDIC puts outside their angles, the corners span
+       less than half a turn and the tile was not split. The pixel past the
+       ray was drawn with the rest of the tile at the end of the walk, after
+       lines 0 and 1 had been released. With a zero table at W = 88 and 17
+       lines per turn from stamp 0xff7e, the last tile of ring 11 lost its
+       two pixels past the ray. In the mirror case, a tile just past the ray
+       with an edge pixel before it, that pixel was drawn at the start of
+       the walk, long before line N was stored.
+     - Medium
+     - A tile with a corner pixel within 64 of the start ray also wraps when
+       its pixels have frame angles both below 32768 and at or above it, and
+       it is then split by its pixels as any wrapped tile is. A tile near the
+       ray that the ray does not cut gives the same pieces as before. In the
+       sequencer the corner group of a middle step sends such a tile to a
+       pixel pass, as it does a wrapped tile.
+     - Cases ``ray_gap`` and ``ray_gap_mirror`` (stamp 0x0088, the first
+       tile of ring 11), run on the RTL by ``make known-misses``, where both
+       pass and both lost a pixel before the fix, and a model test that walks
+       the frame of ``ray_gap``. In 3,000 random frames (W8 = 2 to 128, zero,
+       smooth and steep tables, and starts between a tile's corners and an
+       edge pixel, near a corner or anywhere), the walk with the sequencer's
+       widening and line-0 hold left a pixel outside its held lines in 535
+       frames before the fix and in none after it. The other walk-check
+       failures, those of R6-2, stayed as they were
 
 Status
 ------
@@ -369,12 +389,13 @@ Every bench run named in the tables passes (``make test``), and so do the
 model tests named there (``python3 model/test_model.py``). The case of R6-1
 runs apart from the sign-off's bench under ``make known-misses``, because
 the sign-off allows twelve bench runs and all twelve are taken, and it
-passes there since the start rule was changed. The four cases of R6-2 run
-there too, and ``steep_rise`` and ``ray_gap`` fail, so ``make known-misses``
-fails until R6-2 is fixed. The first
-synthesis put the line memory, write FIFOs included, at 8,250 cells
-(``runs/synth_first.rst``, DR6). The floorplan check holds the banks'
-orientation and the 12 um channels (DR8, DR9) on the placed block.
+passes there since the start rule was changed. The cases of R6-2 and R6-3
+run there too. ``ray_gap`` and ``ray_gap_mirror`` pass since the split rule
+was changed, while ``steep_rise`` fails, so ``make known-misses`` fails until
+R6-2 is fixed. The first synthesis put the line memory, write FIFOs
+included, at 8,250 cells (``runs/synth_first.rst``, DR6). The floorplan check
+holds the banks' orientation and the 12 um channels (DR8, DR9) on the placed
+block.
 
 The two power-up orders of R4-2 and R4-5 run as the start of an existing
 bench run, because the sign-off allows twelve bench runs and all twelve are

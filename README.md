@@ -31,29 +31,33 @@ passes. These two items, with their figures and causes, are listed in
 `signoff/pending`. Release 1.0 (d5b854f, `runs/release_third.rst`) is
 superseded.
 
-One functional fault was found after release 1.1, and it is fixed in the
-specification and the RTL (Pohang-DSC design review, R6-1). Where the
-corrected angle is flat across the +X axis, which a table of about -2,046
-and +2,047 at its two ends gives at 32 lines per turn, the old start rule
-sent a few tiles past the release of line 0 and the frame ended 32 pixels
-short. The rule now counts an element below the X axis whose angle equals
-that of element 0 as past the start ray. The case `plateau` shows the fault,
-and it now passes under `make known-misses`, which runs it apart from the
-sign-off's twelve bench runs. The fix changes the sequencer's RTL after the freeze
-below, so the release figures are those of the RTL before it.
+Two functional faults were found after release 1.1, and both are fixed in
+the specification and the RTL (Pohang-DSC design review, R6-1 and R6-3).
+Where the corrected angle is flat across the +X axis, which a table of about
+-2,046 and +2,047 at its two ends gives at 32 lines per turn, the old start
+rule sent a few tiles past the release of line 0 and the frame ended 32
+pixels short. The rule now counts an element below the X axis whose angle
+equals that of element 0 as past the start ray. Where the start ray passed
+between a tile's corners and an edge pixel, the tile was not split, and the
+pixel past the ray was drawn after its lines had been released. A tile with
+a corner within 64 of the ray is now split by its pixels when they lie on
+both sides of it. The cases `plateau`, `ray_gap` and `ray_gap_mirror` show
+the faults, and they now pass under `make known-misses`, which runs them
+apart from the sign-off's twelve bench runs. The fixes change the
+sequencer's RTL after the freeze below, so the release figures are those of
+the RTL before them.
 
 **RTL freeze.** The RTL is frozen as of b85aa27, which is the RTL of the
 clean-checkout run at 843fe13. Its last changes each answer a report: the
 write FIFOs' head register the setup path into bank 3 (-106.2 ps,
 `runs/release_first.rst`), and the ring-reset qualification and the reset of
-the rotation unit's used bits the four-state check. The one change since, in
-the sequencer's start search, answers design review finding R6-1. Two faults of
-the specification that the RTL follows remain open (R6-2). A steep table can
-stretch a tile past the 16 line-memory slots, and a start ray that passes
-between a tile's corners and an edge pixel leaves that pixel without its
-lines, so pixels are dropped in both. At the 53%
-starting utilization in a 3:2 outline, the frozen RTL gives a die of
-271.62 x 182.52 um (49,576 um2) around a core of 267.30 x 178.20 um
+the rotation unit's used bits the four-state check. The two changes since, in
+the sequencer's start search and in its split of a tile near the start ray,
+answer design review findings R6-1 and R6-3. One fault of the specification
+that the RTL follows remains open (R6-2). A steep table can stretch a tile
+past the 16 line-memory slots, and the pixels of that tile are then dropped.
+At the 53% starting utilization in a 3:2 outline, the frozen RTL gives a die
+of 271.62 x 182.52 um (49,576 um2) around a core of 267.30 x 178.20 um
 (47,633 um2, 53.3% utilization).
 
 ![Routed GDS](runs/pdsc_routed.png)
@@ -76,7 +80,7 @@ derated by 10%, and are estimates.
 | Clock-pin slew | at most 60 ps at TT | 46.6 ps, none over; port registers of `clk` within 21.7 ps of the mean arrival at SS | sign-off clocks, ee89ece |
 | Workload pixel duty | at least 90% | 97.7% | sign-off bench, ee89ece |
 | Input stall inside an A-scan | 0 cycles | 0 | sign-off bench, ee89ece |
-| Testbench | every run passes | 12 of 12 on the RTL and on both netlists, and the idle run. With the start-rule fix, 12 of 12 and `plateau` pass on the RTL | sign-off bench and gatesim, ee89ece; sign-off bench and `make known-misses`, 21ef104 |
+| Testbench | every run passes | 12 of 12 on the RTL and on both netlists, and the idle run. With the start-rule and split fixes, 12 of 12, `plateau`, `ray_gap` and `ray_gap_mirror` pass on the RTL | sign-off bench and gatesim, ee89ece; sign-off bench and `make known-misses`, 82ac4b9 |
 | Coverage | 90% of lines and branches | 99.58% of lines, 97.85% of branches | sign-off coverage, ee89ece |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control | sign-off mutants, ee89ece |
 | Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 89,707 cells synthesised, 99,344 placed (84,731 logic cells), one lane | sign-off size, ee89ece |
@@ -109,8 +113,8 @@ It runs the reference model's tests and checks the generated cases, then the
 sign-off's lock, design, bench, coverage and mutant checks on the RTL.
 `make known-misses` runs the cases that are kept apart from the sign-off's
 twelve bench runs, and it fails for as long as one of them does. Of its
-cases, `plateau`, `corner_gap` and `late_split` pass, while `steep_rise` and
-`ray_gap` fail on the open faults of R6-2. The
+cases, `plateau`, `corner_gap`, `late_split`, `ray_gap` and `ray_gap_mirror`
+pass, while `steep_rise` fails on the open fault of R6-2. The
 physical flow runs stage by stage (`make synth`, `floorplan`, `scan`,
 `global_place`, `place`, `cts`, `route`, `eco`, `finish`, `gds`), and
 `make ci-flow` and `make fpcheck` are the flow checks that CI runs.
