@@ -486,3 +486,8 @@ hold in every mode and corner, including the write FIFOs into the banks'
 data pins at FF (+9.4 ps), and every check of the sign-off command passes on
 it. The same run covers DR10 (four-state check in both reset orders) and
 R3-1 (crossings pass) again, and its idle power is 12.4% of the workload's.
+
+The clean-checkout run at 1bb2829 (``runs/release_sixth.rst``) repeated that
+block byte for byte and gave ``SIGNOFF PASS pdsc`` at one commit, so the
+figures above stand for it too. The RTL of R6-1 and R6-3 came after it, and
+no finished run of that RTL is recorded yet.

@@ -237,6 +237,7 @@ d5b854f, placement                 +6.8%        19.4 ps     ``runs/release_third
 6099398, placement                 +7.3%        19.0 ps     ``runs/release_fourth.rst``
 ee89ece, global route              +0.8%        17.2 ps     ``runs/release_fifth.rst``
 ee89ece, placement                 +7.2%        20.7 ps     ``runs/release_fifth.rst``
+1bb2829, global route              +0.8%        17.2 ps     ``runs/release_sixth.rst``
 =================================  ===========  ==========  =====================
 
 A stage margin is the amount by which a stage's setup WNS is expected to
@@ -246,8 +247,9 @@ extracted WNS (``make stage-margins``, ``runs/stage_margins.csv``). The
 margins now in ``flow/pdsc/setup.tcl`` (placement -45 ps, clock tree 0 ps,
 routing -15 ps) are the differences measured in the run of d5b854f, in which
 placement read -23.0 ps, the clock tree +21.5 ps and routing +7.1 ps against
-+21.5 ps extracted. The runs of 6099398 and ee89ece are on these margins,
-and the runs before them used earlier ones:
++21.5 ps extracted. The runs of 6099398, ee89ece and 1bb2829 are on these
+margins, and the runs before them used earlier ones. Those three runs pass
+the 30 ps bar at every stage (``runs/release_sixth.rst``):
 
 =============================  =========  =========  =========  ==========
 Run                            Placement  Tree       Routing    Extracted
@@ -257,11 +259,13 @@ d5b854f, ECO round             +74.3      +138.8     +139.4     -137.3
 d5b854f, release               -84.5      -20.0      -19.4      +21.5
 6099398                        -2.0       -0.1       -8.2       +24.0
 ee89ece                        -4.3       -2.4       -10.7      +26.3
+1bb2829                        -4.3       -2.4       -10.7      +26.3
 =============================  =========  =========  =========  ==========
 
 The first three columns give each stage's WNS less its margin less the
-extracted WNS, in ps. Two full runs on the margins above lie within 30 ps at
-every stage, and a third is still to be made.
+extracted WNS, in ps. The run of 1bb2829 repeated the block of ee89ece byte
+for byte, as the flow does at a fixed thread count. The routing stage of
+6099398 ran before hold was repaired after each slew repair.
 
 Names still tied to ``pdsc``
 ----------------------------

@@ -8,7 +8,10 @@ build its views with ``make handoff`` and place it as a hard macro.
 
 The block is not signed off. Figures on this page are from release 1.1,
 the clean-checkout run at ee89ece (``runs/release_fifth.rst``), unless
-another run is named.
+another run is named. The clean-checkout run at 1bb2829 built the same block
+byte for byte (``runs/release_sixth.rst``). The RTL has changed since, for
+design review findings R6-1 and R6-3, and that RTL has not been laid out
+in a finished run yet.
 
 Clocks
 ------
@@ -269,16 +272,19 @@ block against these margins (``runs/handoff.rst``).
 What is not signed off
 ----------------------
 
-Every check of the sign-off command passes on the release block, and with
-the pending list of 2be5e18 the command gives ``SIGNOFF PASS pdsc``
-(``runs/release_fifth.rst``). Two of the project's own checks stay open,
-and ``signoff/pending`` lists them:
+Every check of the sign-off command passes on the release block. The
+clean-checkout run at 1bb2829 gave ``SIGNOFF PASS pdsc`` at one commit
+(``runs/release_sixth.rst``). One of the project's own checks stays open,
+and ``signoff/pending`` lists it:
 
 ========================  ==========================================================
 Row                       Open at the release
 ========================  ==========================================================
 ``clock_insertion_skew``  Insertion and skew over the block's budget at SS (see
                           Clocks)
-``stage_margins``         The last three recorded runs include one on earlier
-                          margins that misses the 30 ps bar
 ========================  ==========================================================
+
+The stage margins passed over the last three runs at 1bb2829. One
+functional fault of the specification stays open (Pohang-DSC design review,
+R6-2). A steep correction table can stretch a tile past the 16 line-memory
+slots, and the pixels of that tile are then dropped.

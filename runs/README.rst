@@ -38,6 +38,7 @@ route_slew          analysis, global    +7.1        0             \-          0 
 clock_slew          clock tree          +23.9       0             +2.0 fast   not run     not run    28,793          ``clock_slew.rst``
 release_fourth      GDS, sign-off       +24.0       0             -1.4 fast   0           26,415     29,017          ``release_fourth.rst``
 release_fifth       GDS, sign-off       +26.3       0             +9.4 fast   0           0          29,029          ``release_fifth.rst``
+release_sixth       GDS, sign-off       +26.3       0             +9.4 fast   0           0          29,029          ``release_sixth.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.
