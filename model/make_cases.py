@@ -474,17 +474,21 @@ def steep_rise():
     return case
 
 
+def one_frame(case, width, rho_max, s0, lines):
+    case.configure(case_config(r_pix=1, **raster(width, 0, rho_max)))
+    case.rotation(even_stamps(s0, lines))
+    case.ascan(s0, mark=True)
+    case.wait_frames(1)
+    return case
+
+
 def corner_gap():
     case = Case("corner_gap", "One 88 x 88 frame of 16 lines from stamp 0x1f82 with a zero table, and "
                 "the next line 0. The CORDIC puts an edge pixel of four tiles of ring 11, near the "
                 "axes, up to 8 units past the angles of the tile's corners, and lines 2, 6, 10 and 14 "
                 "start between the corners and that pixel. The pixel then needs the line after the "
                 "one that lets its tile issue, which the widening of the span by 64 covers.", 21)
-    case.configure(case_config(r_pix=1, **raster(88, 0, 44)))
-    case.rotation(even_stamps(0x1F82, 16))
-    case.ascan(0x1F82, mark=True)
-    case.wait_frames(1)
-    return case
+    return one_frame(case, 88, 44, 0x1F82, 16)
 
 
 def late_split():
@@ -493,11 +497,7 @@ def late_split():
                 "the ray starts 570 units after the first corner of the next tile, which is past "
                 "line 1. The ring's first piece then needs line 1 onwards and its second needs line "
                 "0, which the ring holds until its second piece is decided.", 22)
-    case.configure(case_config(r_pix=1, **raster(16, 0, 12)))
-    case.rotation(even_stamps(0x1714, 68))
-    case.ascan(0x1714, mark=True)
-    case.wait_frames(1)
-    return case
+    return one_frame(case, 16, 12, 0x1714, 68)
 
 
 def ray_gap():
@@ -506,11 +506,7 @@ def ray_gap():
                 "11 and one of its edge pixels, which the CORDIC puts 8 units past them. The corners "
                 "span less than half a turn but lie within 64 of the ray, so the tile must be split, "
                 "and that pixel drawn at the start of the walk while lines 0 and 1 are held.", 23)
-    case.configure(case_config(r_pix=1, **raster(88, 0, 44)))
-    case.rotation(even_stamps(0xFF7E, 17))
-    case.ascan(0xFF7E, mark=True)
-    case.wait_frames(1)
-    return case
+    return one_frame(case, 88, 44, 0xFF7E, 17)
 
 
 def ray_gap_mirror():
@@ -519,11 +515,7 @@ def ray_gap_mirror():
                 "ring 11 and one of its edge pixels, which the CORDIC puts before the ray while the "
                 "corners lie past it. The tile must be split, so that the pixel is drawn at the end "
                 "of the walk, once line 17 is stored.", 24)
-    case.configure(case_config(r_pix=1, **raster(88, 0, 44)))
-    case.rotation(even_stamps(0x0088, 17))
-    case.ascan(0x0088, mark=True)
-    case.wait_frames(1)
-    return case
+    return one_frame(case, 88, 44, 0x0088, 17)
 
 
 BUILDERS = (workload, backpressure, rotation, framing, centre, close, depth, resets, ring_one, ring_two,
