@@ -251,9 +251,12 @@ mode's constraints on the built tree with every value resolved, and each
 port delay names the clock pin of the register nearest the mean arrival as
 its reference. Times are in ps and loads in fF, so read the files after an
 ASAP7 library. Use them with ``pdsc.v`` and ``pdsc.spef`` when you time the
-block flat in the chip. In shift mode such a session lists unconstrained
-endpoints that the sign-off command does not see, and the cause is not
-known yet (``runs/handoff.rst``).
+block flat in the chip. In shift mode, with the kit's Liberty, such a session
+leaves every register behind a clock gate untimed, because the gates'
+clock arc carries a ``when`` condition that the case analysis of
+``scan_en`` disables. Time shift mode with a run-time copy of the
+sequential libraries without that condition, as the sign-off command does
+(``runs/handoff.rst``).
 
 Each Liberty model was written in a session of its own with one corner
 loaded, because with several corners loaded the fast model took the slow

@@ -266,7 +266,20 @@ expects. In shift mode no setup path fails, but ``check_setup`` lists
 clock-gate enables, 1,104 macro inputs and 105 outputs). The flow's own
 ``pdsc_shift.sdc``, sourced through the helper in the same session, gives
 exactly the same, while the sign-off command reports none for the mode.
-The cause was not found.
+
+The cause was traced later on the release 1.1 block, in OpenROAD sessions
+with the slow libraries. In the kit's Liberty the clock gates' arc from
+``CLK`` to ``GCLK`` is split by its enables, and with ``scan_en`` held at 1
+by case analysis OpenSTA disables every part of it but a falling one
+(``report_edges`` shows ``CLK -> GCLK combinational, Disabled by constant``
+and only ``v -> v`` under ``ENA+(!ENA*SE)``). The rising clock therefore
+stops at every gate, and no path starts or ends at a gated register. With
+the case analysis of ``scan_en`` alone taken out, a path from
+``u_out/m_axis_tvalid$_DFFE_PP_/CLK`` appears again. The sign-off command
+reads a copy of the kit's sequential libraries in which that arc's ``when``
+condition is removed, and with that copy the same session lists 0
+unconstrained endpoints in shift mode. The flow itself is not affected,
+because it times functional mode with ``scan_en`` left free.
 
 Netlists and parasitics
 -----------------------
