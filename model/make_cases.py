@@ -455,10 +455,9 @@ def steep_rise():
                 "the raster angle, so a tile of ring 2 spans more than 14 line intervals although "
                 "R_PIX = 1 meets the rule for 100 lines. Its piece needs more lines than the 16 slots "
                 "hold.", 27)
-    case.notes.append("The specification has the sequencer judge that piece again on its exact span "
-                      "and then issue it as dropped. The model does not cover this, so the expected "
-                      "third frame has no dropped pixel, and the run time estimate leaves out the "
-                      "stall.")
+    case.notes.append("On its exact span the piece still needs 17 lines, so the sequencer issues it "
+                      "as dropped. The expected third frame holds its 16 dropped pixels, the walk "
+                      "checks still report its span, and the run time estimate leaves out the stall.")
     config = case_config(r_pix=1, **raster(16, 0, 12))
     case.configure(config)
     case.rotation(even_stamps(0xA000, 32))

@@ -728,6 +728,13 @@ def draw_frame(frame):
     pixel = interpolate(values, lo, hi, d, g, f)
 
     dropped = missing & ~zero
+
+    # Drop the pieces that the window cannot hold
+    _, walks = frame_walk(frame)
+    for issue in issue_pieces(frame, walks):
+        if issue.dropped:
+            dropped.reshape(-1)[issue.piece.pixels] = True
+
     pixel = np.where(zero | dropped, 0, pixel)
     image = FrameImage(frame.width, pixel, dropped, zero, a, wedge_of(a, angles, frame), lo, hi)
     frame.image = (key, image)
@@ -830,8 +837,9 @@ def walk_ring(index, ring, a, frame):
 
 
 def frame_walk(frame):
-    image = draw_frame(frame)
-    a = image.a.reshape(-1)
+    x, y = pixel_centres(frame.width)
+    phi, _ = cordic(x, y)
+    a = frame_angle(phi, frame.table, frame.s0).reshape(-1)
     rings = frame_rings(frame.width, frame.config.r_pix)
     return rings, [walk_ring(index, ring, a, frame) for index, ring in enumerate(rings)]
 
@@ -851,6 +859,98 @@ def piece_beats(piece, width):
                 run = 1
         beats += 1
     return beats
+
+
+# Line window
+
+@dataclasses.dataclass
+class Issue:
+    piece: Piece
+    dropped: bool
+    oldest: int
+    newest: int
+
+
+def issue_pieces(frame, walks):
+    angles = frame_line_angles(frame)
+    rings = frame_rings(frame.width, frame.config.r_pix)
+    last = len(frame.lines) - 1
+    line_n = frame.n if frame.state == "complete" else None
+    oldest, newest = 0, min(last, SLOTS - 1)
+    following = [0] * len(walks)
+    holds = [0] * len(walks)
+    issues = []
+
+    def span(piece, exact):
+        if exact:
+            return piece.a_lo, piece.a_hi
+        return max(piece.a_lo - RAY_MARGIN, 0), min(piece.a_hi + RAY_MARGIN, TURN - 1)
+
+    def ready(piece, exact):
+        return newest == line_n or angles[newest] > span(piece, exact)[1]
+
+    def update_hold(index, exact):
+        # Hold line 0 until the piece of step 2 is decided, because a cut first piece can start after
+        # the second
+        pieces = walks[index]
+        if following[index] >= len(pieces):
+            holds[index] = None
+        elif rings[index].kind == "tile" and pieces[following[index]].step < 2:
+            holds[index] = 0
+        else:
+            wedge = int(np.searchsorted(angles, span(pieces[following[index]], exact)[0], side="right")) - 1
+            holds[index] = max(holds[index], wedge, oldest)
+
+    def issue_ready(exact):
+        issued = False
+        for index, pieces in enumerate(walks):
+            while following[index] < len(pieces) and ready(pieces[following[index]], exact):
+                issues.append(Issue(pieces[following[index]], False, oldest, newest))
+                following[index] += 1
+                issued = True
+            update_hold(index, exact)
+        return issued
+
+    def release():
+        nonlocal oldest
+        released = False
+        while oldest < newest and all(hold is None or hold > oldest for hold in holds):
+            oldest += 1
+            released = True
+        return released
+
+    exact = False
+    while True:
+        # Issue and release until nothing moves
+        while issue_ready(exact) | release():
+            pass
+        if all(hold is None for hold in holds):
+            return issues
+
+        # Store the next line while a slot is free
+        if newest < last and newest - oldest + 1 < SLOTS:
+            newest += 1
+            exact = False
+            continue
+
+        # The close issues what is left, and the lanes drop pixels whose lines are missing
+        if newest - oldest + 1 < SLOTS:
+            for index, pieces in enumerate(walks):
+                issues += [Issue(piece, False, oldest, newest) for piece in pieces[following[index]:]]
+            return issues
+
+        # Judge the pieces again on their exact spans
+        if not exact:
+            exact = True
+            for index in range(len(walks)):
+                update_hold(index, exact)
+            continue
+
+        # Drop the next piece of the innermost ring that holds the oldest line
+        index = next(index for index, hold in enumerate(holds) if hold == oldest)
+        issues.append(Issue(walks[index][following[index]], True, oldest, newest))
+        following[index] += 1
+        update_hold(index, exact)
 
 
 # Walk checks

@@ -258,6 +258,40 @@ def test_walk_splits_a_tile_whose_edge_pixel_lies_past_the_start_ray():
     assert (a[pieces[0].pixels] < 64).all() and pieces[0].pixels.size == 2
 
 
+def test_window_drops_a_piece_that_needs_more_lines_than_the_slots():
+    table = (0, 0, -2047, 2047) + (0,) * 12
+    stamps = [round(j * model.TURN / 100) for j in range(100)]
+    frame = model.frame_from_stamps(model.Config(w8=2, r_pix=1), stamps, 0, table)
+    rings, walks = model.frame_walk(frame)
+    issues = model.issue_pieces(frame, walks)
+
+    # Check that every piece is issued once
+    assert sorted(issue.piece.pixels[0] for issue in issues) == sorted(
+        piece.pixels[0] for pieces in walks for piece in pieces)
+
+    # Check that only the tile of ring 2 that needs 17 lines on its exact span is dropped
+    drops = [issue for issue in issues if issue.dropped]
+    assert len(drops) == 1
+    piece = drops[0].piece
+    angles = model.frame_line_angles(frame)
+    first = int(np.searchsorted(angles, piece.a_lo, side="right")) - 1
+    assert rings[piece.ring].kind == "tile" and rings[piece.ring].m == 2
+    assert angles[first + model.SLOTS - 1] <= piece.a_hi
+    assert drops[0].newest - drops[0].oldest + 1 == model.SLOTS
+
+    # Check that the image drops exactly that piece's pixels
+    image = model.draw_frame(frame)
+    expected = np.zeros(frame.width * frame.width, dtype=bool)
+    expected[piece.pixels] = True
+    assert np.array_equal(image.dropped.reshape(-1), expected)
+    assert not image.values.reshape(-1)[piece.pixels].any()
+    assert any("spans 15 line intervals" in problem for problem in model.check_frame(frame))
+
+    # Show that a zero table needs no drop
+    frame = model.frame_from_stamps(model.Config(w8=2, r_pix=1), stamps, 0)
+    assert not model.draw_frame(frame).dropped.any()
+
+
 # Stamp search and frame close
 
 def test_pixels_past_line_n_use_the_last_wedge_at_full_fraction():
