@@ -342,19 +342,25 @@ then gave were reduced to small cases in the same way.
        widens them, a fourth way showed, which is given as R6-3.
      - Medium
      - Open. The R_PIX rule allows for a corrected angle that rises at the
-       raster angle only. A rule for twice that rate, R_PIX >= 2N / 97 -
-       0.5, would hold up to about 510 lines per turn at W = 1,024, and a
-       limit on the step between neighbouring sector corrections would hold
-       at any N. The other two ways are limits of the model's checks only,
-       because the sequencer widens every span by 64 and holds line 0 until
-       a ring's second piece is decided. The 570 units given for that hold
+       raster angle only, so a steep table can still make the deadlock rule
+       drop a tile. A rule for twice that rate, R_PIX >= 2N / 97 - 0.5,
+       would hold up to about 510 lines per turn at W = 1,024, and a limit
+       on the step between neighbouring sector corrections would hold at
+       any N. The reference model now follows the deadlock rule. With all
+       16 slots full and nothing ready, it judges the pieces again on their
+       exact spans, and only if that issues nothing does it issue the next
+       piece of the innermost ring that holds the oldest line as dropped.
+       The other two ways are limits of the model's checks only, because
+       the sequencer widens every span by 64 and holds line 0 until a
+       ring's second piece is decided. The 570 units given for that hold
        are those of a zero table, and steep tables give up to about 800.
      - Cases ``steep_rise``, ``corner_gap`` and ``late_split``, listed as
        known misses of the model's walk checks and run on the RTL by
-       ``make known-misses``. ``corner_gap`` and ``late_split`` pass.
-       ``steep_rise`` fails because the deadlock rule drops the 16 pixels
-       of the long tile, as the specification has it, while the model
-       expects none
+       ``make known-misses``, where all three pass. The expected third
+       frame of ``steep_rise`` has the 16 pixels of the long tile dropped
+       (``DROPPED`` 16), while its walk check still reports the span of 15
+       line intervals. A model test checks that the same frame drops that
+       piece and no other pixel
    * - R6-3
      - Where the start ray passes between a tile's corners and an edge
        pixel that the CORDIC puts outside their angles, the corners span
@@ -390,9 +396,11 @@ model tests named there (``python3 model/test_model.py``). The case of R6-1
 runs apart from the sign-off's bench under ``make known-misses``, because
 the sign-off allows twelve bench runs and all twelve are taken, and it
 passes there since the start rule was changed. The cases of R6-2 and R6-3
-run there too. ``ray_gap`` and ``ray_gap_mirror`` pass since the split rule
-was changed, while ``steep_rise`` fails, so ``make known-misses`` fails until
-R6-2 is fixed. The first synthesis put the line memory, write FIFOs
+run there too, and all of them pass. ``ray_gap`` and ``ray_gap_mirror`` pass
+since the split rule was changed, and ``steep_rise`` since the reference
+model drops the piece that the deadlock rule drops. R6-2 stays open because
+the R_PIX rule of the specification does not prevent that drop under steep
+tables. The first synthesis put the line memory, write FIFOs
 included, at 8,250 cells (``runs/synth_first.rst``, DR6). The floorplan check
 holds the banks' orientation and the 12 um channels (DR8, DR9) on the placed
 block.

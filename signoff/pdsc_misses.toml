@@ -5,8 +5,7 @@ name = "pdsc-misses"
 
 # The corrected angle is flat across +X, where the old start rule ended the
 # frame 32 pixels short (Pohang-DSC design review, R6-1). The cases of R6-2
-# and R6-3 follow it, and steep_rise fails on a fault of the specification
-# that is still open. They run here because the sign-off's twelve bench runs
+# and R6-3 follow it. They run here because the sign-off's twelve bench runs
 # are taken.
 [[extra_bench]]
 top = "pdsc_tb"
