@@ -387,6 +387,21 @@ then gave were reduced to small cases in the same way.
        widening and line-0 hold left a pixel outside its held lines in 535
        frames before the fix and in none after it. The other walk-check
        failures, those of R6-2, stayed as they were
+   * - R6-4
+     - Reading the sequencer against the specification while the model
+       was given the deadlock rule showed three points that no case
+       reaches. With every slot full, the RTL stops holding line 0 for a
+       tile ring's second piece, and the specification states no such
+       exception. The specification does not say whether a zero pixel
+       inside a dropped piece counts as dropped (the model and the RTL both
+       count it), nor which of the deadlock rule and TIMEOUT acts first on
+       a frame closed while its window is full (the model takes the
+       deadlock rule).
+     - Not known
+     - None yet. The first point needs a case that fills the window before
+       step 2 of a tile ring, and the other two a decision in the
+       specification.
+     - Not covered
 
 Status
 ------
