@@ -388,25 +388,43 @@ then gave were reduced to small cases in the same way.
        frames before the fix and in none after it. The other walk-check
        failures, those of R6-2, stayed as they were
    * - R6-4
-     - Reading the sequencer against the specification while the model
-       was given the deadlock rule showed three points that no case
-       reaches. With every slot full, the RTL stops holding line 0 for a
-       tile ring's second piece, and the specification states no such
-       exception. The specification does not say whether a zero pixel
-       inside a dropped piece counts as dropped (the model and the RTL both
-       count it), nor which of the deadlock rule and TIMEOUT acts first on
-       a frame closed while its window is full (the model takes the
-       deadlock rule).
+     - Reading the sequencer against the specification while the model was
+       given the deadlock rule showed three points that no case reached.
+       With every slot full, the RTL stops holding line 0 for a tile
+       ring's second piece, and the specification states no such
+       exception. The window can fill while a tile ring is at step 1. With
+       a zero table at W = 16 and 96 lines per turn from stamp 0x32c0, the
+       tile of ring 2 after the start ray needs lines 6 to 16 on its exact
+       span, and the hold on line 0 makes that 17 lines. The model, as the
+       specification has it, issues that piece as dropped. The RTL moves
+       the ring's hold to line 6 instead, stores line 16 and draws the
+       piece, and its frame is the model's frame with no pixel dropped. A
+       model search over W = 16 to 64, 17 to 250 lines per turn, R_PIX at
+       the rule and one above it, and the zero table and the tables of
+       ``steep_rise`` placed in every sector, with starts across them,
+       gave 39,164 frames that fill the window at step 1 and none at step
+       0. In none of them does a walk that releases line 0 as the RTL does
+       leave a pixel without its lines, and in about nine of ten that walk
+       drops fewer pieces than the model. The specification does not say
+       whether a zero pixel inside a dropped piece counts as dropped (the
+       model and the RTL both count it), nor which of the deadlock rule
+       and TIMEOUT acts first on a frame closed while its window is full
+       (the model takes the deadlock rule).
      - Not known
-     - None yet. The first point needs a case that fills the window before
-       step 2 of a tile ring, and the other two a decision in the
+     - Open. The specification must either take the RTL's release of
+       line 0 at step 1 with the window full, or keep the hold, in which
+       case the RTL is wrong. The other two points need a decision in the
        specification.
-     - Not covered
+     - Case ``window_hold`` (first point), run on the RTL by ``make
+       known-misses``, where it fails because the RTL draws the 16 pixels
+       that the expected frame has dropped. The model's walk checks pass
+       on it
 
 Status
 ------
 
-Every bench run named in the tables passes (``make test``), and so do the
+Every bench run named in the tables passes (``make test``) except that of
+``window_hold`` (R6-4), and so do the
 model tests named there (``python3 model/test_model.py``). The case of R6-1
 runs apart from the sign-off's bench under ``make known-misses``, because
 the sign-off allows twelve bench runs and all twelve are taken, and it
@@ -415,7 +433,9 @@ run there too, and all of them pass. ``ray_gap`` and ``ray_gap_mirror`` pass
 since the split rule was changed, and ``steep_rise`` since the reference
 model drops the piece that the deadlock rule drops. R6-2 stays open because
 the R_PIX rule of the specification does not prevent that drop under steep
-tables. The first synthesis put the line memory, write FIFOs
+tables. The case of R6-4 runs there as well, and it fails on the RTL for as
+long as the specification and the RTL differ on the line-0 hold. The first
+synthesis put the line memory, write FIFOs
 included, at 8,250 cells (``runs/synth_first.rst``, DR6). The floorplan check
 holds the banks' orientation and the 12 um channels (DR8, DR9) on the placed
 block.

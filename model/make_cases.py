@@ -517,9 +517,20 @@ def ray_gap_mirror():
     return one_frame(case, 88, 44, 0x0088, 17)
 
 
+def window_hold():
+    case = Case("window_hold", "One 16 x 16 frame of 96 lines from stamp 0x32c0 with a zero table, and "
+                "the next line 0. The second piece of ring 2, the tile after the start ray, needs lines "
+                "6 to 16 on its exact span, and the ring still holds line 0 for it. With lines 0 to 15 "
+                "stored, the window is full while the ring is at step 1, and the deadlock rule issues "
+                "that piece as dropped. The ring then holds from the wedge of its third piece.", 28)
+    case.notes.append("The expected frame holds the 16 dropped pixels of that piece, and no other pixel "
+                      "is dropped.")
+    return one_frame(case, 16, 12, 0x32C0, 96)
+
+
 BUILDERS = (workload, backpressure, rotation, framing, centre, close, depth, resets, ring_one, ring_two,
             power_order, ring_first, contrast, plateau, steep_rise, corner_gap, late_split,
-            ray_gap, ray_gap_mirror)
+            ray_gap, ray_gap_mirror, window_hold)
 
 # Cases whose walk checks fail, either on a limit of the specification or on
 # a check that is stricter than the sequencer (Pohang-DSC design review, R6-2).

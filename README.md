@@ -111,9 +111,11 @@ The test command is
 It runs the reference model's tests and checks the generated cases, then the
 sign-off's lock, design, bench, coverage and mutant checks on the RTL.
 `make known-misses` runs the cases that are kept apart from the sign-off's
-twelve bench runs, and it fails for as long as one of them does. All six of
-its cases pass, and in `steep_rise` the 16 pixels of the tile that R6-2
-stretches are expected dropped. The
+twelve bench runs, and it fails for as long as one of them does. Six of its
+seven cases pass, and in `steep_rise` the 16 pixels of the tile that R6-2
+stretches are expected dropped. `window_hold` fails, because the RTL lets go
+of line 0 when the window fills at step 1 of a tile ring and draws the 16
+pixels that the model drops there (R6-4). The
 physical flow runs stage by stage (`make synth`, `floorplan`, `scan`,
 `global_place`, `place`, `cts`, `route`, `eco`, `finish`, `gds`), and
 `make ci-flow` and `make fpcheck` are the flow checks that CI runs.
