@@ -290,4 +290,6 @@ Row                       Open at the release
 The stage margins passed over the last three runs at 1bb2829. One
 functional fault of the specification stays open (Pohang-DSC design review,
 R6-2). A steep correction table can stretch a tile past the 16 line-memory
-slots, and the pixels of that tile are then dropped.
+slots, and the pixels of that tile are then dropped. The RTL and the
+specification also differ when the window fills at step 1 of a tile ring
+(R6-4). The RTL then draws a piece that the specification drops.
