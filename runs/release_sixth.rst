@@ -101,3 +101,21 @@ Not run or not checked
 - The mutant check's six survivors are those of ``release_fifth.rst``.
 - The RTL changes made after 1bb2829 for design review findings R6-1 and
   R6-3 are not in this block.
+
+A clean-checkout run at 32af11e, the first with the RTL of R6-1 and R6-3,
+was started after this one and stopped during its routing stage, so it has
+no extracted figure. Its synthesis gave 89,648 cells (20,652 flops), and its
+estimates were worse than this run's at placement and at the clock tree:
+
+=====================  ===========  ===========
+Stage, setup at SS     1bb2829      32af11e
+=====================  ===========  ===========
+placement              -23.0 ps     -76.0 ps
+clock tree             +23.9 ps     +2.2 ps
+first global route     +7.7 ps      +2.8 ps
+=====================  ===========  ===========
+
+The worst placed path of 32af11e runs inside the lane, from
+``g_lane[0].u_lane/pos_d[1]`` to ``capture_lo_d[8]`` (14 cells), and not
+through the changed sequencer logic. Why the lane's path moved was not
+traced.
