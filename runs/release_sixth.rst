@@ -113,9 +113,13 @@ Stage, setup at SS     1bb2829      32af11e
 placement              -23.0 ps     -76.0 ps
 clock tree             +23.9 ps     +2.2 ps
 first global route     +7.7 ps      +2.8 ps
+second global route    +0.8 ps      +4.2 ps
+third global route     +0.6 ps      -37.2 ps
 =====================  ===========  ===========
 
 The worst placed path of 32af11e runs inside the lane, from
 ``g_lane[0].u_lane/pos_d[1]`` to ``capture_lo_d[8]`` (14 cells), and not
-through the changed sequencer logic. Why the lane's path moved was not
-traced.
+through the changed sequencer logic. After the third global route the same
+start missed at ``capture_lo_d1[12]`` and ``capture_hi_d1[12]`` by 37.2 and
+36.4 ps, the depth select into the capture registers that also failed in
+the run of 843fe13. Why the lane's path moved was not traced.
