@@ -43,7 +43,10 @@ both sides of it. The cases `plateau`, `ray_gap` and `ray_gap_mirror` show
 the faults, and they now pass under `make known-misses`, which runs them
 apart from the sign-off's twelve bench runs. The fixes change the
 sequencer's RTL after the freeze below, so the release figures are those of
-the RTL before them.
+the RTL before them. The first run of the new RTL was stopped during
+routing, and its estimates show the lane's depth select 37.2 ps short after
+the third global route (`runs/release_sixth.rst`), so closure at the present
+RTL is still to be shown.
 
 **RTL freeze.** The RTL is frozen as of b85aa27, which is the RTL of the
 clean-checkout run at 843fe13. Its last changes each answer a report: the
