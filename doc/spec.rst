@@ -645,7 +645,12 @@ starting utilization of 53% gives a core of about 36,500 um2, 234 x 156 um at
 Line-memory read. The macro's clock-to-output is 218 ps (240 ps with the 10%
 derate of a typical-only view). The remaining 1,000 - 30 (uncertainty) - 240 =
 730 ps cover the wire from the bank to the farthest lane (about 100 um), a 4:1
-bank select, an 8:1 depth select and the capture flop's setup.
+bank select, an 8:1 depth select and the capture flop's setup. Each bank has
+its own copy of the depth and bank selects, registered one-hot in the cycle
+before the read, so that the select reaches the data at the bank's read pins
+and only the selected word crosses to the capture flops. With one shared
+select register the select itself missed the cycle after placement (76 ps
+in the run of the present RTL before the copies, ``runs/release_seventh.rst``).
 
 Clock tree. The insertion delay must stay under 350 ps and the skew under
 80 ps over every flop and the 16 macro clock pins. The clock gates are the

@@ -655,8 +655,6 @@ module pdsc_lane
   logic       read_valid;
   logic       read_read;
   logic       read_lost;
-  logic       read_parity;
-  logic [3:0] read_depth;
   logic [7:0] read_depth_frac;
   logic [7:0] read_angle_frac;
 
@@ -671,26 +669,75 @@ module pdsc_lane
   always_ff @(posedge clk) begin
     read_read       <= head_read;
     read_lost       <= head_lost;
-    read_parity     <= head_parity;
-    read_depth      <= head_depth;
     read_depth_frac <= head_depth_frac;
     read_angle_frac <= head_angle_frac;
   end
 
-  // select the depth in every bank, then the bank
-  logic [2:0]  pos_d;
-  logic [2:0]  pos_d1;
-  logic        bank_d1;
-  logic [15:0] bank_at_d [BANKS];
-  logic [15:0] bank_at_d1 [BANKS];
+  // Give every bank its own copy of the selects, placed at its read pins,
+  // because one shared register cannot reach all four banks in the read
+  // cycle. The copies carry keep to stop synthesis from merging them.
+  logic [7:0]  head_pick_d;
+  logic        head_bank_d1;
+  logic [15:0] part_lo_d [BANKS];
+  logic [15:0] part_lo_d1 [BANKS];
+  logic [15:0] part_hi_d [BANKS];
+  logic [15:0] part_hi_d1 [BANKS];
 
-  assign pos_d   = read_depth[2:0];
-  assign pos_d1  = read_depth[2:0] + 1'b1;
-  assign bank_d1 = read_depth[3] ^ (&read_depth[2:0]);
+  assign head_pick_d  = 8'b1 << head_depth[2:0];
+  assign head_bank_d1 = head_depth[3] ^ (&head_depth[2:0]);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_select
-    assign bank_at_d[b]  = rd_data[b*BANK_WORD + pos_d*16 +: 16];
-    assign bank_at_d1[b] = rd_data[b*BANK_WORD + pos_d1*16 +: 16];
+    (* keep *) logic [7:0] pick_d;
+    (* keep *) logic [7:0] pick_d1;
+    (* keep *) logic       take_lo_d;
+    (* keep *) logic       take_lo_d1;
+    (* keep *) logic       take_hi_d;
+    (* keep *) logic       take_hi_d1;
+    logic [15:0] at_d;
+    logic [15:0] at_d1;
+
+    always_ff @(posedge clk) begin
+      pick_d     <= head_pick_d;
+      pick_d1    <= {head_pick_d[6:0], head_pick_d[7]};
+      take_lo_d  <= {head_parity, head_depth[3]} == b;
+      take_lo_d1 <= {head_parity, head_bank_d1} == b;
+      take_hi_d  <= {~head_parity, head_depth[3]} == b;
+      take_hi_d1 <= {~head_parity, head_bank_d1} == b;
+    end
+
+    // select the depth in this bank
+    always_comb begin
+      at_d  = '0;
+      at_d1 = '0;
+      for (int k = 0; k < 8; k++) begin
+        at_d  = at_d | ({16{pick_d[k]}} & rd_data[b*BANK_WORD + k*16 +: 16]);
+        at_d1 = at_d1 | ({16{pick_d1[k]}} & rd_data[b*BANK_WORD + k*16 +: 16]);
+      end
+    end
+
+    assign part_lo_d[b]  = {16{take_lo_d}} & at_d;
+    assign part_lo_d1[b] = {16{take_lo_d1}} & at_d1;
+    assign part_hi_d[b]  = {16{take_hi_d}} & at_d;
+    assign part_hi_d1[b] = {16{take_hi_d1}} & at_d1;
+  end
+
+  // merge the banks
+  logic [15:0] merge_lo_d;
+  logic [15:0] merge_lo_d1;
+  logic [15:0] merge_hi_d;
+  logic [15:0] merge_hi_d1;
+
+  always_comb begin
+    merge_lo_d  = '0;
+    merge_lo_d1 = '0;
+    merge_hi_d  = '0;
+    merge_hi_d1 = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      merge_lo_d  = merge_lo_d | part_lo_d[b];
+      merge_lo_d1 = merge_lo_d1 | part_lo_d1[b];
+      merge_hi_d  = merge_hi_d | part_hi_d[b];
+      merge_hi_d1 = merge_hi_d1 | part_hi_d1[b];
+    end
   end
 
   // capture the four neighbours
@@ -717,10 +764,10 @@ module pdsc_lane
     capture_lost       <= read_lost;
     capture_depth_frac <= read_depth_frac;
     capture_angle_frac <= read_angle_frac;
-    capture_lo_d       <= bank_at_d[{read_parity, read_depth[3]}];
-    capture_lo_d1      <= bank_at_d1[{read_parity, bank_d1}];
-    capture_hi_d       <= bank_at_d[{~read_parity, read_depth[3]}];
-    capture_hi_d1      <= bank_at_d1[{~read_parity, bank_d1}];
+    capture_lo_d       <= merge_lo_d;
+    capture_lo_d1      <= merge_lo_d1;
+    capture_hi_d       <= merge_hi_d;
+    capture_hi_d1      <= merge_hi_d1;
   end
 
   // delay the interpolation controls

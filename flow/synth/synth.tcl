@@ -43,6 +43,10 @@ yosys proc
 memory_collect
 memory_map
 
+# Keep the flops of registers marked keep apart. They are copies of one
+# register meant for different places, which opt_merge would fold together.
+setattr -set keep 1 w:* a:keep %i %ci1:+\$dff\[Q\] t:\$dff %i
+
 # Read words past the end of an array as zero. memory_map leaves them
 # undriven where an array's size is not a power of two.
 # Also start every flop at zero, as the sign-off's RTL check does for a
