@@ -521,10 +521,11 @@ def window_hold():
     case = Case("window_hold", "One 16 x 16 frame of 96 lines from stamp 0x32c0 with a zero table, and "
                 "the next line 0. The second piece of ring 2, the tile after the start ray, needs lines "
                 "6 to 16 on its exact span, and the ring still holds line 0 for it. With lines 0 to 15 "
-                "stored, the window is full while the ring is at step 1, and the deadlock rule issues "
-                "that piece as dropped. The ring then holds from the wedge of its third piece.", 28)
-    case.notes.append("The expected frame holds the 16 dropped pixels of that piece, and no other pixel "
-                      "is dropped.")
+                "stored, the window is full while the ring is at step 1. Judged on the exact spans, the "
+                "ring's hold moves to line 6, the wedge of that piece, so lines 0 to 5 are released, "
+                "line 16 is stored and the piece is drawn.", 28)
+    case.notes.append("The expected frame has no dropped pixel. Had the ring kept line 0 through the "
+                      "full window, the deadlock rule would have dropped the 16 pixels of that piece.")
     return one_frame(case, 16, 12, 0x32C0, 96)
 
 

@@ -871,7 +871,7 @@ class Issue:
     newest: int
 
 
-def issue_pieces(frame, walks):
+def issue_pieces(frame, walks, release_at_full=True, fills=None):
     angles = frame_line_angles(frame)
     rings = frame_rings(frame.width, frame.config.r_pix)
     last = len(frame.lines) - 1
@@ -890,16 +890,18 @@ def issue_pieces(frame, walks):
         return newest == line_n or angles[newest] > span(piece, exact)[1]
 
     def update_hold(index, exact):
-        # Hold line 0 until the piece of step 2 is decided, because a cut first piece can start after
-        # the second
         pieces = walks[index]
         if following[index] >= len(pieces):
             holds[index] = None
-        elif rings[index].kind == "tile" and pieces[following[index]].step < 2:
-            holds[index] = 0
-        else:
-            wedge = int(np.searchsorted(angles, span(pieces[following[index]], exact)[0], side="right")) - 1
-            holds[index] = max(holds[index], wedge, oldest)
+            return
+
+        # Keep line 0 until the piece of step 2 is decided, because a cut first piece can start after
+        # the second. A full window judged on exact spans lets the hold go to the next piece's wedge,
+        # as the sequencer does.
+        if rings[index].kind == "tile" and pieces[following[index]].step < 2 and not (exact and release_at_full):
+            return
+        wedge = int(np.searchsorted(angles, span(pieces[following[index]], exact)[0], side="right")) - 1
+        holds[index] = max(holds[index], wedge, oldest)
 
     def issue_ready(exact):
         issued = False
@@ -942,6 +944,10 @@ def issue_pieces(frame, walks):
         # Judge the pieces again on their exact spans
         if not exact:
             exact = True
+            if fills is not None:
+                fills.append(sorted({walks[index][following[index]].step for index, ring in enumerate(rings)
+                                     if ring.kind == "tile" and holds[index] is not None
+                                     and walks[index][following[index]].step < 2}))
             for index in range(len(walks)):
                 update_hold(index, exact)
             continue
@@ -1043,11 +1049,30 @@ def check_piece_lines(frame, spans, max_intervals=SLOTS - 2):
     return problems
 
 
+def check_held_lines(frame, walks):
+    # Take the window as it stands when each piece is issued, because a line released before then is
+    # gone when the piece's pixels reach the lanes
+    image = draw_frame(frame)
+    lo = image.lo.reshape(-1)
+    hi = image.hi.reshape(-1)
+    reads = ~(image.zero | image.dropped).reshape(-1)
+    problems = []
+    for issue in issue_pieces(frame, walks):
+        piece = issue.piece
+        pixels = piece.pixels[reads[piece.pixels]]
+        outside = (lo[pixels] < issue.oldest) | (hi[pixels] > issue.newest)
+        if np.any(outside):
+            problems.append(f"ring {piece.ring} step {piece.step}: a pixel reads a line outside the "
+                            f"held lines {issue.oldest} to {issue.newest}")
+    return problems
+
+
 def check_frame(frame):
     rings, walks = frame_walk(frame)
     problems = check_coverage(frame.width, walks)
     problems += check_angle_order(frame, walks)
     problems += check_piece_lines(frame, piece_lines(frame, walks))
+    problems += check_held_lines(frame, walks)
     return problems
 
 

@@ -292,6 +292,42 @@ def test_window_drops_a_piece_that_needs_more_lines_than_the_slots():
     assert not model.draw_frame(frame).dropped.any()
 
 
+def test_zero_pixel_of_a_dropped_piece_counts_as_dropped():
+    table = (0, 0, -2047, 2047) + (0,) * 12
+    stamps = [round(j * model.TURN / 100) for j in range(100)]
+    frame = model.frame_from_stamps(model.Config(w8=2, r_pix=1, r0=300), stamps, 0, table)
+    image = model.draw_frame(frame)
+
+    # Check that the four pixels of the dropped tile inside R0 carry the dropped bit
+    assert int(image.dropped.sum()) == 16
+    assert int((image.zero & image.dropped).sum()) == 4
+    assert not image.values[image.dropped].any()
+
+
+def test_full_window_at_step_one_moves_the_line_zero_hold():
+    stamps = [(0x32C0 + round(j * model.TURN / 96)) % model.TURN for j in range(96)]
+    frame = model.frame_from_stamps(model.Config(w8=2, r_pix=1), stamps, 0x32C0)
+    rings, walks = model.frame_walk(frame)
+
+    # Show that a hold kept on line 0 through the full window drops the tile after the start ray
+    fills = []
+    held = model.issue_pieces(frame, walks, release_at_full=False, fills=fills)
+    assert fills == [[1]]
+    drops = [issue.piece for issue in held if issue.dropped]
+    assert [(rings[piece.ring].m, piece.step) for piece in drops] == [(2, 1)]
+    piece = drops[0]
+
+    # Check that the hold moves to the piece's own wedge, line 6, and that the piece is drawn
+    issues = model.issue_pieces(frame, walks)
+    assert not any(issue.dropped for issue in issues)
+    angles = model.frame_line_angles(frame)
+    wedge = int(np.searchsorted(angles, piece.a_lo, side="right")) - 1
+    issue = next(issue for issue in issues if issue.piece is piece)
+    assert wedge == 6 and (issue.oldest, issue.newest) == (6, 16)
+    assert not model.draw_frame(frame).dropped.any()
+    assert model.check_frame(frame) == []
+
+
 # Stamp search and frame close
 
 def test_pixels_past_line_n_use_the_last_wedge_at_full_fraction():
