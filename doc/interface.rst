@@ -92,8 +92,9 @@ Field                  Value
 
 In every frame each of the W x W pixels appears in exactly one beat. Pixels
 inside the catheter radius or past depth 511 are 0x0000 and are not marked as
-dropped. A dropped pixel is also 0x0000. Bytes of ``m_axis_tdata`` outside
-``m_axis_tkeep`` are zero.
+dropped, except in a piece that the sequencer drops to break a stalled walk,
+where every pixel is marked. A dropped pixel is also 0x0000. Bytes of
+``m_axis_tdata`` outside ``m_axis_tkeep`` are zero.
 
 The order of beats within a frame is free, within these rules: all beats of a
 frame come after the first beat of that frame and up to its last beat, frames
@@ -217,6 +218,9 @@ A framing error on a marked A-scan                  The mark moves to the next g
 Input that stops inside a frame                     After TIMEOUT quiet cycles with nothing left to draw, the frame
                                                     is closed. Pixels whose lines are stored are drawn, the others
                                                     are dropped, and ``TIMEOUTS`` counts the close.
+Input that stops with the line memory full          ``s_axis_tready`` is low, so the timer does not run. The
+                                                    sequencer's deadlock rule acts until the oldest line is
+                                                    released, and only then can TIMEOUT close the frame.
 ==================================================  ================================================================
 
 Resets

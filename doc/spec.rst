@@ -476,12 +476,17 @@ degrees off an axis), which is 14 intervals of a turn of N lines when
 
 so R_PIX = 10 at N = 1,000 and R_PIX = 1 at N = 64. The rule leaves out the
 widening by 64, so at N = 1,000 a few tens of pieces a frame need 17 or 18
-lines, and uneven line spacing or a steep correction can double a tile's
-span. When all 16 slots hold lines and nothing can be issued, the sequencer
-therefore judges the pieces again on their exact spans. Only if that issues
-nothing for two revolutions of the ring records does it issue the next piece
-of the innermost ring that holds the oldest line as dropped, and it repeats
-this until the line is released.
+lines, and uneven line spacing or a steep correction can double a tile's span.
+When all 16 slots hold lines and nothing can be issued, the sequencer
+therefore judges the pieces again on their exact spans, until the next line is
+stored. In that judgement a tile ring at step 0 or 1 no longer holds line 0.
+Its hold angle becomes the exact a_lo of its next piece, and like any hold
+angle it does not move back when the next line is stored. Only if the
+judgement on exact spans issues nothing for two revolutions of the ring
+records does the sequencer issue the next piece of the innermost ring that
+holds the oldest line as dropped, and it repeats this until the line is
+released. Every pixel of a dropped piece is 0x0000 and counts as dropped, also
+a pixel that would be zero because it lies inside R0 or at depth 511 or more.
 
 Frame close
 ~~~~~~~~~~~
@@ -497,6 +502,11 @@ pixel whose lines are not all stored is dropped. When every pixel of the
 closed frame has left the output unit, the input is opened again and the
 sequencer waits for the next marked line. TIMEOUT counts from 4,096 after
 reset.
+
+While every slot holds a line, ``s_axis_tready`` is low and the timer does not
+run. When the input stops with the window full, the deadlock rule therefore
+acts first, and the timer starts only once the oldest line has been released
+and a slot is free. A frame is never closed with its window full.
 
 Lanes
 -----
