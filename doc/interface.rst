@@ -148,6 +148,15 @@ W8 + 3*R_PIX must not exceed 160. Values outside the stated ranges (W8 below
 2 or above 128, R_PIX above W8, or that sum above 160) give no defined
 picture, but the block keeps running.
 
+Choose R_PIX by the R_PIX rule of the specification (Window holds) for the
+most lines per turn that the pullback can give. With ROT_EN = 1 the rule for
+any table applies, because the rotation unit can build a table that doubles
+the rate of the frame angle. The rule for a zero table is enough only with
+ROT_EN = 0. Where no R_PIX in range meets the rule (the specification gives
+the limits by W), a tile can need more lines than the line memory holds. Its
+piece is then dropped and counted in ``DROPPED``, and the rest of the frame is
+drawn as usual.
+
 Status word
 ~~~~~~~~~~~
 

@@ -210,8 +210,10 @@ table: the first has no previous table, and the second was matched against no
 rotation.
 
 Because every |c[k]| <= 2047 and the correction is interpolated between
-sector centres 4096 apart, its slope is above -1 and the corrected angle is
-monotone in the raster angle, which the sequencer relies on.
+sector centres 4096 apart, its slope lies within 4094 / 4096 of zero either
+way. The corrected angle is therefore monotone in the raster angle, which the
+sequencer relies on, and it rises at most at 8190 / 4096 times the raster
+angle, just under twice.
 
 Line memory
 -----------
@@ -467,26 +469,53 @@ no such hold. A ring that has finished its walk holds nothing.
 A piece needs at most 16 lines when no tile spans more than 14 line
 intervals, and then the walk cannot deadlock. Near the centre a tile spans
 many lines, so the central rings are drawn pixel by pixel. A tile of ring m
-spans at most about 3.62 / (4m - 2) radians (the worst tile lies about 22
-degrees off an axis), which is 14 intervals of a turn of N lines when
+spans at most about 3.62 / (4m - 2) radians of raster angle (the worst tile
+lies about 22 degrees off an axis). The correction stretches this by the rate
+at which the corrected angle rises, which is just under 2 at most (see Sector
+tables) and is reached where neighbouring sectors hold -2047 and +2047. The
+tiles of ring R_PIX + 1 then span at most 14 intervals of a turn of N lines
+when
 
 ::
 
-  R_PIX >= N / 97 - 0.5   (rounded up)
+  R_PIX >= 2N / 97 - 0.5   (rounded up)
 
-so R_PIX = 10 at N = 1,000 and R_PIX = 1 at N = 64. The rule leaves out the
-widening by 64, so at N = 1,000 a few tens of pieces a frame need 17 or 18
-lines, and uneven line spacing or a steep correction can double a tile's span.
-When all 16 slots hold lines and nothing can be issued, the sequencer
-therefore judges the pieces again on their exact spans, until the next line is
-stored. In that judgement a tile ring at step 0 or 1 no longer holds line 0.
-Its hold angle becomes the exact a_lo of its next piece, and like any hold
-angle it does not move back when the next line is stored. Only if the
-judgement on exact spans issues nothing for two revolutions of the ring
-records does the sequencer issue the next piece of the innermost ring that
-holds the oldest line as dropped, and it repeats this until the line is
-released. Every pixel of a dropped piece is 0x0000 and counts as dropped, also
-a pixel that would be zero because it lies inside R0 or at depth 511 or more.
+so R_PIX = 1 at N = 64, 2 at N = 100 and 6 at N = 300. A frame drawn with a
+zero table (ROT_EN = 0 at its mark, or one of the first two frames after
+reset) rises at the raster angle, and for it R_PIX >= N / 97 - 0.5 (rounded
+up) is enough, which gives R_PIX = 10 at N = 1,000.
+
+R_PIX can be at most the smallest of W8, 31 and (160 - W8) / 3 rounded down.
+With R_PIX = W8, which is possible up to W = 248, there are no tile rings and
+the rule does not apply. Otherwise the largest R_PIX meets the rule only up to
+a number of lines per turn:
+
+=======  ============  ===========  ===========
+W        Largest       N, any       N, zero
+         R_PIX         table        table
+=======  ============  ===========  ===========
+512      31            1,527        3,055
+768      21            1,042        2,085
+1,024    10            509          1,018
+=======  ============  ===========  ===========
+
+Above that N no R_PIX in range meets the rule, and a steep table can stretch
+a tile of ring R_PIX + 1 past the 16 slots. The deadlock rule below then
+drops its piece.
+
+The rule leaves out the widening by 64 and assumes evenly spaced lines, so
+even where it holds some pieces need 17 or 18 lines (a few tens a frame at
+N = 1,000 with R_PIX = 10 and a zero table). When all 16 slots hold lines and
+nothing can be issued, the sequencer therefore judges the pieces again on
+their exact spans, until the next line is stored. In that judgement a tile
+ring at step 0 or 1 no longer holds line 0. Its hold angle becomes the exact
+a_lo of its next piece, and like any hold angle it does not move back when the
+next line is stored. Only if the judgement on exact spans issues nothing for
+two revolutions of the ring records does the sequencer issue the next piece of
+the innermost ring that holds the oldest line as dropped, and it repeats this
+until the line is released. Every pixel of a dropped piece is 0x0000 and
+counts as dropped, also a pixel that would be zero because it lies inside R0
+or at depth 511 or more.
 
 Frame close
 ~~~~~~~~~~~

@@ -37,8 +37,8 @@ def raster(width, r_min, rho_max):
     }
 
 
-def rule_r_pix(lines):
-    return -(-lines // 117)
+def rule_r_pix(lines, table_rate=1):
+    return math.ceil(table_rate * lines / 97 - 0.5)
 
 
 def even_stamps(s0, count, length=model.TURN):
@@ -259,7 +259,7 @@ def framing():
 
 def centre():
     lines = 1000
-    r_pix = rule_r_pix(lines) + 1
+    r_pix = rule_r_pix(lines)
     config = case_config(r_pix=r_pix, **raster(96, 2, 48))
 
     # Move the start until no tile has an inner pixel outside its corner span across a line
@@ -272,9 +272,11 @@ def centre():
     case = Case("centre", f"Centre drawing with {lines:,} lines a turn on a 96 x 96 raster, "
                 f"R_PIX = {r_pix}, a catheter radius of 2 pixels, two frames and the next line 0, "
                 "A-scans 144 cycles apart.", 15)
-    case.notes.append(f"R_PIX is one more than the specification's rule gives ({r_pix - 1}), because "
-                      f"with R_PIX = {r_pix - 1} the tiles of ring {r_pix} need 17 lines and the walk "
-                      "can stall on the 16 line-memory slots.")
+    case.notes.append(f"R_PIX = {r_pix} is what the specification's rule gives for a zero table, "
+                      "which both frames have as the first two after reset. The rule for a steep table "
+                      f"would ask for {rule_r_pix(lines, 2)}. With R_PIX = {r_pix - 1} the tiles of "
+                      f"ring {r_pix} need 17 lines and the walk can stall on the 16 slots of the line "
+                      "memory.")
     if skipped:
         case.notes.append(f"The frames start at stamp {s0:04x}. A start at {' or '.join(skipped)} puts a "
                           "line boundary between the CORDIC angle of a tile's inner pixel and the span "
@@ -452,9 +454,11 @@ def steep_rise():
                 "stamp 0x0000 drawn with a table of -2047 in sector 2 and +2047 in sector 3. The "
                 "second rotation's profiles match the first at one line early in sector 2 and one line "
                 "late in sector 3. Between the two sector centres the corrected angle rises at twice "
-                "the raster angle, so a tile of ring 2 spans more than 14 line intervals although "
-                "R_PIX = 1 meets the rule for 100 lines. Its piece needs more lines than the 16 slots "
-                "hold.", 27)
+                "the raster angle, so a tile of ring 2 spans more than 14 line intervals. Its piece "
+                "needs more lines than the 16 slots hold.", 27)
+    case.notes.append(f"R_PIX = 1 meets the specification's rule for a zero table at 100 lines, but "
+                      f"the rule for a steep table asks for R_PIX = {rule_r_pix(100, 2)}, so the third "
+                      "frame breaks it on purpose.")
     case.notes.append("On its exact span the piece still needs 17 lines, so the sequencer issues it "
                       "as dropped. The expected third frame holds its 16 dropped pixels, the walk "
                       "checks still report its span, and the run time estimate leaves out the stall.")
@@ -533,9 +537,10 @@ BUILDERS = (workload, backpressure, rotation, framing, centre, close, depth, res
             power_order, ring_first, contrast, plateau, steep_rise, corner_gap, late_split,
             ray_gap, ray_gap_mirror, window_hold)
 
-# Cases whose walk checks fail, either on a limit of the specification or on
-# a check that is stricter than the sequencer (Pohang-DSC design review, R6-2).
-# They are written despite their walk problems, which are printed and not counted.
+# Cases whose walk checks fail, either on a setting that breaks the R_PIX rule
+# or on a check that is stricter than the sequencer (Pohang-DSC design review,
+# R6-2). They are written despite their walk problems, which are printed and not
+# counted.
 KNOWN_MISSES = ("steep_rise", "corner_gap", "late_split")
 
 
