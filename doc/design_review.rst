@@ -341,26 +341,32 @@ then gave were reduced to small cases in the same way.
        68 lines per turn. With the spans widened by 64, as the sequencer
        widens them, a fourth way showed, which is given as R6-3.
      - Medium
-     - Open. The R_PIX rule allows for a corrected angle that rises at the
-       raster angle only, so a steep table can still make the deadlock rule
-       drop a tile. A rule for twice that rate, R_PIX >= 2N / 97 - 0.5,
-       would hold up to about 510 lines per turn at W = 1,024, and a limit
-       on the step between neighbouring sector corrections would hold at
-       any N. The reference model now follows the deadlock rule. With all
-       16 slots full and nothing ready, it judges the pieces again on their
-       exact spans, and only if that issues nothing does it issue the next
-       piece of the innermost ring that holds the oldest line as dropped.
-       The other two ways are limits of the model's checks only, because
-       the sequencer widens every span by 64 and holds line 0 until a
-       ring's second piece is decided. The 570 units given for that hold
-       are those of a zero table, and steep tables give up to about 800.
+     - The R_PIX rule of the specification now allows for the steepest
+       table that the rotation unit can build. With every correction within
+       2047, the corrected angle rises at most at 8190 / 4096 times the
+       raster angle, which doubles a tile's span, so the rule is
+       R_PIX >= 2N / 97 - 0.5 (rounded up), and N / 97 - 0.5 stays for a
+       frame drawn with a zero table. The largest R_PIX meets it up to 509
+       lines per turn at W = 1,024, 1,042 at W = 768 and 1,527 at W = 512.
+       Above that no R_PIX in range holds, and the specification states that
+       the deadlock rule then drops the piece, as the sequencer and the
+       reference model do. The interface tells software to use the rule for
+       any table while ROT_EN is 1. A limit on the step between neighbouring
+       sector corrections would hold at any N, but it needs a change of the
+       rotation unit and was not taken. The other two ways are limits of
+       the model's checks only, because the sequencer widens every span by
+       64 and holds line 0 until a ring's second piece is decided. The 570
+       units given for that hold are those of a zero table, and steep
+       tables give up to about 800.
      - Cases ``steep_rise``, ``corner_gap`` and ``late_split``, listed as
        known misses of the model's walk checks and run on the RTL by
-       ``make known-misses``, where all three pass. The expected third
-       frame of ``steep_rise`` has the 16 pixels of the long tile dropped
-       (``DROPPED`` 16), while its walk check still reports the span of 15
-       line intervals. A model test checks that the same frame drops that
-       piece and no other pixel
+       ``make known-misses``, where all three pass. The third frame of
+       ``steep_rise`` (100 lines, R_PIX = 1) breaks the new rule on purpose,
+       since the rule asks for R_PIX = 2 there, and its case description
+       says so. Its expected frame has the 16 pixels of the long tile
+       dropped (``DROPPED`` 16), while its walk check still reports the span
+       of 15 line intervals. A model test checks that the same frame drops
+       that piece and no other pixel
    * - R6-3
      - Where the start ray passes between a tile's corners and an edge
        pixel that the CORDIC puts outside their angles, the corners span
@@ -410,31 +416,61 @@ then gave were reduced to small cases in the same way.
        model and the RTL both count it), nor which of the deadlock rule
        and TIMEOUT acts first on a frame closed while its window is full
        (the model takes the deadlock rule).
-     - Not known
-     - Open. The specification must either take the RTL's release of
-       line 0 at step 1 with the window full, or keep the hold, in which
-       case the RTL is wrong. The other two points need a decision in the
-       specification.
+     - Low
+     - The specification takes the RTL's rule. While the pieces are
+       judged on their exact spans with the window full, a tile ring at
+       step 0 or 1 holds from the wedge of its next piece's exact a_lo
+       instead of line 0, and the hold does not move back after the next
+       line is stored. In the sequencer the pixel pass of steps 0 and 1
+       keeps line 0 only outside that judgement. The reference model does
+       the same, and the expected frame of ``window_hold`` has the piece
+       drawn. The decision rests on ``python3 model/search_window.py
+       --starts 4`` (seed 61, on the model of 808b4c0), which walked
+       214,540 frames (W = 16 to 64, 17 to 250 lines per turn, R_PIX at
+       the zero-table rule and one above it, the zero table and the table
+       of ``steep_rise`` at every sector, four random starts each, across
+       the steep sectors for a steep table). 32,219 of them fill the
+       window while a tile ring is at step 1 and none at step 0. With the
+       hold let go as the RTL does, no pixel of these frames reads a line
+       outside those held when its piece is issued, and the walk drops
+       fewer pieces than with line 0 held in 21,340 of them and as many
+       in the other 10,879. A window that filled at step 0 could let
+       line 0 go before a cut first piece that starts after the second,
+       and the specification states that the lanes would then drop those
+       pixels. The model does not drop them itself, and its held-lines
+       walk check would report such a frame. A zero pixel inside a
+       dropped piece counts as dropped, because the lanes carry the
+       piece's drop bit to the output whatever the pixel's depth, and the
+       specification and the interface now say so. On a frame whose input
+       stops with the window full the deadlock rule acts first, since
+       ``s_axis_tready`` is low while every slot holds a line and the
+       timer runs only while it is high. The model already takes that
+       order, so no case was built to show a difference
      - Case ``window_hold`` (first point), run on the RTL by ``make
-       known-misses``, where it fails because the RTL draws the 16 pixels
-       that the expected frame has dropped. The model's walk checks pass
-       on it
+       known-misses``, where it passes with no pixel dropped. The model's
+       walk checks pass on it, and a model test checks that the hold moves
+       to line 6 and the piece is drawn, and that a hold kept on line 0
+       would drop it. A model test draws the third frame of
+       ``steep_rise`` with R0 = 300 and checks that the four pixels of the
+       dropped tile inside R0 carry the dropped bit (second point). No case runs a frame whose input stops with the
+       window full (third point)
 
 Status
 ------
 
-Every bench run named in the tables passes (``make test``) except that of
-``window_hold`` (R6-4), and so do the
+Every bench run named in the tables passes (``make test``), and so do the
 model tests named there (``python3 model/test_model.py``). The case of R6-1
 runs apart from the sign-off's bench under ``make known-misses``, because
 the sign-off allows twelve bench runs and all twelve are taken, and it
-passes there since the start rule was changed. The cases of R6-2 and R6-3
-run there too, and all of them pass. ``ray_gap`` and ``ray_gap_mirror`` pass
-since the split rule was changed, and ``steep_rise`` since the reference
-model drops the piece that the deadlock rule drops. R6-2 stays open because
-the R_PIX rule of the specification does not prevent that drop under steep
-tables. The case of R6-4 runs there as well, and it fails on the RTL for as
-long as the specification and the RTL differ on the line-0 hold. The first
+passes there since the start rule was changed. The cases of R6-2, R6-3 and
+R6-4 run there too, and all seven cases pass. ``ray_gap`` and
+``ray_gap_mirror`` pass since the split rule was changed, ``steep_rise``
+since the reference model drops the piece that the deadlock rule drops, and
+``window_hold`` since the specification and the model let the line-0 hold
+go with the window full, as the RTL does. R6-2 is closed in the
+specification by the R_PIX rule for the steepest table, and ``steep_rise``
+breaks that rule on purpose. R6-4 is closed by taking the RTL's rules, except
+that no case covers a frame whose input stops with the window full. The first
 synthesis put the line memory, write FIFOs
 included, at 8,250 cells (``runs/synth_first.rst``, DR6). The floorplan check
 holds the banks' orientation and the 12 um channels (DR8, DR9) on the placed

@@ -287,9 +287,9 @@ Row                       Open at the release
                           Clocks)
 ========================  ==========================================================
 
-The stage margins passed over the last three runs at 1bb2829. One
-functional fault of the specification stays open (Pohang-DSC design review,
-R6-2). A steep correction table can stretch a tile past the 16 line-memory
-slots, and the pixels of that tile are then dropped. The RTL and the
-specification also differ when the window fills at step 1 of a tile ring
-(R6-4). The RTL then draws a piece that the specification drops.
+The stage margins passed over the last three runs at 1bb2829. Choose R_PIX
+by the rule of the specification for any table (Pohang-DSC specification,
+Window holds). Above the number of lines per turn where no R_PIX in range
+meets it, a steep correction table can stretch a tile past the 16
+line-memory slots, and the pixels of that tile are then dropped (Pohang-DSC
+design review, R6-2).

@@ -510,9 +510,12 @@ nothing can be issued, the sequencer therefore judges the pieces again on
 their exact spans, until the next line is stored. In that judgement a tile
 ring at step 0 or 1 no longer holds line 0. Its hold angle becomes the exact
 a_lo of its next piece, and like any hold angle it does not move back when the
-next line is stored. Only if the judgement on exact spans issues nothing for
-two revolutions of the ring records does the sequencer issue the next piece of
-the innermost ring that holds the oldest line as dropped, and it repeats this
+next line is stored. If a ring is still at step 0 and its cut first piece
+starts in a later wedge than its second, line 0 can then be released before
+the second piece is issued, and the lanes drop the pixels of that piece that
+need it. Only if the judgement on exact spans issues nothing for two
+revolutions of the ring records does the sequencer issue the next piece of the
+innermost ring that holds the oldest line as dropped, and it repeats this
 until the line is released. Every pixel of a dropped piece is 0x0000 and
 counts as dropped, also a pixel that would be zero because it lies inside R0
 or at depth 511 or more.

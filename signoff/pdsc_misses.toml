@@ -6,8 +6,7 @@ name = "pdsc-misses"
 # The corrected angle is flat across +X, where the old start rule ended the
 # frame 32 pixels short (Pohang-DSC design review, R6-1). The cases of R6-2,
 # R6-3 and R6-4 follow it. They run here because the sign-off's twelve bench
-# runs are taken. window_hold fails on the RTL, which draws the piece that
-# the deadlock rule drops while line 0 is held.
+# runs are taken.
 [[extra_bench]]
 top = "pdsc_tb"
 files = ["tb/pdsc_tb.sv"]

@@ -54,10 +54,11 @@ write FIFOs' head register the setup path into bank 3 (-106.2 ps,
 `runs/release_first.rst`), and the ring-reset qualification and the reset of
 the rotation unit's used bits the four-state check. The two changes since, in
 the sequencer's start search and in its split of a tile near the start ray,
-answer design review findings R6-1 and R6-3. One fault of the specification
-remains open (R6-2). Its R_PIX rule does not keep a steep table from
-stretching a tile past the 16 line-memory slots, and the sequencer then drops
-the pixels of that tile, as the specification and the reference model have it.
+answer design review findings R6-1 and R6-3. The R_PIX rule of the
+specification now allows for the steepest correction table (R6-2). Where no
+R_PIX in range meets it, a tile can still stretch past the 16 line-memory
+slots, and the sequencer then drops the pixels of that tile, as the
+specification and the reference model have it.
 At the 53% starting utilization in a 3:2 outline, the frozen RTL gives a die
 of 271.62 x 182.52 um (49,576 um2) around a core of 267.30 x 178.20 um
 (47,633 um2, 53.3% utilization).
@@ -114,11 +115,11 @@ The test command is
 It runs the reference model's tests and checks the generated cases, then the
 sign-off's lock, design, bench, coverage and mutant checks on the RTL.
 `make known-misses` runs the cases that are kept apart from the sign-off's
-twelve bench runs, and it fails for as long as one of them does. Six of its
-seven cases pass, and in `steep_rise` the 16 pixels of the tile that R6-2
-stretches are expected dropped. `window_hold` fails, because the RTL lets go
-of line 0 when the window fills at step 1 of a tile ring and draws the 16
-pixels that the model drops there (R6-4). The
+twelve bench runs, and it fails for as long as one of them does. All seven
+of its cases pass. In `steep_rise`, whose R_PIX breaks the rule on purpose,
+the 16 pixels of the stretched tile are expected dropped, and `window_hold`
+shows the line-0 hold let go when the window fills at step 1 of a tile ring
+(R6-4). The
 physical flow runs stage by stage (`make synth`, `floorplan`, `scan`,
 `global_place`, `place`, `cts`, `route`, `eco`, `finish`, `gds`), and
 `make ci-flow` and `make fpcheck` are the flow checks that CI runs.
