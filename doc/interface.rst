@@ -92,8 +92,9 @@ Field                  Value
 
 In every frame each of the W x W pixels appears in exactly one beat. Pixels
 inside the catheter radius or past depth 511 are 0x0000 and are not marked as
-dropped. A dropped pixel is also 0x0000. Bytes of ``m_axis_tdata`` outside
-``m_axis_tkeep`` are zero.
+dropped, except in a piece that the sequencer drops to break a stalled walk,
+where every pixel is marked. A dropped pixel is also 0x0000. Bytes of
+``m_axis_tdata`` outside ``m_axis_tkeep`` are zero.
 
 The order of beats within a frame is free, within these rules: all beats of a
 frame come after the first beat of that frame and up to its last beat, frames
@@ -146,6 +147,15 @@ TIMEOUT         103:88    4096     Quiet cycles before an open frame is closed
 W8 + 3*R_PIX must not exceed 160. Values outside the stated ranges (W8 below
 2 or above 128, R_PIX above W8, or that sum above 160) give no defined
 picture, but the block keeps running.
+
+Choose R_PIX by the R_PIX rule of the specification (Window holds) for the
+most lines per turn that the pullback can give. With ROT_EN = 1 the rule for
+any table applies, because the rotation unit can build a table that doubles
+the rate of the frame angle. The rule for a zero table is enough only with
+ROT_EN = 0. Where no R_PIX in range meets the rule (the specification gives
+the limits by W), a tile can need more lines than the line memory holds. Its
+piece is then dropped and counted in ``DROPPED``, and the rest of the frame is
+drawn as usual.
 
 Status word
 ~~~~~~~~~~~
@@ -217,6 +227,9 @@ A framing error on a marked A-scan                  The mark moves to the next g
 Input that stops inside a frame                     After TIMEOUT quiet cycles with nothing left to draw, the frame
                                                     is closed. Pixels whose lines are stored are drawn, the others
                                                     are dropped, and ``TIMEOUTS`` counts the close.
+Input that stops with the line memory full          ``s_axis_tready`` is low, so the timer does not run. The
+                                                    sequencer's deadlock rule acts until the oldest line is
+                                                    released, and only then can TIMEOUT close the frame.
 ==================================================  ================================================================
 
 Resets
