@@ -491,7 +491,15 @@ module pdsc_seq
     .empty         (emit_empty)
   );
 
-  assign busy = (state != FRAME_IDLE) | walk_busy | ~emit_empty | any_in_flight | rel_valid | release_ok
+  // Count every held line as work, not only a line that can be released now.
+  // The root clock gates take busy from here and are clocked about 130 ps
+  // before the registers, so release_ok, which selects the oldest slot's
+  // counters, is too slow for them. The wider term is off once the window is
+  // empty, as in idle.
+  logic lines_held;
+
+  assign lines_held = oldest != known;
+  assign busy = (state != FRAME_IDLE) | walk_busy | ~emit_empty | any_in_flight | rel_valid | lines_held
               | (seen != lc_count) | line_valid | file_valid | lc_valid
               | (bank_count[0] != '0) | (bank_count[1] != '0);
 
