@@ -39,6 +39,7 @@ clock_slew          clock tree          +23.9       0             +2.0 fast   no
 release_fourth      GDS, sign-off       +24.0       0             -1.4 fast   0           26,415     29,017          ``release_fourth.rst``
 release_fifth       GDS, sign-off       +26.3       0             +9.4 fast   0           0          29,029          ``release_fifth.rst``
 release_sixth       GDS, sign-off       +26.3       0             +9.4 fast   0           0          29,029          ``release_sixth.rst``
+release_seventh     GDS, sign-off       +12.1       0             +5.3 fast   0           0          29,029          ``release_seventh.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

@@ -1,16 +1,16 @@
 name,figure,value
 pdsc,bench_input_stall_cycles,0
-pdsc,bench_pixel_duty_pct,97.7
-pdsc,cell_area_um2,16464.6
+pdsc,bench_pixel_duty_pct,97.86
+pdsc,cell_area_um2,16464.2
 pdsc,core_area_um2,47632.9
 pdsc,die_area_um2,49576.1
 pdsc,excepted_endpoints,542
 pdsc,exceptions,16
-pdsc,hold_slack_ns,0.009449
+pdsc,hold_slack_ns,0.005305
 pdsc,max_delays_ns,11
 pdsc,period_ns,1
-pdsc,power_mw,85.1565
-pdsc,setup_slack_ns,0.026266
-pdsc,synth_cells,89707
-pdsc,timed_endpoints,86945
-pdsc,wire_length_um,709988
+pdsc,power_mw,85.1342
+pdsc,setup_slack_ns,0.012136
+pdsc,synth_cells,89307
+pdsc,timed_endpoints,87321
+pdsc,wire_length_um,689828

@@ -7,3 +7,4 @@ d5b854f,2026-12-26 06:25 UTC,-23.0,40.0,21.5,20.0,7.1,5.0,21.5,-84.5,-20.0,-19.4
 6099398,2026-12-26 11:27 UTC,-23.0,-45.0,23.9,0.0,0.8,-15.0,24.0,-2.0,-0.1,-8.2
 ee89ece,2026-12-26 16:06 UTC,-23.0,-45.0,23.9,0.0,0.6,-15.0,26.3,-4.3,-2.4,-10.7
 1bb2829,2026-12-26 21:17 UTC,-23.0,-45.0,23.9,0.0,0.6,-15.0,26.3,-4.3,-2.4,-10.7
+62b92b1,2026-12-27 04:26 UTC,38.5,-45.0,20.2,0.0,1.1,-15.0,12.1,71.4,8.1,4.0

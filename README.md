@@ -16,37 +16,35 @@ colour per unit: compounding blue, rotation green, line memory purple,
 sequencer orange, lane red, output brown, tree and repair buffers grey, and
 the SRAM macros hatched.
 
-**Release 1.1** is the block of the clean-checkout run of `make signoff` at
-1bb2829 (`runs/release_sixth.rst`), which repeated the run at ee89ece
-(`runs/release_fifth.rst`) byte for byte. The block is **not signed off**.
-In that one run at one commit the sign-off command gave `SIGNOFF PASS pdsc`
-with 27 checks passing. Setup (+26.3 ps at SS) and hold (+9.4 ps at FF) are
-met in every mode and corner, with no pin over a slew or capacitance limit
-and no routing, DRC or LVS error. Of the project's own checks, clock
-insertion and skew fail after five clock trees (371.8 ps and 112.7 ps
-against 350 ps and 80 ps), and every other own check passes, the stage
-margins now over three runs. The clock item, with its figures and causes,
-is listed in `signoff/pending`. Release 1.0 (d5b854f,
-`runs/release_third.rst`) is superseded.
+**Release 1.2** is the block of the clean-checkout run of `make signoff` at
+62b92b1 (`runs/release_seventh.rst`), the first finished block with the RTL
+of design review findings R6-1 and R6-3. The block is **not signed off**.
+In that one run the sign-off command gave `SIGNOFF PASS pdsc` with 27 checks
+passing. Setup (+12.1 ps at SS) and hold (+5.3 ps at FF) are met in every
+mode and corner, with no pin over a slew or capacitance limit and no
+routing, DRC or LVS error. Two of the project's own checks fail. Clock
+insertion and skew miss after five clock trees (358.3 ps and 99.9 ps against
+350 ps and 80 ps), and the placement estimate now reads 71.4 ps beyond its
+stage margin, because the margins were derived on the RTL before the lane's
+select copies and need three runs of the present RTL. Every other own check
+passes. Both items, with their figures and causes, are listed in
+`signoff/pending`.
 
-Two functional faults were found after release 1.1, and both are fixed in
-the specification and the RTL (Pohang-DSC design review, R6-1 and R6-3).
-Where the corrected angle is flat across the +X axis, which a table of about
--2,046 and +2,047 at its two ends gives at 32 lines per turn, the old start
-rule sent a few tiles past the release of line 0 and the frame ended 32
-pixels short. The rule now counts an element below the X axis whose angle
+Two functional faults were found after release 1.1 (Pohang-DSC design
+review, R6-1 and R6-3), and both are fixed in the specification and the
+RTL. Where the corrected angle is flat across the +X axis, which a table of
+about -2,046 and +2,047 at its two ends gives at 32 lines per turn, the old
+start rule sent a few tiles past the release of line 0 and the frame ended
+32 pixels short. The rule now counts an element below the X axis whose angle
 equals that of element 0 as past the start ray. Where the start ray passed
 between a tile's corners and an edge pixel, the tile was not split, and the
 pixel past the ray was drawn after its lines had been released. A tile with
 a corner within 64 of the ray is now split by its pixels when they lie on
 both sides of it. The cases `plateau`, `ray_gap` and `ray_gap_mirror` show
-the faults, and they now pass under `make known-misses`, which runs them
-apart from the sign-off's twelve bench runs. The fixes change the
-sequencer's RTL after the freeze below, so the release figures are those of
-the RTL before them. The first run of the new RTL was stopped during
-routing, and its estimates show the lane's depth select 37.2 ps short after
-the third global route (`runs/release_sixth.rst`), so closure at the present
-RTL is still to be shown.
+the faults, and they pass under `make known-misses`, which runs them apart
+from the sign-off's twelve bench runs. Release 1.1 (1bb2829,
+`runs/release_sixth.rst`) has the RTL before these fixes, and release 1.0
+(d5b854f) is superseded.
 
 **RTL freeze.** The RTL is frozen as of b85aa27, which is the RTL of the
 clean-checkout run at 843fe13. Its last changes each answer a report: the
@@ -54,7 +52,12 @@ write FIFOs' head register the setup path into bank 3 (-106.2 ps,
 `runs/release_first.rst`), and the ring-reset qualification and the reset of
 the rotation unit's used bits the four-state check. The two changes since, in
 the sequencer's start search and in its split of a tile near the start ray,
-answer design review findings R6-1 and R6-3. The R_PIX rule of the
+answer design review findings R6-1 and R6-3. Two more answer timing reports
+of stopped runs of that RTL. Each line-memory bank has its own one-hot copy of
+the lane's depth and bank selects, since the one shared select register
+missed the read cycle by 76.0 ps at placement, and the sequencer's busy term
+for the root clock gates counts every held line, since the releasable-line
+term missed the gates' early clock by 121.6 ps after the clock tree. The R_PIX rule of the
 specification now allows for the steepest correction table (R6-2). Where no
 R_PIX in range meets it, a tile can still stretch past the 16 line-memory
 slots, and the sequencer then drops the pixels of that tile, as the
@@ -70,35 +73,34 @@ colours (`make routed-picture`), the supply mesh on top.
 
 ## Targets
 
-Figures are from the release run (`runs/release_fifth.rst`, ee89ece), whose
-block the clean-checkout run at 1bb2829 repeated byte for byte with the same
-figures (`runs/release_sixth.rst`), unless another run is named. Figures on paths through the SRAM macros rest on typical-only views,
-derated by 10%, and are estimates.
+Figures are from the release run at 62b92b1 (`runs/release_seventh.rst`)
+unless another run is named. Figures on paths through the SRAM macros rest
+on typical-only views, derated by 10%, and are estimates.
 
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at the slow corner | setup met, +26.3 ps at SS in func (worst path inside the rotation unit) | sign-off slack, ee89ece |
-| Hold | met at the fast corner | +9.4 ps at FF (write FIFO into bank 0's data pins, an estimate), +15.9 ps at TT, +22.0 ps at SS | sign-off slack, ee89ece |
-| Slew and capacitance | Liberty's limits | none over any limit; worst slew 291 ps against 320 ps at SS | sign-off electrical, ee89ece |
-| Clock-pin slew | at most 60 ps at TT | 46.6 ps, none over; port registers of `clk` within 21.7 ps of the mean arrival at SS | sign-off clocks, ee89ece |
-| Workload pixel duty | at least 90% | 97.7% | sign-off bench, ee89ece |
-| Input stall inside an A-scan | 0 cycles | 0 | sign-off bench, ee89ece |
-| Testbench | every run passes | 12 of 12 on the RTL and on both netlists, and the idle run. With the start-rule and split fixes, 12 of 12, `plateau`, `ray_gap` and `ray_gap_mirror` pass on the RTL | sign-off bench and gatesim, ee89ece; sign-off bench and `make known-misses`, 82ac4b9 |
-| Coverage | 90% of lines and branches | 99.58% of lines, 97.85% of branches | sign-off coverage, ee89ece |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control | sign-off mutants, ee89ece |
-| Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 89,707 cells synthesised, 99,344 placed (84,731 logic cells), one lane | sign-off size, ee89ece |
-| Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, ee89ece |
-| Starting utilization | 53% in a 3:2 outline | 53.4%, core 267.3 x 178.2 um | `make fpcheck`, ee89ece |
-| SLVT share | at most 35% of instances | 6.8% | `make vt`, ee89ece |
-| Clock insertion and skew | 350 ps and 80 ps | 259.1 to 371.8 ps, skew 112.7 ps (slow, extracted), missed after five trees; best 227.6 to 334.6 ps and 106.9 ps in `runs/route_clean.rst` | `make clock-budget`, ee89ece |
-| Flops behind clock gates | at least 90% | 99.4% | `make gating`, ee89ece |
-| Scan | eight chains of every flop, shifted through | 2,579 or 2,580 flops a chain, shift simulation passes on the final netlist | `make scan-shift`, ee89ece |
-| Idle power | at most 15% of full load | 12.4% of the standard-cell power (4.891 of 39.391 mW) | `make idle-power`, ee89ece |
-| Static IR drop | at most 2% per rail | VDD 1.33%, VSS 1.19% | sign-off ir, ee89ece |
-| Routing, DRC and LVS | no violation | 0 router violations, DRC clean on the sampled windows, LVS passes | sign-off routing, drc and lvs, ee89ece |
-| Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, ee89ece |
-| Correlation | capacitance within 10%, slack within 20 ps RMS | +0.8% and 17.2 ps RMS for the global-route estimate (placement estimate +7.2%, 20.7 ps) | `make correlation`, ee89ece |
-| Stage margins | within 30 ps of the extracted WNS on three runs | -4.3, -2.4 and -10.7 ps in the runs of ee89ece and 1bb2829, and -2.0, -0.1 and -8.2 ps in the run of 6099398, the three on the present margins | `make stage-margins`, 1bb2829, `runs/stage_margins.csv` |
+| Core clock | 1.0 GHz at the slow corner | setup met, +12.1 ps at SS in func | sign-off slack, 62b92b1 |
+| Hold | met at the fast corner | +5.3 ps at FF, +10.1 ps at TT, +14.0 ps at SS | sign-off slack, 62b92b1 |
+| Slew and capacitance | Liberty's limits | none over any limit; worst slew 286 ps against 320 ps at SS | sign-off electrical, 62b92b1 |
+| Clock-pin slew | at most 60 ps at TT | 36.7 ps, none over; port registers of `clk` within 23.0 ps of the mean arrival at SS | sign-off clocks, 62b92b1 |
+| Workload pixel duty | at least 90% | 97.86% | sign-off bench, 62b92b1 |
+| Input stall inside an A-scan | 0 cycles | 0 | sign-off bench, 62b92b1 |
+| Testbench | every run passes | 12 of 12 on the RTL and on both netlists, and the idle run; the seven cases of `make known-misses` pass on the RTL | sign-off bench and gatesim, 62b92b1; `make known-misses`, 62b92b1 |
+| Coverage | 90% of lines and branches | 99.59% of lines, 97.85% of branches | sign-off coverage, 62b92b1 |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control | sign-off mutants, 62b92b1 |
+| Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 89,307 cells synthesised, 99,078 placed (84,438 logic cells), one lane | sign-off size, 62b92b1 |
+| Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, 62b92b1 |
+| Starting utilization | 53% in a 3:2 outline | 53.4%, core 267.3 x 178.2 um | `make fpcheck`, 62b92b1 |
+| SLVT share | at most 35% of instances | 6.7% | `make vt`, 62b92b1 |
+| Clock insertion and skew | 350 ps and 80 ps | 258.4 to 358.3 ps, skew 99.9 ps (slow, extracted), missed after five trees | `make clock-budget`, 62b92b1 |
+| Flops behind clock gates | at least 90% | 99.4% | `make gating`, 62b92b1 |
+| Scan | eight chains of every flop, shifted through | 20,727 flops in 8 chains, shift simulation passes on the final netlist | `make scan-shift`, 62b92b1 |
+| Idle power | at most 15% of full load | 12.3% of the standard-cell power (4.827 of 39.361 mW) | `make idle-power`, 62b92b1 |
+| Static IR drop | at most 2% per rail | VDD 1.29%, VSS 1.03% | sign-off ir, 62b92b1 |
+| Routing, DRC and LVS | no violation | 0 router violations, DRC clean on the sampled windows, LVS passes | sign-off routing, drc and lvs, 62b92b1 |
+| Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, 62b92b1 |
+| Correlation | capacitance within 10%, slack within 20 ps RMS | +3.3% and 15.4 ps RMS for the global-route estimate (placement estimate +9.8%, 28.0 ps) | `make correlation`, 62b92b1 |
+| Stage margins | within 30 ps of the extracted WNS on three runs | placement +71.4 ps, clock tree +8.1 ps, routing +4.0 ps at 62b92b1; the runs of ee89ece and 1bb2829 (RTL before R6-1 and R6-3) were within 10.7 ps | `make stage-margins`, 62b92b1, `runs/stage_margins.csv` |
 
 ## Using it
 
