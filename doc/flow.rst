@@ -238,6 +238,8 @@ d5b854f, placement                 +6.8%        19.4 ps     ``runs/release_third
 ee89ece, global route              +0.8%        17.2 ps     ``runs/release_fifth.rst``
 ee89ece, placement                 +7.2%        20.7 ps     ``runs/release_fifth.rst``
 1bb2829, global route              +0.8%        17.2 ps     ``runs/release_sixth.rst``
+62b92b1, global route              +3.3%        15.4 ps     ``runs/release_seventh.rst``
+62b92b1, placement                 +9.8%        28.0 ps     ``runs/release_seventh.rst``
 =================================  ===========  ==========  =====================
 
 A stage margin is the amount by which a stage's setup WNS is expected to
@@ -260,12 +262,20 @@ d5b854f, release               -84.5      -20.0      -19.4      +21.5
 6099398                        -2.0       -0.1       -8.2       +24.0
 ee89ece                        -4.3       -2.4       -10.7      +26.3
 1bb2829                        -4.3       -2.4       -10.7      +26.3
+62b92b1                        +71.4      +8.1       +4.0       +12.1
 =============================  =========  =========  =========  ==========
 
 The first three columns give each stage's WNS less its margin less the
 extracted WNS, in ps. The run of 1bb2829 repeated the block of ee89ece byte
 for byte, as the flow does at a fixed thread count. The routing stage of
 6099398 ran before hold was repaired after each slew repair.
+
+The run of 62b92b1 is the first with the lane's select copies and the
+sequencer's busy term for the root gates. Its placed block has no failing
+path, so the placement estimate reads 71.4 ps above the extracted WNS after
+its margin, and the placement margin, which was set where the lane's
+shared select was the worst placed path, must be derived again from runs of
+the present RTL.
 
 Names still tied to ``pdsc``
 ----------------------------

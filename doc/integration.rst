@@ -6,12 +6,11 @@ supply domain and two clocks. Its die is 271.62 x 182.52 um
 (``runs/place_first.rst``), and the block has no pin on its north edge. You
 build its views with ``make handoff`` and place it as a hard macro.
 
-The block is not signed off. Figures on this page are from release 1.1,
-the clean-checkout run at ee89ece (``runs/release_fifth.rst``), unless
-another run is named. The clean-checkout run at 1bb2829 built the same block
-byte for byte (``runs/release_sixth.rst``). The RTL has changed since, for
-design review findings R6-1 and R6-3, and that RTL has not been laid out
-in a finished run yet.
+The block is not signed off. The release block is that of the
+clean-checkout run at 62b92b1 (release 1.2, ``runs/release_seventh.rst``).
+Figures on this page that name ee89ece are from release 1.1, the block of
+the RTL before design review findings R6-1 and R6-3
+(``runs/release_fifth.rst``).
 
 Clocks
 ------
@@ -35,13 +34,13 @@ shift the tester pulses both in phase.
 
 Your neighbours balance against the insertion delay from the ``clk`` pin to
 the block's registers and its 16 macro clock pins. On the routed block of
-ee89ece, ``make clock-budget`` measured 259.1 to 371.8 ps with 112.7 ps of
-skew at the slow corner on extracted parasitics, with a mean of 315.2 ps
-over the registers (``runs/release_fifth.rst``). This misses the block's own
-budget of 350 ps and 80 ps. The 322 ``rclk`` flops lie at 147.9 to 216.4 ps,
-with a mean of 176.2 ps.
+62b92b1, ``make clock-budget`` measured 258.4 to 358.3 ps with 99.9 ps of
+skew at the slow corner on extracted parasitics, with a mean of 310.9 ps
+over the registers (``runs/release_seventh.rst``). This misses the block's
+own budget of 350 ps and 80 ps. The 322 ``rclk`` flops lie at 151.0 to
+202.8 ps, with a mean of 179.1 ps.
 
-The Liberty models of the release block give the tree of ``clk`` as
+The Liberty models of the release 1.1 block give the tree of ``clk`` as
 clock-tree arcs of 239.5 to 368.2 ps at the slow corner, 193.3 to 294.9 ps
 at the typical and 169.8 to 257.3 ps at the fast corner
 (``runs/release_fifth.rst``). The models and their comparison with the
@@ -276,18 +275,21 @@ What is not signed off
 ----------------------
 
 Every check of the sign-off command passes on the release block. The
-clean-checkout run at 1bb2829 gave ``SIGNOFF PASS pdsc`` at one commit
-(``runs/release_sixth.rst``). One of the project's own checks stays open,
-and ``signoff/pending`` lists it:
+clean-checkout run at 62b92b1 gave ``SIGNOFF PASS pdsc`` at one commit
+(``runs/release_seventh.rst``). Two of the project's own checks stay open,
+and ``signoff/pending`` lists them:
 
 ========================  ==========================================================
 Row                       Open at the release
 ========================  ==========================================================
 ``clock_insertion_skew``  Insertion and skew over the block's budget at SS (see
                           Clocks)
+``stage_margins``         The placement estimate 71.4 ps above the extracted WNS
+                          after its margin; the margins must be derived again
+                          over three runs of the present RTL
 ========================  ==========================================================
 
-The stage margins passed over the last three runs at 1bb2829. Choose R_PIX
+Choose R_PIX
 by the rule of the specification for any table (Pohang-DSC specification,
 Window holds). Above the number of lines per turn where no R_PIX in range
 meets it, a steep correction table can stretch a tile past the 16
