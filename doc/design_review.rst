@@ -568,5 +568,15 @@ R3-1 (crossings pass) again, and its idle power is 12.4% of the workload's.
 
 The clean-checkout run at 1bb2829 (``runs/release_sixth.rst``) repeated that
 block byte for byte and gave ``SIGNOFF PASS pdsc`` at one commit, so the
-figures above stand for it too. The RTL of R6-1 and R6-3 came after it, and
-no finished run of that RTL is recorded yet.
+figures above stand for it too.
+
+The clean-checkout run at 62b92b1 (``runs/release_seventh.rst``), release
+1.2, is the first finished block with the RTL of R6-1 and R6-3, and with the
+lane's per-bank select copies and the sequencer's wider busy term that two
+stopped runs of that RTL called for. It gave ``SIGNOFF PASS pdsc``, and it
+measures 358.3 ps of insertion and 99.9 ps of skew with the same tree, so
+DR7 and the skew part of DR8 stay open. Setup is met by 12.1 ps at SS and
+hold by 5.3 ps at FF, and the read path of DR8 is no longer the worst placed
+path. The same run covers DR10 (four-state check in both reset orders) and
+R3-1 (crossings pass) again, and its idle power is 12.3% of the
+workload's.
