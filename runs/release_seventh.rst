@@ -153,9 +153,23 @@ repair, so they can be derived again from this run, but the requirement
 asks for three runs on the final flow within 30 ps, and only one run of
 this RTL exists. The item is back in ``signoff/pending``.
 
+Hand-off views
+--------------
+
+``make handoff handoff-check THREADS=4`` ran on the finished block in the
+same clone after the sign-off. Every corner's Liberty model lies within the
+integration notes' margins of the block at the 12 ports::
+
+  handoff_compare: PASS slow, 36 figures of 12 ports within 25 ps setup and 40 ps hold
+  handoff_compare: PASS typical, 36 figures of 12 ports within 25 ps setup and 40 ps hold
+  handoff_compare: PASS fast, 36 figures of 12 ports within 25 ps setup and 40 ps hold
+
+The largest difference is again the slow model's hold at the A-scan input,
+32.6 ps optimistic at ``s_axis_tdata[0]`` (35.3 ps at ``s_axis_tdata[37]``
+on release 1.1).
+
 Not run or not checked
 ----------------------
 
-- ``make handoff`` and ``make handoff-check`` were not run on this block.
-  The views of ``handoff.rst`` are those of release 1.1.
 - The margins of the setup file were not derived again.
+- The clock tree was not changed, so this run is no sixth tree attempt.
