@@ -266,7 +266,8 @@ delay to every arc. The models leave out the 5% derates and keep one
 clock-to-output value per arc, so they are optimistic against the block.
 Until they carry the derates, add 25 ps of setup and 40 ps of hold margin at
 the block's ports when you time the chip with them. The hold margin covers
-35.3 ps measured at the slow corner on the release 1.1 block, about 27 ps of
+35.3 ps measured at the slow corner on the release 1.1 block and 32.6 ps on
+the release 1.2 block (``runs/release_seventh.rst``), about 27 ps of
 which is the left-out derate on a clock tree of up to 370 ps, and it must
 grow with the tree. ``make handoff-check`` compares each model with its
 block against these margins (``runs/handoff.rst``).
