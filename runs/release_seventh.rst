@@ -89,10 +89,10 @@ clock tree         990       3.1          setup +20.2 ps, hold +6.6 ps FF
 routing            5,368     42.9         setup +5.3, +1.3 and +1.1 ps at
                                           the three global routes, 0 router
                                           violations
-ECO round          4,785     see below    setup +16.8 ps, hold +8.3 ps and 2
+ECO round          4,785     43.8         setup +16.8 ps, hold +8.3 ps and 2
                                           slew pins before, setup +12.1 ps,
                                           hold +9.3 ps and none after
-finishing          189
+finishing          189       3.7
 =================  ========  ===========  ===================================
 
 The ECO round repaired the two slew pins of the routed block and routed the
