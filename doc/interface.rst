@@ -77,18 +77,18 @@ describes itself: its pixels are consecutive in one row, starting at the column
 and row in ``m_axis_tuser``, so the receiver needs no knowledge of the drawing
 order.
 
-=====================  =============================================
-Field                  Value
-=====================  =============================================
-``m_axis_tdata``       Pixel i = {v8, m8} in bits 16i+15 to 16i
-``m_axis_tkeep``       2^(2n) - 1 for n pixels (n = 1 to 4)
-``m_axis_tuser[9:0]``  Column of pixel 0
-``m_axis_tuser[19:10]`` Row of pixel 0
-``m_axis_tuser[20]``   First beat of a frame
-``m_axis_tuser[21]``   The beat holds at least one dropped pixel
-``m_axis_tuser[23:22]`` 0
-``m_axis_tlast``       Last beat of a frame
-=====================  =============================================
+=======================  =========================================
+Field                    Value
+=======================  =========================================
+``m_axis_tdata``         Pixel i = {v8, m8} in bits 16i+15 to 16i
+``m_axis_tkeep``         2^(2n) - 1 for n pixels (n = 1 to 4)
+``m_axis_tuser[9:0]``    Column of pixel 0
+``m_axis_tuser[19:10]``  Row of pixel 0
+``m_axis_tuser[20]``     First beat of a frame
+``m_axis_tuser[21]``     The beat holds at least one dropped pixel
+``m_axis_tuser[23:22]``  0
+``m_axis_tlast``         Last beat of a frame
+=======================  =========================================
 
 In every frame each of the W x W pixels appears in exactly one beat. Pixels
 inside the catheter radius or past depth 511 are 0x0000 and are not marked as

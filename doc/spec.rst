@@ -209,7 +209,7 @@ marked line. The first two frames after reset are therefore drawn with a zero
 table: the first has no previous table, and the second was matched against no
 rotation.
 
-Because every |c[k]| <= 2047 and the correction is interpolated between
+Because every ``|c[k]|`` <= 2047 and the correction is interpolated between
 sector centres 4096 apart, its slope lies within 4094 / 4096 of zero either
 way. The corrected angle is therefore monotone in the raster angle, which the
 sequencer relies on, and it rises at most at 8190 / 4096 times the raster
@@ -271,7 +271,7 @@ centre at
 Angle and radius
 ~~~~~~~~~~~~~~~~
 
-``pdsc_cordic`` takes any point (X, Y) with |X|, |Y| <= 1023, not both zero,
+``pdsc_cordic`` takes any point (X, Y) with ``|X|``, ``|Y|`` <= 1023, not both zero,
 and returns the angle phi (16 bits, 2^16 per turn) and the magnitude R (17
 bits). All shifts are arithmetic (floor).
 
@@ -363,7 +363,7 @@ pixels, and tile (tx, ty) covers columns 4tx to 4tx+3 and rows 4ty to 4ty+3.
 * Tile ring m (m = R_PIX+1 to W/8) holds the tiles whose centre
   (8tx + 4 - W, 8ty + 4 - W) in half-pixel units has a Chebyshev norm of
   8m - 4. It has 8m - 4 tiles.
-* Pixel ring m (m = 1 to 4*R_PIX) holds the pixels with max(|X|, |Y|) =
+* Pixel ring m (m = 1 to 4*R_PIX) holds the pixels with ``max(|X|, |Y|)`` =
   2m - 1. It has 8m - 4 pixels. The pixel rings cover the central
   8*R_PIX x 8*R_PIX pixels.
 

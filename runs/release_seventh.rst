@@ -80,7 +80,7 @@ error and the block is not signed off::
 =================  ========  ===========  ===================================
 Stage              Time (s)  Peak (GB)    Result at the stage
 =================  ========  ===========  ===================================
-synthesis          about 180              89,307 cells, 20,727 flops
+synthesis          180                    89,307 cells, 20,727 flops
 floorplan          109       2.1
 scan               7         0.5
 global placement   816       1.8          setup -45.3 ps
