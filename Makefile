@@ -222,14 +222,15 @@ model-test:
 bench:
 	signoff run signoff/pdsc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-test: model-test bench
+test: model-test bench cases
 
-# Cases kept apart from the sign-off's bench, each as an extra bench run.
-# The sign-off command runs extra benches under its coverage check, so this
-# target fails for as long as one of them does.
-.PHONY: known-misses
-known-misses:
-	signoff run signoff/$(BLOCK)_misses.toml --only coverage --out build/signoff/$(BLOCK)_misses
+# The cases beyond the sign-off bench's twelve runs, each an extra bench run
+# on the RTL. The sign-off command runs extra benches under its coverage
+# check, so this target fails when any of them fails. CI runs it through
+# make test, and make signoff among its own checks.
+.PHONY: cases
+cases:
+	signoff run signoff/$(BLOCK)_cases.toml --only coverage --out build/signoff/$(BLOCK)_cases
 
 # ---------------------------------------------------------------------------
 # Layout picture
@@ -271,7 +272,7 @@ vt: $(BUILD)/$(CHECK_STAGE).odb
 
 .PHONY: rc-fit routed-picture signoff signoff-run idle-power scan-shift scan-shift-selftest fourstate fourstate-selftest correlation clock-budget stage-margins stage-margins-check
 SIGNOFF_OUT := build/signoff/$(BLOCK)
-OWN_CHECKS := gating vt fpcheck scan-shift clock-budget correlation stage-margins idle-power fourstate
+OWN_CHECKS := cases gating vt fpcheck scan-shift clock-budget correlation stage-margins idle-power fourstate
 
 # no control output unknown after reset, in a four-state simulation of the netlist
 fourstate: $(BUILD)/synth.v

@@ -1,12 +1,11 @@
-# Pohang-DSC known misses and cases beyond the sign-off's bench
+# Pohang-DSC cases beyond the sign-off's bench
 
 include = "signoff/pdsc.toml"
-name = "pdsc-misses"
+name = "pdsc-cases"
 
-# The corrected angle is flat across +X, where the old start rule ended the
-# frame 32 pixels short (Pohang-DSC design review, R6-1). The cases of R6-2,
-# R6-3 and R6-4 follow it. They run here because the sign-off's twelve bench
-# runs are taken.
+# The sign-off bench's twelve runs are taken, so the cases of the design
+# review's findings R6-1 to R6-4 run here, on the RTL, under make test and
+# make signoff.
 [[extra_bench]]
 top = "pdsc_tb"
 files = ["tb/pdsc_tb.sv"]
