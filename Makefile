@@ -105,13 +105,14 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 	$(STAGE) 5_route flow/lib/route.tcl
 
 $(BUILD)/5_1_eco.hash: FORCE $(BUILD)/5_route.odb
-	@$(HASH) $@ $(BUILD)/5_route.odb flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON) $(SDC)
+	@$(HASH) $@ $(BUILD)/5_route.odb $(BUILD)/5_route_violations.txt flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON) $(SDC)
 
 $(BUILD)/5_1_eco.odb: $(BUILD)/5_1_eco.hash
 	$(STAGE) 5_1_eco flow/lib/eco.tcl
 
 # The block is finished from the ECO round's database. The round keeps the
-# routed block when it misses nothing or when the round makes it worse.
+# routed block when it misses nothing and has no router violation, or when
+# the round makes it worse.
 # ECO=0 finishes from the routed database directly.
 ECO ?= 1
 FINISH_FROM := $(if $(filter 0,$(ECO)),5_route,5_1_eco)

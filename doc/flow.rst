@@ -83,10 +83,12 @@ bank's write data (``runs/release_fourth.rst``).
 
 The ECO round extracts the routed block and repairs setup, hold, slew and
 capacitance on that extraction, then routes every net again from its guides.
-When the routed block misses nothing, the round keeps it as it is. When the
-rerouted block comes out worse in setup or hold than both zero and the
-routed block, or has more pins over a limit or router violations, the round
-keeps the routed block and saves its own as ``5_1_eco_rejected.odb``.
+When the routed block misses nothing and the router left no violation on
+it, the round keeps it as it is. The routing stage writes its violation
+count to ``5_route_violations.txt`` for this test. When the rerouted block
+comes out worse in setup or hold than both zero and the routed block, or has
+more pins over a limit or more router violations than the routed block, the
+round keeps the routed block and saves its own as ``5_1_eco_rejected.odb``.
 ``ECO=0`` finishes the block from the routed database without the round.
 
 The technology set-up is built from the installed ASAP7 kit at every build,

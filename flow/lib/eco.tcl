@@ -31,13 +31,23 @@ proc eco_log_misses {stage misses} {
         $stage {*}[dict values $misses]]
 }
 
-# Keep the routed block when it misses nothing, because a round reroutes
-# every net and takes an hour.
+# Read the router's violation count of the routed block, which its stage
+# wrote. The block is not judged without it.
+set count_file [open $flow(build)/5_route_violations.txt]
+set before_violations [string trim [read $count_file]]
+close $count_file
+if {![string is integer -strict $before_violations]} {
+    error "5_1_eco: no violation count in $flow(build)/5_route_violations.txt"
+}
+
+# Keep the routed block when it misses nothing and has no router violation,
+# because a round reroutes every net and takes an hour.
 set before_misses [eco_misses]
 eco_log_misses 5_1_eco_before $before_misses
-if {[dict get $before_misses setup] >= 0 && [dict get $before_misses hold] >= 0 && [dict get $before_misses slew] == 0 && [dict get $before_misses capacitance] == 0} {
+flow_log "5_1_eco_before: $before_violations router violations"
+if {[dict get $before_misses setup] >= 0 && [dict get $before_misses hold] >= 0 && [dict get $before_misses slew] == 0 && [dict get $before_misses capacitance] == 0 && $before_violations == 0} {
     file copy -force $flow(build)/5_route.odb $flow(build)/5_1_eco.odb
-    flow_log "5_1_eco: the routed block misses nothing, kept as it is"
+    flow_log "5_1_eco: the routed block misses nothing and has no router violation, kept as it is"
     exit
 }
 
@@ -150,8 +160,9 @@ write_db $flow(build)/5_1_eco_routed.odb
 
 # Extract the rerouted block and keep the routed one instead when the round
 # made setup or hold worse than both zero and the routed block, put more
-# pins over a limit, or left router violations. In the run of d5b854f a
-# round lost 158 ps of setup in its new route (runs/release_third.rst).
+# pins over a limit, or left more router violations than the routed block.
+# In the run of d5b854f a round lost 158 ps of setup in its new route
+# (runs/release_third.rst).
 extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
 write_spef $flow(build)/5_1_eco.spef
 foreach corner $block(corners) {
@@ -171,7 +182,7 @@ foreach kind {slew capacitance} {
         lappend worse $kind
     }
 }
-if {$violations > 0} {
+if {$violations > $before_violations} {
     lappend worse "router violations"
 }
 if {[llength $worse]} {

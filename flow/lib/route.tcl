@@ -122,6 +122,11 @@ detailed_route \
 set violations [detailed_route_num_drvs]
 flow_log "5_route: $violations violations after detailed routing ($flow(reports)/5_route_drc.rpt)"
 
+# keep the count for the ECO round, which reads the routed block alone
+set count_file [open $flow(build)/5_route_violations.txt w]
+puts $count_file $violations
+close $count_file
+
 # check antennas against the technology rules
 check_antennas -report_file $flow(reports)/5_route_antenna.rpt
 

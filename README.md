@@ -134,7 +134,8 @@ not measure: `gating`, `vt`, `fpcheck`, `scan-shift`, `clock-budget`,
 `correlation`, `stage-margins`, `idle-power` and `fourstate`. It takes
 hours. The ECO round between routing and finishing repairs the routed
 block on its own extraction and routes it again, and keeps the routed block
-when that misses nothing or when the new route comes out worse. `ECO=0`
+when that misses nothing and has no router violation, or when the new route
+comes out worse. `ECO=0`
 finishes from the routed block directly. Each stage prints its peak memory. One detailed route needs about 41 GB at 8
 threads, so run one at a time on a 48 GB machine.
 
