@@ -42,13 +42,14 @@ set block(clock_rc) {3.45e-02 1.437e-01}
 
 # Stage margins in ps, the amount by which a stage's setup slack is expected
 # to exceed the extracted one on the finished block (runs/stage_margins.csv).
-# They are taken from the clean-checkout run at d5b854f, finished from the
-# routed block (runs/release_third.rst). Placement, with ideal clocks and
-# the placement estimate, read -23.0 ps against +21.5 ps extracted, the
-# clock tree +21.5 ps, and routing, on the global-route estimate, +7.1 ps.
-set block(margin,place) {setup -45 hold 0}
-set block(margin,cts) {setup 0 hold 0}
-set block(margin,route) {setup -15 hold 0}
+# They are taken from the clean-checkout run at 62b92b1, the first of the
+# lane's per-bank selects (runs/release_seventh.rst). Placement, with ideal
+# clocks and the placement estimate, read +38.5 ps against +12.1 ps
+# extracted after the ECO round, the clock tree +20.2 ps, and routing, on the
+# global-route estimate, +1.1 ps. Only the stage-margin check reads them.
+set block(margin,place) {setup 26 hold 0}
+set block(margin,cts) {setup 8 hold 0}
+set block(margin,route) {setup -11 hold 0}
 
 # Repair targets in ps of the clock tree and routing stages. Routing
 # repairs to a small positive setup slack on the global-route estimate,
