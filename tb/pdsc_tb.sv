@@ -887,6 +887,18 @@ module pdsc_tb;
     idle_source();
   endtask
 
+  // progress of long cases
+  initial begin
+    longint progress_cycles;
+    if ($value$plusargs("progress=%d", progress_cycles) && progress_cycles > 0) begin
+      forever begin
+        repeat (progress_cycles) @(negedge clk);
+        $display("pdsc_tb: cycle %0d, %0d A-scans sent, %0d frames received", cycle, ascans_started,
+                 frames_total);
+      end
+    end
+  end
+
   // configuration ring
 
   task automatic ring_acquire();
