@@ -22,6 +22,7 @@ UNITS_PER_PIXEL = 52.7
 NORMAL_GAP = 0x400
 FAST_GAP = 0x100
 CENTRE_GAP = 0x90
+BACK_TO_BACK = 0x80
 RING_UPDATE_CYCLES = 10 * (104 + 40)
 STATUS_READ_CYCLES = 10 * (104 + 40 + 50)
 OPEN_TIMEOUT = 0xFFFF
@@ -533,9 +534,49 @@ def window_hold():
     return one_frame(case, 16, 12, 0x32C0, 96)
 
 
+def short_turn():
+    width, lines, short, s0 = 48, 18, 2000, 0x2400
+    length = model.TURN - short
+    case = Case("short_turn", f"One {width} x {width} frame of {lines} lines from stamp {s0:04x} with a zero "
+                f"table, R_PIX = W8 = {width // 8}, and the next line 0. The turn ends {short:,} units "
+                "short of 65,536, so the pixels with a >= r_N use lines N-1 and N with f = 255. A-scans "
+                "come back to back, and the lanes set the pace, so the slots hold lines N-15 to N when "
+                "these pixels are issued.", 29)
+    case.notes.append("The expected frame has no dropped pixel.")
+    config = case_config(r_pix=width // 8, **raster(width, 0, width // 2))
+    case.configure(config)
+    case.rotation(even_stamps(s0, lines, length), gap=BACK_TO_BACK)
+    case.ascan((s0 + length) % model.TURN, mark=True, gap=BACK_TO_BACK)
+    case.wait_frames(1)
+    return case
+
+
+def exact_hold():
+    width, lines, s0, jitter = 104, 1000, 0x4855, 10
+    r_pix = rule_r_pix(lines)
+    case = Case("exact_hold", f"One {width} x {width} frame of {lines:,} lines from stamp {s0:04x} with a zero "
+                f"table, R_PIX = {r_pix}, and the next line 0, with A-scans back to back. The stamps are "
+                f"{model.TURN / lines} units apart with up to {jitter} units of jitter. Some tiles of rings 11 "
+                "to 13 need 17 or 18 lines, so the window fills and the pieces are judged on their exact "
+                "spans. A ring's hold then moves to the wedge of the exact a_lo of its next piece, and "
+                "after the next line is stored the widened span of that piece starts one wedge earlier. "
+                "The hold must not move back, and it must not move past the lines that the piece needs "
+                "when the oldest of them is released as the piece is judged.", 30)
+    case.notes.append("The expected frame has no dropped pixel. The turn is exactly 65,536 units, so no "
+                      "pixel lies at or past r_N.")
+    jitters = np.random.default_rng(1).integers(0, jitter + 1, lines)
+    stamps = [(s0 + round(j * model.TURN / lines) + (int(jitters[j]) if j else 0)) % model.TURN
+              for j in range(lines)]
+    case.configure(case_config(r_pix=r_pix, **raster(width, 0, width // 2)))
+    case.rotation(stamps, gap=BACK_TO_BACK)
+    case.ascan(s0, mark=True, gap=BACK_TO_BACK)
+    case.wait_frames(1)
+    return case
+
+
 BUILDERS = (workload, backpressure, rotation, framing, centre, close, depth, resets, ring_one, ring_two,
             power_order, ring_first, contrast, plateau, steep_rise, corner_gap, late_split,
-            ray_gap, ray_gap_mirror, window_hold)
+            ray_gap, ray_gap_mirror, window_hold, short_turn, exact_hold)
 
 # Cases whose walk checks fail, either on a setting that breaks the R_PIX rule
 # or on a check that is stricter than the sequencer (Pohang-DSC design review,

@@ -5,7 +5,9 @@ name = "pdsc-cases"
 
 # The sign-off bench's twelve runs are taken, so the cases of the design
 # review's findings R6-1 to R6-4 run here, on the RTL, under make test and
-# make signoff.
+# make signoff. short_turn (R7-2) draws the pixels past r_N from lines N-1
+# and N while the slots hold lines N-15 to N, and exact_hold (R7-3) keeps
+# every line that a piece needs after a full window's exact judgement.
 [[extra_bench]]
 top = "pdsc_tb"
 files = ["tb/pdsc_tb.sv"]
@@ -13,4 +15,6 @@ timescale = "1ns/1ps"
 plusargs = ["+test=contrast +case=plateau", "+test=contrast +case=steep_rise",
             "+test=contrast +case=corner_gap", "+test=contrast +case=late_split",
             "+test=contrast +case=ray_gap", "+test=contrast +case=ray_gap_mirror",
-            "+test=contrast +case=window_hold"]
+            "+test=contrast +case=window_hold",
+            "+test=contrast +case=short_turn +progress=20000",
+            "+test=contrast +case=exact_hold +progress=50000"]
