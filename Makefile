@@ -222,7 +222,7 @@ model-test:
 bench:
 	signoff run signoff/pdsc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-test: model-test bench cases
+test: model-test bench cases lanes
 
 # The cases beyond the sign-off bench's twelve runs, each an extra bench run
 # on the RTL. The sign-off command runs extra benches under its coverage
@@ -231,6 +231,14 @@ test: model-test bench cases
 .PHONY: cases
 cases:
 	signoff run signoff/$(BLOCK)_cases.toml --only coverage --out build/signoff/$(BLOCK)_cases
+
+# The workload at two and three lanes, each from a copy of the RTL and the bench
+# under build/lanes with its own default of N_LANES, since the sign-off bench
+# cannot override the parameter. Every run must pass with a pixel duty of at
+# least 90% and no input stall.
+.PHONY: lanes
+lanes:
+	python3 tb/lanes.py --out build/lanes
 
 # ---------------------------------------------------------------------------
 # Layout picture
@@ -272,7 +280,7 @@ vt: $(BUILD)/$(CHECK_STAGE).odb
 
 .PHONY: rc-fit routed-picture signoff signoff-run idle-power scan-shift scan-shift-selftest fourstate fourstate-selftest correlation clock-budget stage-margins stage-margins-check
 SIGNOFF_OUT := build/signoff/$(BLOCK)
-OWN_CHECKS := cases gating vt fpcheck scan-shift clock-budget correlation stage-margins idle-power fourstate
+OWN_CHECKS := cases lanes gating vt fpcheck scan-shift clock-budget correlation stage-margins idle-power fourstate
 
 # no control output unknown after reset, in a four-state simulation of the netlist
 fourstate: $(BUILD)/synth.v
@@ -340,6 +348,6 @@ signoff: gds
 	    $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final FPCHECK_STAGE=6_final || { echo "signoff: own check $$check failed"; status=1; }; \
 	done; \
 	wait $$checks || status=1; \
-	grep -E '^signoff: own check|^(gating|vt|fpcheck|scan_shift|clock_budget|correlation|stage_margins|fourstate):' build/signoff-own-checks.log || true; \
+	grep -E '^signoff: own check|^(lanes|gating|vt|fpcheck|scan_shift|clock_budget|correlation|stage_margins|fourstate):' build/signoff-own-checks.log || true; \
 	tail -1 build/signoff-$(BLOCK).log; \
 	exit $$status
