@@ -533,9 +533,82 @@ def window_hold():
     return one_frame(case, 16, 12, 0x32C0, 96)
 
 
+# Frame close against an A-scan start
+
+RACE_CONFIG = model.Config(w8=3, r_pix=1, var_shift=21, timeout=382)
+RACE_STAMPS = (0x1C58, 0x3C58, 0x5C58)
+RACE_LINE = 0x7C58
+RACE_NEXT = (0x9C58, 0xBC58)
+
+
+def race(name, first, summary):
+    case = Case(name, summary, 29)
+    case.notes.append("The testbench sends the fourth A-scan at each offset of a window after the "
+                      "frame's last output beat before the close, with a core reset between offsets, "
+                      "and expects the frames of close_race or close_race_open, by whether the close "
+                      "or the A-scan came first.")
+    case.configure(RACE_CONFIG)
+    for j, stamp in enumerate(RACE_STAMPS):
+        case.ascan(stamp, mark=j == 0)
+    if first == "close":
+        case.wait_frames(1)
+        case.ascan(RACE_LINE)
+    else:
+        case.ascan(RACE_LINE)
+        case.wait_frames(1)
+    for j, stamp in enumerate(RACE_NEXT):
+        case.ascan(stamp, mark=j == 0)
+    case.wait_frames(2)
+    return case
+
+
+def close_race():
+    return race("close_race", "close", "A 24 x 24 frame of three lines with TIMEOUT = 382, closed by "
+                "the timer before a fourth, unmarked A-scan starts. The fourth line then belongs to no "
+                "frame, and a frame of two lines from the next marked A-scan follows, also closed by "
+                "the timer.")
+
+
+def close_race_open():
+    return race("close_race_open", "open", "The A-scans of close_race, with the fourth A-scan started "
+                "before the timer closes the frame. The timer restarts, the frame keeps the fourth "
+                "line and is closed with four lines, and the frame of two lines follows.")
+
+
+# Configuration update against a held first beat
+
+HELD_FIRST = case_config(r_pix=2, mean_shift=7, var_shift=18, timeout=4000, **raster(64, 0, 32))
+HELD_SECOND = case_config(r_pix=3, mean_shift=8, var_shift=23, **raster(24, 0, 12))
+
+
+def held_update():
+    case = Case("held_update", "A 64 x 64 frame of six lines, a one-line frame from the marked A-scan "
+                "that ends the turn, and a second marked A-scan sent back to back with it, so that "
+                "its first beat waits in the holding register for the frame switch. A ring update "
+                "to W = 24, R_PIX = 3, MEAN_SHIFT = 8 and VAR_SHIFT = 23 is committed while that beat "
+                "waits. The held A-scan and its frame of six lines keep the configuration of its "
+                "first beat, and the new word applies from the next marked A-scan, whose frame of "
+                "four lines follows.", 30)
+    case.notes.append("The stimulus lists the update after the held A-scan, where the model applies "
+                      "it. The testbench shifts the word in beforehand and pulses ring_upd once beat 1 "
+                      "of the held A-scan waits with s_axis_tready low, and fails unless the A-scan is "
+                      "taken up more than 200 cycles after that.")
+    case.configure(HELD_FIRST)
+    case.rotation(even_stamps(0x1000, 6))
+    case.ascan(0x1000, mark=True, gap=0)
+    case.ascan(0x9000, mark=True)
+    case.configure(HELD_SECOND)
+    for stamp in even_stamps(0x9000, 6)[1:]:
+        case.ascan(stamp)
+    case.rotation(even_stamps(0x9000, 4))
+    case.ascan(0x9000, mark=True)
+    case.wait_frames(4)
+    return case
+
+
 BUILDERS = (workload, backpressure, rotation, framing, centre, close, depth, resets, ring_one, ring_two,
             power_order, ring_first, contrast, plateau, steep_rise, corner_gap, late_split,
-            ray_gap, ray_gap_mirror, window_hold)
+            ray_gap, ray_gap_mirror, window_hold, close_race, close_race_open, held_update)
 
 # Cases whose walk checks fail, either on a setting that breaks the R_PIX rule
 # or on a check that is stricter than the sequencer (Pohang-DSC design review,
