@@ -5,7 +5,9 @@ name = "pdsc-cases"
 
 # The sign-off bench's twelve runs are taken, so the cases of the design
 # review's findings R6-1 to R6-4 run here, on the RTL, under make test and
-# make signoff.
+# make signoff. held_update commits a ring update while a
+# marked A-scan's first beat waits in the holding register, and expects that
+# A-scan and its frame to keep the earlier word (R7-4).
 [[extra_bench]]
 top = "pdsc_tb"
 files = ["tb/pdsc_tb.sv"]
@@ -13,4 +15,4 @@ timescale = "1ns/1ps"
 plusargs = ["+test=contrast +case=plateau", "+test=contrast +case=steep_rise",
             "+test=contrast +case=corner_gap", "+test=contrast +case=late_split",
             "+test=contrast +case=ray_gap", "+test=contrast +case=ray_gap_mirror",
-            "+test=contrast +case=window_hold"]
+            "+test=contrast +case=window_hold", "+test=held_update"]

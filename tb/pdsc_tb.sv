@@ -1523,6 +1523,98 @@ module pdsc_tb;
     run_case_pass(0, interrupted);
   endtask
 
+  // ring update against a held first beat
+
+  localparam longint HELD_MARGIN = 200;
+
+  int           held_ascan = -1;
+  logic [103:0] held_word;
+
+  // Find the first update after an A-scan, which is to commit while that A-scan's first beat waits.
+  task automatic held_find_update();
+    int    handle;
+    string line;
+    int    index;
+    handle = $fopen({case_dir, "/stim.txt"}, "r");
+    if (handle == 0) begin
+      fatal($sformatf("cannot open %s/stim.txt", case_dir));
+    end
+    index = 0;
+    while (held_ascan < 0 && read_line(handle, line)) begin
+      if (line[0] == "A") begin
+        index++;
+      end else if (line[0] == "C" && index > 0) begin
+        if ($sscanf(line, "C %h", held_word) != 1) begin
+          fatal($sformatf("%s/stim.txt: cannot read \"%s\"", case_dir, line));
+        end
+        held_ascan = index - 1;
+      end
+    end
+    $fclose(handle);
+    if (held_ascan < 0) begin
+      fatal($sformatf("%s/stim.txt has no update after an A-scan", case_dir));
+    end
+  endtask
+
+  // Shift the word in early, and pulse ring_upd once beat 1 of the held A-scan waits.
+  task automatic held_update_ring();
+    logic [103:0] seen_bits;
+    longint       since;
+    longint       update_cycle;
+    while (ascans_started < 1) begin
+      @(negedge clk);
+    end
+    ring_acquire();
+    ring_shift(held_word, 1, seen_bits);
+    since = cycle;
+    forever begin
+      @(negedge clk);
+      if (ascans_started > held_ascan && scan_state != 0 && scan_beat == 1 && s_axis_tvalid &&
+          s_axis_tready !== 1'b1) begin
+        break;
+      end
+      if (ascans_started > held_ascan + 1 || (ascans_started > held_ascan && scan_state != 0 && scan_beat > 1)) begin
+        fatal($sformatf("A-scan %0d was taken without a wait after its first beat", held_ascan));
+      end
+      if (stalled(since)) begin
+        fatal($sformatf("watchdog: A-scan %0d not reached in %0d cycles", held_ascan, WATCHDOG_CYCLES));
+      end
+    end
+    if (!stall_allowed) begin
+      fatal($sformatf("A-scan %0d waits, but its first beat did not follow TLAST", held_ascan));
+    end
+    ring_update();
+    update_cycle = cycle;
+    core_word = held_word;
+    $display("pdsc_tb: ring update to %s while beat 1 of A-scan %0d waits", config_text(held_word),
+             held_ascan);
+
+    // The commit takes at most 8 rclk cycles, and must come well before the A-scan goes on.
+    while (s_axis_tready !== 1'b1) begin
+      @(negedge clk);
+      if (stalled(update_cycle)) begin
+        fatal($sformatf("watchdog: A-scan %0d held for %0d cycles", held_ascan, WATCHDOG_CYCLES));
+      end
+    end
+    if (cycle - update_cycle < HELD_MARGIN) begin
+      fatal($sformatf("A-scan %0d went on %0d cycles after the update, too soon to tell which word it takes",
+                      held_ascan, cycle - update_cycle));
+    end
+    $display("pdsc_tb: A-scan %0d goes on %0d cycles after the update", held_ascan, cycle - update_cycle);
+    ring_wait(CROSSING_WAIT);
+    ring_release();
+  endtask
+
+  task automatic test_held_update();
+    bit interrupted;
+    held_find_update();
+    start_up(20, 5);
+    fork
+      run_case_pass(0, interrupted);
+      held_update_ring();
+    join
+  endtask
+
   // Core resets inside A-scans after one and after two ring updates, each followed by a replay.
   task automatic test_core_reset();
     bit interrupted;
@@ -1940,6 +2032,11 @@ module pdsc_tb;
       "crossing": begin
         ready_pct = 90;
         test_crossing();
+      end
+      "held_update": begin
+        ready_pct = 100;
+        load_case();
+        test_held_update();
       end
       "idle": begin
         ready_pct = 100;
