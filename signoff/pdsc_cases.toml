@@ -5,9 +5,11 @@ name = "pdsc-cases"
 
 # The sign-off bench's twelve runs are taken, so the cases of the design
 # review's findings R6-1 to R6-4 run here, on the RTL, under make test and
-# make signoff. held_update commits a ring update while a
-# marked A-scan's first beat waits in the holding register, and expects that
-# A-scan and its frame to keep the earlier word (R7-4).
+# make signoff. close_race sweeps an A-scan start across the timer's close
+# one cycle at a time and fails on a stall inside the A-scan or on a frame
+# that matches neither outcome (R7-1). held_update commits a ring update
+# while a marked A-scan's first beat waits in the holding register, and
+# expects that A-scan and its frame to keep the earlier word (R7-4).
 [[extra_bench]]
 top = "pdsc_tb"
 files = ["tb/pdsc_tb.sv"]
@@ -15,4 +17,4 @@ timescale = "1ns/1ps"
 plusargs = ["+test=contrast +case=plateau", "+test=contrast +case=steep_rise",
             "+test=contrast +case=corner_gap", "+test=contrast +case=late_split",
             "+test=contrast +case=ray_gap", "+test=contrast +case=ray_gap_mirror",
-            "+test=contrast +case=window_hold", "+test=held_update"]
+            "+test=contrast +case=window_hold", "+test=close_race", "+test=held_update"]

@@ -1523,6 +1523,255 @@ module pdsc_tb;
     run_case_pass(0, interrupted);
   endtask
 
+  // frame close against an A-scan start
+
+  localparam int RACE_QUIET = 100;
+  localparam int RACE_WINDOW = 200;
+  localparam int RACE_ASCAN = 3;
+  localparam int RACE_NONE = 0;
+  localparam int RACE_CLOSE = 1;
+  localparam int RACE_OPEN = 2;
+
+  string        race_open_dir;
+  int           race_open_labels[$];
+  int           race_open_widths[$];
+  int           race_open_dropped[$];
+  logic [49:0]  race_status[3];
+  longint       race_last_beat = 0;
+  bit           race_armed = 0;
+  int           race_outcome = 0;
+  int           race_base = 0;
+
+  function automatic logic [49:0] race_read_status(input string dir);
+    int          handle;
+    logic [49:0] status;
+    handle = $fopen({dir, "/status.txt"}, "r");
+    if (handle == 0 || $fscanf(handle, "%h", status) != 1) begin
+      fatal($sformatf("cannot read %s/status.txt", dir));
+    end
+    $fclose(handle);
+    return status;
+  endfunction
+
+  // Read the frames of the outcome in which the A-scan comes first.
+  task automatic race_load_open();
+    int    handle;
+    string line;
+    int    label;
+    int    width;
+    int    dropped;
+    race_open_dir = {case_dir, "_open"};
+    handle = $fopen({race_open_dir, "/frames.txt"}, "r");
+    if (handle == 0) begin
+      fatal($sformatf("cannot open %s/frames.txt", race_open_dir));
+    end
+    while (read_line(handle, line)) begin
+      if ($sscanf(line, "%d %d %d", label, width, dropped) != 3) begin
+        fatal($sformatf("%s/frames.txt: cannot read \"%s\"", race_open_dir, line));
+      end
+      race_open_labels.push_back(label);
+      race_open_widths.push_back(width);
+      race_open_dropped.push_back(dropped);
+    end
+    $fclose(handle);
+    if (race_open_labels.size() != case_labels.size() || race_open_widths[0] != case_widths[0]) begin
+      fatal($sformatf("%s and %s list different frames", case_dir, race_open_dir));
+    end
+    race_status[RACE_CLOSE] = race_read_status(case_dir);
+    race_status[RACE_OPEN] = race_read_status(race_open_dir);
+  endtask
+
+  // Expect the frames of the open outcome from the beat already received on.
+  function automatic void race_expect_open();
+    logic [16:0] previous[];
+    frame_t      entry;
+    if (!frame_active || frames_total != race_base) begin
+      fatal("the race A-scan starts outside the first frame of its trial");
+    end
+    previous = expected_pixels;
+    frame.path = $sformatf("%s/frame%0d.hex", race_open_dir, race_open_labels[0]);
+    frame.dropped = race_open_dropped[0];
+    load_frame_file(frame.path, frame.width[0]);
+    check_dropped_count();
+    for (int i = 0; i < frame.width[0] * frame.width[0]; i++) begin
+      if (seen[0][i] && previous[i] !== expected_pixels[i]) begin
+        fatal($sformatf("pixel %0d, already received, differs between the two outcomes", i));
+      end
+    end
+    expected_q.delete();
+    for (int i = 1; i < race_open_labels.size(); i++) begin
+      entry.from_file = 1;
+      entry.path = $sformatf("%s/frame%0d.hex", race_open_dir, race_open_labels[i]);
+      entry.label = race_open_labels[i];
+      entry.count = 1;
+      entry.width[0] = race_open_widths[i];
+      entry.value[0] = '0;
+      entry.word[0] = '0;
+      entry.same_as_previous = 0;
+      entry.dropped = race_open_dropped[i];
+      expected_q.push_back(entry);
+    end
+  endfunction
+
+  // Judge the outcome when beat 0 of the race A-scan is taken. A closed frame has left the
+  // output before the input opens again, so a frame still open here has taken the A-scan.
+  always @(posedge clk) begin
+    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      race_last_beat = cycle;
+    end
+    if (race_armed && s_axis_tvalid && s_axis_tready === 1'b1) begin
+      race_armed = 0;
+      if (frames_total == race_base) begin
+        race_outcome = RACE_OPEN;
+        race_expect_open();
+      end else begin
+        race_outcome = RACE_CLOSE;
+      end
+    end
+  end
+
+  // One trial: the stimulus of the open outcome, with its fourth A-scan offered offset cycles
+  // after the last output beat of the first frame.
+  task automatic race_trial(input int offset, input bit first, input bit last, output int outcome);
+    int     handle;
+    string  line;
+    int     stamp;
+    int     mark;
+    int     beats;
+    int     tlast_at;
+    int     gap;
+    int     items;
+    int     index;
+    bit     aborted;
+    logic [103:0] word;
+    longint since;
+    longint quiet_beat;
+
+    if (!first) begin
+      core_reset_pulse(CORE_RESET_MIN);
+    end
+    source_abort = 0;
+    ascans_started = 0;
+    race_base = frames_total;
+    race_outcome = RACE_NONE;
+    expect_case_frames();
+    handle = $fopen({race_open_dir, "/stim.txt"}, "r");
+    if (handle == 0) begin
+      fatal($sformatf("cannot open %s/stim.txt", race_open_dir));
+    end
+    stim_line = 0;
+    index = 0;
+    while (read_line(handle, line) && line[0] != "X") begin
+      case (line[0])
+        "C": begin
+          if ($sscanf(line, "C %h", word) != 1) begin
+            fatal($sformatf("stim.txt line %0d: cannot read \"%s\"", stim_line, line));
+          end
+          if (first) begin
+            ring_config(word);
+          end
+        end
+        "A": begin
+          if ($sscanf(line, "A %h %h %h %h %h", stamp, mark, beats, tlast_at, gap) != 5) begin
+            fatal($sformatf("stim.txt line %0d: cannot read \"%s\"", stim_line, line));
+          end
+
+          // wait for the drawing of the first lines to stop, then for the offset
+          if (index == RACE_ASCAN) begin
+            since = cycle;
+            while (cycle - (race_last_beat > since ? race_last_beat : since) < RACE_QUIET) begin
+              @(negedge clk);
+            end
+            // Latch the last beat, since the beats of a close would move it.
+            quiet_beat = race_last_beat;
+            if (frames_total != race_base || cycle > quiet_beat + offset) begin
+              fatal($sformatf("offset %0d: the first frame ended or the offset passed before the race A-scan",
+                              offset));
+            end
+            while (cycle < quiet_beat + offset) begin
+              @(negedge clk);
+            end
+            if (first) begin
+              $display("pdsc_tb: last beat before the race A-scan %0d cycles after the third A-scan",
+                       quiet_beat - since);
+            end
+            race_armed = 1;
+          end
+          send_ascan(16'(stamp), mark != 0, beats, tlast_at, gap, handle, '0, aborted);
+          if (aborted) begin
+            fatal("race trial interrupted");
+          end
+          index++;
+        end
+        "F": begin
+          if ($sscanf(line, "F %h", items) != 1) begin
+            fatal($sformatf("stim.txt line %0d: cannot read \"%s\"", stim_line, line));
+          end
+          wait_frames(race_base + items);
+        end
+        "S": begin
+          if (last) begin
+            check_status(race_status[race_outcome]);
+          end
+        end
+        default: begin
+          fatal($sformatf("stim.txt line %0d: unexpected command \"%s\"", stim_line, line));
+        end
+      endcase
+    end
+    $fclose(handle);
+    if (race_outcome == RACE_NONE) begin
+      fatal($sformatf("offset %0d: the race A-scan was never offered", offset));
+    end
+    if (frame_active || expected_q.size() > 0) begin
+      fail($sformatf("offset %0d: frames are still open at the end of the trial", offset));
+    end
+    outcome = race_outcome;
+  endtask
+
+  // Sweep the race A-scan over every offset from TIMEOUT on, and expect the frames of whichever
+  // outcome each offset gives.
+  task automatic test_close_race();
+    int outcome;
+    int first_offset;
+    int last_offset;
+    int opens;
+    int closes;
+    int last_open;
+    int first_close;
+    if (leading_words.size() == 0) begin
+      fatal($sformatf("%s/stim.txt has no configuration before its first A-scan", case_dir));
+    end
+    race_load_open();
+    first_offset = int'(leading_words[0][103:88]);
+    last_offset = first_offset + RACE_WINDOW;
+    opens = 0;
+    closes = 0;
+    last_open = -1;
+    first_close = -1;
+    start_up(20, 5);
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      race_trial(offset, offset == first_offset, offset == last_offset, outcome);
+      $display("pdsc_tb: race offset %0d, %s first, cycle %0d", offset,
+               outcome == RACE_OPEN ? "A-scan" : "close", cycle);
+      if (outcome == RACE_OPEN) begin
+        opens++;
+        last_open = offset;
+      end else begin
+        closes++;
+        if (first_close < 0) begin
+          first_close = offset;
+        end
+      end
+    end
+    if (opens == 0 || closes == 0) begin
+      fail($sformatf("offsets %0d to %0d give %0d A-scan-first and %0d close-first trials, the sweep misses the close",
+                     first_offset, last_offset, opens, closes));
+    end
+    $display("pdsc_tb: race sweep, %0d A-scan first up to offset %0d, %0d close first from offset %0d",
+             opens, last_open, closes, first_close);
+  endtask
+
   // ring update against a held first beat
 
   localparam longint HELD_MARGIN = 200;
@@ -2032,6 +2281,11 @@ module pdsc_tb;
       "crossing": begin
         ready_pct = 90;
         test_crossing();
+      end
+      "close_race": begin
+        ready_pct = 100;
+        load_case();
+        test_close_race();
       end
       "held_update": begin
         ready_pct = 100;
