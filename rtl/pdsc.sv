@@ -116,6 +116,7 @@ module pdsc
   logic [LINE_W-1:0]    ln_index;
   logic                 ax_active;
   logic                 ax_idle;
+  logic                 ax_quiet;
   logic                 line_ok;
   logic                 frame_started;
   logic                 st_framing;
@@ -192,6 +193,7 @@ module pdsc
     .ln_index      (ln_index),
     .ax_active     (ax_active),
     .ax_idle       (ax_idle),
+    .ax_quiet      (ax_quiet),
     .st_framing    (st_framing)
   );
 
@@ -340,6 +342,7 @@ module pdsc
     .tab_c         (tab_c),
     .tab_take      (tab_take),
     .ax_idle       (ax_idle),
+    .ax_quiet      (ax_quiet),
     .frame_started (frame_started),
     .hold_input    (switch_hold),
     .px_valid      (px_valid),

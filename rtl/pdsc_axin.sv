@@ -26,6 +26,7 @@ module pdsc_axin
   output logic [LINE_W-1:0] ln_index,
   output logic              ax_active,
   output logic              ax_idle,
+  output logic              ax_quiet,
   output logic              st_framing
 );
 
@@ -86,7 +87,6 @@ module pdsc_axin
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready          <= 1'b0;
       held           <= 1'b0;
       in_scan        <= 1'b0;
       discard        <= 1'b0;
@@ -118,16 +118,21 @@ module pdsc_axin
       end else if (frame_started) begin
         switch_pending <= 1'b0;
       end
-
-      // keep ready high through an A-scan and its discarded tail
-      if (take) begin
-        ready <= emit ? ~(at_end & cap_last) : ~cap_last;
-      end else if (~gap) begin
-        ready <= 1'b1;
-      end else begin
-        ready <= admit;
-      end
     end
+  end
+
+  // keep ready high through an A-scan and its discarded tail
+  logic ready_set;
+  logic ready_keep;
+
+  // Between A-scans ready follows the admission, but a first beat accepted at
+  // the edge where the admission falls keeps it high. That beat is taken in
+  // the next cycle, and the port input reaches the flop through one gate.
+  assign ready_set  = ~rst & (take ? (emit ? ~(at_end & cap_last) : ~cap_last) : (~gap | admit));
+  assign ready_keep = ~rst & ~take & gap & ready;
+
+  always_ff @(posedge clk) begin
+    ready <= ready_set | (ready_keep & s_axis_tvalid);
   end
 
   // register the beat out
@@ -165,9 +170,10 @@ module pdsc_axin
     end
   end
 
-  assign s_axis_tready = ready;
-  assign ax_active     = bt_valid;
-  assign ax_idle       = ready & gap & ~cap_full;
-  assign st_framing    = ln_end & ~ln_good;
+  assign s_axis_tready  = ready;
+  assign ax_active      = bt_valid;
+  assign ax_quiet       = gap & ~cap_full;
+  assign ax_idle        = ready & ax_quiet;
+  assign st_framing     = ln_end & ~ln_good;
 
 endmodule

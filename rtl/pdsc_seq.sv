@@ -27,6 +27,7 @@ module pdsc_seq
   output logic                       tab_take,
 
   input  logic                       ax_idle,
+  input  logic                       ax_quiet,
   output logic                       frame_started,
   output logic                       hold_input,
 
@@ -68,6 +69,8 @@ module pdsc_seq
   localparam logic [1:0] FRAME_DRAIN = 2'd2;
 
   logic [1:0]         state;
+  logic               closing;
+  logic               close_check;
   logic               closed;
   logic               line_n;
   logic               frame_bank;
@@ -347,6 +350,8 @@ module pdsc_seq
   // track the frame
   logic        frame_end;
   logic        timer_run;
+  logic        timer_hit;
+  logic        close_now;
   logic [15:0] timer;
   logic [7:0]  w8_next;
   logic [4:0]  rpix_next;
@@ -354,12 +359,21 @@ module pdsc_seq
   assign frame_end = (state == FRAME_DRAW)
                    & (last_sent | (walk_complete & first_pending & emit_empty));
   assign timer_run = (state == FRAME_DRAW) & ~closed & ~walk_complete & walk_stuck & emit_empty & ax_idle;
+  assign timer_hit = timer_run & (timer == timeout);
+
+  // The timer first holds the input off and closes the frame two edges later.
+  // An A-scan whose first beat was accepted while ready was still high is then
+  // in the capture register or being received, and it keeps the frame open.
+  assign close_now = close_check & ax_quiet;
+
   assign w8_next   = (fc_w8 > 8'd128) ? 8'd128 : fc_w8;
   assign rpix_next = ({3'b000, fc_rpix} > w8_next) ? w8_next[4:0] : fc_rpix;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state         <= FRAME_IDLE;
+      closing       <= 1'b0;
+      close_check   <= 1'b0;
       closed        <= 1'b0;
       frame_bank    <= 1'b1;
       timer         <= '0;
@@ -372,12 +386,14 @@ module pdsc_seq
     end else begin
       tab_take      <= do_switch;
       frame_started <= do_switch;
+      closing       <= timer_hit;
+      close_check   <= closing & ax_idle;
       st_timeout    <= 1'b0;
       st_frame_done <= 1'b0;
       deadlock      <= (state == FRAME_DRAW) & ~closed & walk_stuck & (&sl_valid)
                      & ~any_in_flight & emit_empty & ~release_ok & ~rel_valid;
 
-      if (timer_run & (timer != timeout)) begin
+      if (timer_run & ~timer_hit) begin
         timer <= timer + 1'b1;
       end else begin
         timer <= '0;
@@ -392,12 +408,12 @@ module pdsc_seq
           end
         end
         FRAME_DRAW: begin
-          if (timer_run & (timer == timeout)) begin
+          if (close_now) begin
             closed     <= 1'b1;
             st_timeout <= 1'b1;
           end
           if (frame_end) begin
-            state         <= closed ? FRAME_DRAIN : FRAME_IDLE;
+            state         <= (closed | close_now) ? FRAME_DRAIN : FRAME_IDLE;
             st_frame_done <= 1'b1;
             st_lines      <= (frame_lines > LINE_W'(1023)) ? 10'd1023 : frame_lines[9:0];
           end
@@ -412,7 +428,7 @@ module pdsc_seq
     end
   end
 
-  assign hold_input = closed;
+  assign hold_input = closed | closing | close_check;
 
   always_ff @(posedge clk) begin
     if (do_switch) begin
