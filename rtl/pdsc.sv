@@ -117,6 +117,7 @@ module pdsc
   logic                 ax_active;
   logic                 ax_idle;
   logic                 ax_quiet;
+  logic                 first_captured;
   logic                 line_ok;
   logic                 frame_started;
   logic                 st_framing;
@@ -151,6 +152,7 @@ module pdsc
     .status         (core_status),
     .status_req     (core_sreq),
     .status_ack     (ring_sack),
+    .first_captured (first_captured),
     .ln_start       (bt_valid & bt_first),
     .ln_frame       (ln_frame),
     .cfg_loaded     (cfg_loaded),
@@ -194,6 +196,7 @@ module pdsc
     .ax_active     (ax_active),
     .ax_idle       (ax_idle),
     .ax_quiet      (ax_quiet),
+    .first_captured (first_captured),
     .st_framing    (st_framing)
   );
 

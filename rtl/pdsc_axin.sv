@@ -27,6 +27,7 @@ module pdsc_axin
   output logic              ax_active,
   output logic              ax_idle,
   output logic              ax_quiet,
+  output logic              first_captured,
   output logic              st_framing
 );
 
@@ -174,6 +175,7 @@ module pdsc_axin
   assign ax_active      = bt_valid;
   assign ax_quiet       = gap & ~cap_full;
   assign ax_idle        = ready & ax_quiet;
+  assign first_captured = accepted & gap;
   assign st_framing     = ln_end & ~ln_good;
 
 endmodule

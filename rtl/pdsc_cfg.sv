@@ -15,6 +15,7 @@ module pdsc_cfg
   output logic [STATUS_W-1:0]  status,
   output logic                 status_req,
   input  logic                 status_ack,
+  input  logic                 first_captured,
   input  logic                 ln_start,
   input  logic                 ln_frame,
   output logic                 cfg_loaded,
@@ -55,6 +56,7 @@ module pdsc_cfg
   logic             status_ack_live;
   logic [CFG_W-1:0] shadow_hold;
   logic [CFG_W-1:0] config_word;
+  logic [CFG_W-1:0] start_word;
   logic             confirm;
   logic [1:0]       confirm_count;
   logic             input_fresh;
@@ -128,6 +130,15 @@ module pdsc_cfg
     end
   end
 
+  // An A-scan's first beat can wait in the capture register while a commit
+  // replaces the core copy. Keep the copy seen when that beat was transferred,
+  // and take the A-scan's settings from it when the beat is taken up.
+  always_ff @(posedge clk) begin
+    if (first_captured) begin
+      start_word <= config_word;
+    end
+  end
+
   // copy the input-side settings
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -140,11 +151,11 @@ module pdsc_cfg
     end else if (ln_start) begin
       input_fresh <= 1'b0;
       if (ln_frame | input_fresh) begin
-        ic_mean_offset <= config_word[61:46];
-        ic_mean_shift  <= config_word[65:62];
-        ic_var_offset  <= config_word[81:66];
-        ic_var_shift   <= config_word[86:82];
-        ic_rot_en      <= config_word[87];
+        ic_mean_offset <= start_word[61:46];
+        ic_mean_shift  <= start_word[65:62];
+        ic_var_offset  <= start_word[81:66];
+        ic_var_shift   <= start_word[86:82];
+        ic_rot_en      <= start_word[87];
       end
     end
   end
@@ -158,11 +169,11 @@ module pdsc_cfg
       fc_dscale  <= CFG_RESET[45:30];
       fc_timeout <= CFG_RESET[103:88];
     end else if (ln_start & ln_frame) begin
-      fc_w8      <= config_word[7:0];
-      fc_rpix    <= config_word[12:8];
-      fc_r0      <= config_word[29:13];
-      fc_dscale  <= config_word[45:30];
-      fc_timeout <= config_word[103:88];
+      fc_w8      <= start_word[7:0];
+      fc_rpix    <= start_word[12:8];
+      fc_r0      <= start_word[29:13];
+      fc_dscale  <= start_word[45:30];
+      fc_timeout <= start_word[103:88];
     end
   end
 
