@@ -116,6 +116,8 @@ module pdsc
   logic [LINE_W-1:0]    ln_index;
   logic                 ax_active;
   logic                 ax_idle;
+  logic                 ax_quiet;
+  logic                 first_captured;
   logic                 line_ok;
   logic                 frame_started;
   logic                 st_framing;
@@ -150,6 +152,7 @@ module pdsc
     .status         (core_status),
     .status_req     (core_sreq),
     .status_ack     (ring_sack),
+    .first_captured (first_captured),
     .ln_start       (bt_valid & bt_first),
     .ln_frame       (ln_frame),
     .cfg_loaded     (cfg_loaded),
@@ -192,6 +195,8 @@ module pdsc
     .ln_index      (ln_index),
     .ax_active     (ax_active),
     .ax_idle       (ax_idle),
+    .ax_quiet      (ax_quiet),
+    .first_captured (first_captured),
     .st_framing    (st_framing)
   );
 
@@ -340,6 +345,7 @@ module pdsc
     .tab_c         (tab_c),
     .tab_take      (tab_take),
     .ax_idle       (ax_idle),
+    .ax_quiet      (ax_quiet),
     .frame_started (frame_started),
     .hold_input    (switch_hold),
     .px_valid      (px_valid),
