@@ -298,6 +298,7 @@ module pdsc_lane
   logic [7:0]       search2_frac;
   logic             search2_zero;
   logic [SLOTS-1:0] search2_candidate;
+  logic [SLOTS-1:0] search2_follow;
   logic [SLOTS-1:0] search2_next;
   logic [SLOTS-1:0] search2_present;
 
@@ -316,20 +317,25 @@ module pdsc_lane
     search2_frac      <= search1_frac;
     search2_zero      <= search1_zero;
     search2_candidate <= (in_frame | is_next) & below;
+    search2_follow    <= {in_frame[0] | is_next[0], in_frame[SLOTS-1:1] | is_next[SLOTS-1:1]}
+                       & ~is_next & {below[0], below[SLOTS-1:1]};
     search2_next      <= is_next;
     search2_present   <= in_frame | is_next;
   end
 
   // The candidates form one run of slots in line order, so the youngest is
   // the one whose following slot is no candidate. The lowest such slot is
-  // taken, so that any slot state still names a single line.
+  // taken, so that any slot state still names a single line. Line N always
+  // ends the run, because lines N-15 to N all below the target fill the ring
+  // and leave it no other end. The follow bits are registered with line N's
+  // bit cleared, so the run end costs no more gates than before.
   logic [SLOTS-1:0] run_end;
   logic [SLOTS-1:0] lo_first;
   logic             lo_is_next;
   logic [SLOTS-1:0] lo_hot;
   logic [SLOTS-1:0] hi_hot;
 
-  assign run_end    = search2_candidate & ~{search2_candidate[0], search2_candidate[SLOTS-1:1]};
+  assign run_end    = search2_candidate & ~search2_follow;
   assign lo_first   = run_end & (~run_end + 1'b1);
   assign lo_is_next = |(lo_first & search2_next);
 
