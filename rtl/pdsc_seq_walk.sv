@@ -1072,10 +1072,19 @@ module pdsc_seq_walk
   logic [3:0] d3_age_old;
   logic [3:0] d3_age_new;
   logic       d3_later;
+  logic       d3_gone;
+  logic       d3_move;
 
   assign d3_age_old = d3_old.need - oldest_line[3:0];
   assign d3_age_new = d3_wedge - oldest_line[3:0];
   assign d3_later   = d3_age_new > d3_age_old;
+
+  // The wedge was found on the slots of the cycle before, so the line in its
+  // slot can have been released since. Such a wedge is taken as the oldest
+  // line, which never moves the hold. The test uses the slot flags alone,
+  // off the wedge's path.
+  assign d3_gone = ~|(d3_before & frame_mask) & ((|d3_before) | ~frame_mask[d3_first]);
+  assign d3_move = (d3_outcome == OUTCOME_ISSUE) & ~d3_keep & ~d3_gone;
 
   always_comb begin
     d3_record = d3_old;
@@ -1087,12 +1096,15 @@ module pdsc_seq_walk
       d3_record.state   = d3_next_state;
       d3_record.element = d3_next_element;
     end
-    if ((d3_outcome == OUTCOME_ISSUE) & ~d3_keep & d3_later) begin
+    if (d3_move & d3_later) begin
       d3_record.need = d3_wedge;
     end
   end
 
   // pass the piece on with its reservation
+  logic [3:0] piece_wedge;
+  logic       piece_oldest;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       piece_valid    <= 1'b0;
@@ -1104,14 +1116,20 @@ module pdsc_seq_walk
   end
 
   always_ff @(posedge clk) begin
-    piece_col   <= d3_col_px;
-    piece_row   <= d3_row_px;
-    piece_tile  <= ~d3_pixel;
-    piece_mask  <= d3_mask;
-    piece_count <= popcount16(d3_mask);
-    piece_slot  <= d3_wedge;
-    piece_drop  <= d3_drop;
+    piece_col    <= d3_col_px;
+    piece_row    <= d3_row_px;
+    piece_tile   <= ~d3_pixel;
+    piece_mask   <= d3_mask;
+    piece_count  <= popcount16(d3_mask);
+    piece_wedge  <= d3_wedge;
+    piece_oldest <= d3_gone | (d3_age_new == 4'd0);
+    piece_drop   <= d3_drop;
   end
+
+  // The oldest line can also be released in the cycle the piece is passed
+  // on, so a piece on the oldest line or before it is counted on the oldest
+  // line of the cycle it is counted in.
+  assign piece_slot = piece_oldest ? oldest_line[3:0] : piece_wedge;
 
   // count finished rings
   logic [7:0] done_count;
