@@ -530,10 +530,11 @@ is issued or an A-scan starts. Because the sequencer confirms that nothing can
 be issued once per revolution of its ring records, the timer can start up to
 about 50 cycles late. When it reaches TIMEOUT, the frame is closed:
 ``s_axis_tready`` is held low, the remaining pieces are issued at once, and a
-pixel whose lines are not all stored is dropped. When every pixel of the
-closed frame has left the output unit, the input is opened again and the
-sequencer waits for the next marked line. TIMEOUT counts from 4,096 after
-reset.
+pixel whose lines are not all stored is dropped. An A-scan whose first beat
+is accepted before ``s_axis_tready`` has fallen restarts the timer instead,
+and the frame stays open. When every pixel of the closed frame has left the
+output unit, the input is opened again and the sequencer waits for the next
+marked line. TIMEOUT counts from 4,096 after reset.
 
 While every slot holds a line, ``s_axis_tready`` is low and the timer does not
 run. When the input stops with the window full, the deadlock rule therefore
