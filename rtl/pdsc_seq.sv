@@ -202,7 +202,10 @@ module pdsc_seq
 
   assign frame_line = (state == FRAME_DRAW) & ~line_n & ~file_mark;
 
-  // release the oldest line
+  // Release the oldest line, but never at the edge that counts a piece. A
+  // piece whose wedge lies before its ring's hold can be counted on the
+  // oldest line while every hold has passed that line, and a release at the
+  // same edge would leave its pixels on a released slot.
   logic [3:0]  oldest_slot;
   logic        oldest_stored;
   logic [LINE_W-1:0] front_gap;
@@ -216,7 +219,7 @@ module pdsc_seq
   assign oldest_stored = (oldest != known) & sl_valid[oldest_slot];
   assign front_gap     = front_line - oldest;
   assign front_passed  = front_inf | ((front_gap != '0) & ~front_gap[LINE_W-1]);
-  assign release_ok    = oldest_stored & (in_flight[oldest_slot] == '0)
+  assign release_ok    = oldest_stored & (in_flight[oldest_slot] == '0) & ~piece_valid
                       & ((kind[oldest_slot] == LINE_OTHER)
                        | ((kind[oldest_slot] == LINE_FRAME) & ((state != FRAME_DRAW) | front_passed)));
   assign first_slot    = (oldest_stored & (kind[oldest_slot] == LINE_FRAME)) ? oldest_slot : line0[3:0];
