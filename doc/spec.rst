@@ -453,8 +453,9 @@ Window holds
 The oldest stored line, in slot t, is released when no piece still to be
 issued and no pixel still in a lane needs it:
 
-* it belongs to the current frame and every ring's hold angle is at least r
-  of the line after it, or the line belongs to no frame and is not marked,
+* it belongs to the current frame, is not line N-1, and every ring's hold
+  angle is at least r of the line after it, or it is line N-1 and the frame
+  has been issued in full, or the line belongs to no frame and is not marked,
 * no pixel that was issued with line t as the first line of its piece has yet
   left the output unit.
 
