@@ -60,7 +60,9 @@ high, also while a long A-scan is being discarded up to its TLAST.
 Because ``s_axis_tready`` comes from a flop, it is still high in the cycle
 after the last beat of an A-scan. A beat offered in that cycle is taken into a
 holding register as the first beat of the next A-scan, and ``s_axis_tready``
-then stays low until the block can take that A-scan. Only a source that sends
+then stays low until the block can take that A-scan. This holds also when the
+held beat ends its A-scan (TLAST on beat 0). ``s_axis_tready`` is then low in
+the cycle after the block takes it. Only a source that sends
 A-scans back to back sees this stall inside an A-scan.
 
 An A-scan is 128 beats with TLAST on beat 127 only. A short or long A-scan is a
