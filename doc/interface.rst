@@ -111,7 +111,8 @@ same width. While ``ring_en`` is high, each rising edge of ``rclk`` shifts the
 chain by one bit toward ``ring_do``: chain[i] takes chain[i+1], chain[103]
 takes ``ring_di``, and ``ring_do`` shows chain[0] from a flop. A word is
 therefore shifted in least significant bit first, and after 104 shifts the
-first bit in sits in chain[0].
+first bit in sits in chain[0]. A ring reset loads the chain and the shadow with
+the Reset column of the configuration word.
 
 When ``ring_upd`` is high at an edge, the shadow takes the chain and, at the
 same edge, the chain takes the status word in its low 50 bits with zeros above.
@@ -246,7 +247,8 @@ Reset         Minimum low    Effect
                              the ring for the shadow and keeps ``s_axis_tready`` low until it is
                              committed, which is after the ring reset if ``rrst_n`` is low.
 ``rrst_n``    4 ``rclk``     Ring held in reset from the third ``rclk`` edge after the fall.
-                             Chain, shadow and status copy take their reset values and a
+                             Chain and shadow take the Reset column of the configuration
+                             word, the status copy is cleared, and a
                              crossing in progress is abandoned (a commit already begun
                              completes with the whole previous word). The core is not affected, and
                              the ring's reset values reach it only through a later ``ring_upd``
