@@ -174,7 +174,10 @@ LINES           49:40     Lines of the last frame completed, saturating at 1023
 ==============  ========  ===================================================================
 
 A frame counts as completed when its last pixel has been issued to the lanes.
-Its lines are N, or for a closed frame the lines stored before the close.
+Its lines are N, or for a closed frame the lines stored before the close. A
+frame that is issued in full before its line N is stored, which a turn of more
+than 65,536 units allows, counts the lines stored when its last pixel is
+issued, and it is not a close.
 Every status field is cleared by a core reset and by nothing else. The ring's
 status copy is cleared by a ring reset and refilled by the next status crossing.
 
