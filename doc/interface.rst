@@ -157,8 +157,8 @@ any table applies, because the rotation unit can build a table that doubles
 the rate of the frame angle. The rule for a zero table is enough only with
 ROT_EN = 0. Where no R_PIX in range meets the rule (the specification gives
 the limits by W), a tile can need more lines than the line memory holds. Its
-piece is then dropped and counted in ``DROPPED``, and the rest of the frame is
-drawn as usual.
+piece is then dropped and counted in ``DROPPED``. Which pieces and pixels are
+dropped is free, and every other pixel of the frame is drawn exactly.
 
 Status word
 ~~~~~~~~~~~

@@ -519,7 +519,9 @@ revolutions of the ring records does the sequencer issue the next piece of the
 innermost ring that holds the oldest line as dropped, and it repeats this
 until the line is released. Every pixel of a dropped piece is 0x0000 and
 counts as dropped, also a pixel that would be zero because it lies inside R0
-or at depth 511 or more.
+or at depth 511 or more. Which pieces and pixels a frame loses in this way
+depends on the timing of the walk and is free, and every other pixel is drawn
+exactly.
 
 Frame close
 ~~~~~~~~~~~
