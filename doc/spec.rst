@@ -645,6 +645,13 @@ that a reset has not set.
 ``rrst_n`` must be low from power-up until ``rclk`` has run for at least 4
 cycles. After that, both resets may be asserted and released in any order.
 
+Once the configuration has been loaded, ``rclk`` may be stopped. The core keeps
+running without it and needs ``rclk`` only to load the configuration after a
+core reset. A status crossing cut by the stop completes with the word taken
+before it, and the next word is taken after ``rclk`` restarts, so the status
+that ``ring_upd`` captures is current again from the 16th ``rclk`` edge after
+the restart.
+
 Clock gating. Each unit other than the input, ring and configuration units
 has a root clock gate, enabled while the unit or the unit feeding it has work,
 during reset, and by ``scan_en``. The block is idle when no A-scan is being
