@@ -354,6 +354,14 @@ DSCALE and TIMEOUT that the core configuration held at the first beat of the
 frame's marked A-scan. Every pixel carries the context it was issued with, so
 the pixels of two frames can be in the lanes together.
 
+After the switch the sequencer searches every ring for its start element and
+judges the ring's first steps. It launches one evaluation group at a time, and
+a ring needs up to five groups of 4 cycles for the search and two for its first
+steps, of 17 cycles each in a tile ring and 4 in a pixel ring. A ring is judged
+at most once per revolution of the ring records (47 cycles). With W8 + 3*R_PIX
+rings, the search therefore ends at most 60 cycles per ring plus 500 after the
+switch. The close timer does not run before then.
+
 Ring walk
 ~~~~~~~~~
 
@@ -529,9 +537,17 @@ Frame close
 The last frame of a pullback has no line N. A timer counts the cycles in
 which a frame is being drawn, no piece can be issued, no A-scan is being
 received and ``s_axis_tready`` is high. It restarts at zero whenever a piece
-is issued or an A-scan starts. Because the sequencer confirms that nothing can
-be issued once per revolution of its ring records, the timer can start up to
-about 50 cycles late. When it reaches TIMEOUT, the frame is closed:
+is issued or an A-scan starts, and it does not run during the search that
+follows the frame switch (see Frames). The sequencer confirms that nothing can
+be issued only at the end of a revolution of its ring records in which no ring
+was judged. After a line is stored every ring is judged again, and after the
+frame's last pixel a tile ring needs at most three more groups (38 cycles) and
+a pixel ring two (8 cycles). With W8 - R_PIX tile rings and 4*R_PIX pixel
+rings this is at most 38*W8 cycles, to which three revolutions and the latency
+of the line and of a group add less than 250. With ``m_axis_tready`` high, the
+timer therefore starts at most 38*W8 + 250 cycles after the later of the
+frame's last output beat, the last beat of its last A-scan and the end of the
+search. When it reaches TIMEOUT, the frame is closed:
 ``s_axis_tready`` is held low, the remaining pieces are issued at once, and a
 pixel whose lines are not all stored is dropped. When every pixel of the
 closed frame has left the output unit, the input is opened again and the
