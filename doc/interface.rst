@@ -60,7 +60,9 @@ high, also while a long A-scan is being discarded up to its TLAST.
 Because ``s_axis_tready`` comes from a flop, it is still high in the cycle
 after the last beat of an A-scan. A beat offered in that cycle is taken into a
 holding register as the first beat of the next A-scan, and ``s_axis_tready``
-then stays low until the block can take that A-scan. Only a source that sends
+then stays low until the block can take that A-scan. This holds also when the
+held beat ends its A-scan (TLAST on beat 0). ``s_axis_tready`` is then low in
+the cycle after the block takes it. Only a source that sends
 A-scans back to back sees this stall inside an A-scan.
 
 An A-scan is 128 beats with TLAST on beat 127 only. A short or long A-scan is a
@@ -109,7 +111,8 @@ same width. While ``ring_en`` is high, each rising edge of ``rclk`` shifts the
 chain by one bit toward ``ring_do``: chain[i] takes chain[i+1], chain[103]
 takes ``ring_di``, and ``ring_do`` shows chain[0] from a flop. A word is
 therefore shifted in least significant bit first, and after 104 shifts the
-first bit in sits in chain[0].
+first bit in sits in chain[0]. A ring reset loads the chain and the shadow with
+the Reset column of the configuration word.
 
 When ``ring_upd`` is high at an edge, the shadow takes the chain and, at the
 same edge, the chain takes the status word in its low 50 bits with zeros above.
@@ -154,8 +157,8 @@ any table applies, because the rotation unit can build a table that doubles
 the rate of the frame angle. The rule for a zero table is enough only with
 ROT_EN = 0. Where no R_PIX in range meets the rule (the specification gives
 the limits by W), a tile can need more lines than the line memory holds. Its
-piece is then dropped and counted in ``DROPPED``, and the rest of the frame is
-drawn as usual.
+piece is then dropped and counted in ``DROPPED``. Which pieces and pixels are
+dropped is free, and every other pixel of the frame is drawn exactly.
 
 Status word
 ~~~~~~~~~~~
@@ -171,7 +174,10 @@ LINES           49:40     Lines of the last frame completed, saturating at 1023
 ==============  ========  ===================================================================
 
 A frame counts as completed when its last pixel has been issued to the lanes.
-Its lines are N, or for a closed frame the lines stored before the close.
+Its lines are N, or for a closed frame the lines stored before the close. A
+frame that is issued in full before its line N is stored, which a turn of more
+than 65,536 units allows, counts the lines stored when its last pixel is
+issued, and it is not a close.
 Every status field is cleared by a core reset and by nothing else. The ring's
 status copy is cleared by a ring reset and refilled by the next status crossing.
 
@@ -244,7 +250,8 @@ Reset         Minimum low    Effect
                              the ring for the shadow and keeps ``s_axis_tready`` low until it is
                              committed, which is after the ring reset if ``rrst_n`` is low.
 ``rrst_n``    4 ``rclk``     Ring held in reset from the third ``rclk`` edge after the fall.
-                             Chain, shadow and status copy take their reset values and a
+                             Chain and shadow take the Reset column of the configuration
+                             word, the status copy is cleared, and a
                              crossing in progress is abandoned (a commit already begun
                              completes with the whole previous word). The core is not affected, and
                              the ring's reset values reach it only through a later ``ring_upd``

@@ -354,6 +354,14 @@ DSCALE and TIMEOUT that the core configuration held at the first beat of the
 frame's marked A-scan. Every pixel carries the context it was issued with, so
 the pixels of two frames can be in the lanes together.
 
+After the switch the sequencer searches every ring for its start element and
+judges the ring's first steps. It launches one evaluation group at a time, and
+a ring needs up to five groups of 4 cycles for the search and two for its first
+steps, of 17 cycles each in a tile ring and 4 in a pixel ring. A ring is judged
+at most once per revolution of the ring records (47 cycles). With W8 + 3*R_PIX
+rings, the search therefore ends at most 60 cycles per ring plus 500 after the
+switch. The close timer does not run before then.
+
 Ring walk
 ~~~~~~~~~
 
@@ -453,8 +461,9 @@ Window holds
 The oldest stored line, in slot t, is released when no piece still to be
 issued and no pixel still in a lane needs it:
 
-* it belongs to the current frame and every ring's hold angle is at least r
-  of the line after it, or the line belongs to no frame and is not marked,
+* it belongs to the current frame, is not line N-1, and every ring's hold
+  angle is at least r of the line after it, or it is line N-1 and the frame
+  has been issued in full, or the line belongs to no frame and is not marked,
 * no pixel that was issued with line t as the first line of its piece has yet
   left the output unit.
 
@@ -518,7 +527,9 @@ revolutions of the ring records does the sequencer issue the next piece of the
 innermost ring that holds the oldest line as dropped, and it repeats this
 until the line is released. Every pixel of a dropped piece is 0x0000 and
 counts as dropped, also a pixel that would be zero because it lies inside R0
-or at depth 511 or more.
+or at depth 511 or more. Which pieces and pixels a frame loses in this way
+depends on the timing of the walk and is free, and every other pixel is drawn
+exactly.
 
 Frame close
 ~~~~~~~~~~~
@@ -526,9 +537,17 @@ Frame close
 The last frame of a pullback has no line N. A timer counts the cycles in
 which a frame is being drawn, no piece can be issued, no A-scan is being
 received and ``s_axis_tready`` is high. It restarts at zero whenever a piece
-is issued or an A-scan starts. Because the sequencer confirms that nothing can
-be issued once per revolution of its ring records, the timer can start up to
-about 50 cycles late. When it reaches TIMEOUT, the frame is closed:
+is issued or an A-scan starts, and it does not run during the search that
+follows the frame switch (see Frames). The sequencer confirms that nothing can
+be issued only at the end of a revolution of its ring records in which no ring
+was judged. After a line is stored every ring is judged again, and after the
+frame's last pixel a tile ring needs at most three more groups (38 cycles) and
+a pixel ring two (8 cycles). With W8 - R_PIX tile rings and 4*R_PIX pixel
+rings this is at most 38*W8 cycles, to which three revolutions and the latency
+of the line and of a group add less than 250. With ``m_axis_tready`` high, the
+timer therefore starts at most 38*W8 + 250 cycles after the later of the
+frame's last output beat, the last beat of its last A-scan and the end of the
+search. When it reaches TIMEOUT, the frame is closed:
 ``s_axis_tready`` is held low, the remaining pieces are issued at once, and a
 pixel whose lines are not all stored is dropped. An A-scan whose first beat
 is accepted before ``s_axis_tready`` has fallen restarts the timer instead,
@@ -642,6 +661,13 @@ that a reset has not set.
 
 ``rrst_n`` must be low from power-up until ``rclk`` has run for at least 4
 cycles. After that, both resets may be asserted and released in any order.
+
+Once the configuration has been loaded, ``rclk`` may be stopped. The core keeps
+running without it and needs ``rclk`` only to load the configuration after a
+core reset. A status crossing cut by the stop completes with the word taken
+before it, and the next word is taken after ``rclk`` restarts, so the status
+that ``ring_upd`` captures is current again from the 16th ``rclk`` edge after
+the restart.
 
 Clock gating. Each unit other than the input, ring and configuration units
 has a root clock gate, enabled while the unit or the unit feeding it has work,
