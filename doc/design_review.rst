@@ -321,8 +321,7 @@ then gave were reduced to small cases in the same way.
        axis) whose angle equals that of element 0, so t* is the element at
        which the frame angle falls. The sequencer's search carries each
        point's side of the axis with its angle.
-     - Case ``plateau``, run on the RTL by ``make known-misses`` as the extra
-       bench of the known-misses configuration, where it passes. The model's
+     - Case ``plateau``, run on the RTL, where it passes. The model's
        walk checks pass on the case, and a model test walks its table at
        W = 128
    * - R6-2
@@ -359,8 +358,8 @@ then gave were reduced to small cases in the same way.
        units given for that hold are those of a zero table, and steep
        tables give up to about 800.
      - Cases ``steep_rise``, ``corner_gap`` and ``late_split``, listed as
-       known misses of the model's walk checks and run on the RTL by
-       ``make known-misses``, where all three pass. The third frame of
+       known misses of the model's walk checks and run on the RTL, where
+       all three pass. The third frame of
        ``steep_rise`` (100 lines, R_PIX = 1) breaks the new rule on purpose,
        since the rule asks for R_PIX = 2 there, and its case description
        says so. Its expected frame has the 16 pixels of the long tile
@@ -385,7 +384,7 @@ then gave were reduced to small cases in the same way.
        sequencer the corner group of a middle step sends such a tile to a
        pixel pass, as it does a wrapped tile.
      - Cases ``ray_gap`` and ``ray_gap_mirror`` (stamp 0x0088, the first
-       tile of ring 11), run on the RTL by ``make known-misses``, where both
+       tile of ring 11), run on the RTL, where both
        pass and both lost a pixel before the fix, and a model test that walks
        the frame of ``ray_gap``. In 3,000 random frames (W8 = 2 to 128, zero,
        smooth and steep tables, and starts between a tile's corners and an
@@ -446,8 +445,8 @@ then gave were reduced to small cases in the same way.
        ``s_axis_tready`` is low while every slot holds a line and the
        timer runs only while it is high. The model already takes that
        order, so no case was built to show a difference
-     - Case ``window_hold`` (first point), run on the RTL by ``make
-       known-misses``, where it passes with no pixel dropped. The model's
+     - Case ``window_hold`` (first point), run on the RTL, where it passes
+       with no pixel dropped. The model's
        walk checks pass on it, and a model test checks that the hold moves
        to line 6 and the piece is drawn, and that a hold kept on line 0
        would drop it. A model test draws the third frame of
@@ -455,17 +454,102 @@ then gave were reduced to small cases in the same way.
        dropped tile inside R0 carry the dropped bit (second point). No case runs a frame whose input stops with the
        window full (third point)
 
+Found after release 1.2
+-----------------------
+
+Runs at the ports of the block of release 1.2 (62b92b1), compared with the
+specification's arithmetic, found four faults of the RTL and a throughput
+short of the requirement at two and three lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - With W8 = 3, TIMEOUT = 382 and three A-scans of a frame, an
+       unmarked A-scan whose first beat is offered in the cycle after the
+       timer closes the frame has that beat accepted, because
+       ``s_axis_tready`` was a registered copy of the admission and fell a
+       cycle after it. The A-scan then stalled inside for about 1,150
+       cycles, until the closed frame had drained.
+     - High
+     - Between A-scans ``s_axis_tready`` stays high at an edge that accepts
+       a first beat. The timer's expiry first holds the input off and
+       closes the frame two edges later, and only if no A-scan was accepted
+       meanwhile. Such an A-scan restarts the timer and the frame stays
+       open.
+     - Run ``close_race``, which sweeps the A-scan's start over 201
+       offsets around the close, one cycle at a time, and fails on a stall
+       inside the A-scan or a frame that matches neither outcome. It
+       stalled at offset 472 before the fix
+   * - R7-2
+     - Pixels with a >= r_N issued while the slots hold lines N-15 to N
+       (a turn that ends short of 65,536 units, with the lanes setting the
+       pace) came out as 0x0000 and counted as dropped, because every slot
+       was a stamp-search candidate and no slot ended the run of
+       candidates.
+     - High
+     - Line N's slot always ends the run, so lo is line N-1 and hi line N
+       with f = 255 as the specification states. The follow bits are
+       registered beside the candidate bits, so the search gains no gate.
+     - Case ``short_turn`` (48 x 48, 18 lines, R_PIX = W8 = 6, 2,000
+       units short, A-scans back to back), which lost 84 pixels before
+       the fix
+   * - R7-3
+     - A ring's piece was judged with the wedge found a cycle earlier. When
+       the oldest line was released in between and the wedge was its slot,
+       the wedge read as 15 lines ahead, the ring's hold moved to it, and
+       a line that the tile needed was released before it was issued. The
+       piece was also counted on that slot.
+     - High
+     - A wedge whose line was released since the search is taken as the
+       oldest line, which never moves the hold, and a piece on or before
+       the oldest line is counted on the oldest line of the cycle in which
+       it is counted. No line is released at the edge that counts a piece,
+       because a piece whose widened span starts before its ring's hold
+       could otherwise be counted on a line released at that edge (this
+       last race was found by reading the counters, and no run reaches it).
+     - Case ``exact_hold`` (104 x 104, 1,000 lines, R_PIX = 10, zero
+       table, jittered stamps, A-scans back to back), which lost 16 pixels
+       before the fix. The case shows the fault's outcome at the ports. The
+       bench cannot see the hold itself
+   * - R7-4
+     - A marked A-scan's first beat, transferred in the cycle after the
+       last beat of the one before, waited in the holding register for the
+       frame switch, and a ring update committed while it waited set that
+       A-scan's compounding and its frame's raster settings.
+     - Medium
+     - The core copy of the configuration is kept when an A-scan's first
+       beat is transferred, and the A-scan's settings are taken from that
+       copy when the beat is taken up.
+     - Run ``held_update``, which commits an update while the first beat
+       waits and checks four frames and the status word. Its second frame
+       differed before the fix
+   * - R7-5
+     - R7-5-FAILING
+     - Medium
+     - R7-5-FIX
+     - R7-5-COVER
+
 Status
 ------
 
 Every bench run named in the tables passes (``make test``), and so do the
-model tests named there (``python3 model/test_model.py``). The case of R6-1
-runs apart from the sign-off's bench under ``make known-misses``, because
-the sign-off allows twelve bench runs and all twelve are taken, and it
-passes there since the start rule was changed. The cases of R6-2, R6-3 and
-R6-4 run there too, and all seven cases pass. ``ray_gap`` and
-``ray_gap_mirror`` pass since the split rule was changed, ``steep_rise``
-since the reference model drops the piece that the deadlock rule drops, and
+model tests named there (``python3 model/test_model.py``). The sign-off
+allows twelve bench runs and all twelve are taken, so the cases of R6-1 to
+R6-4 and R7-2 to R7-4 run as the extra bench of ``signoff/pdsc_cases.toml``
+under ``make cases``, and ``close_race`` of R7-1 as the extra bench of the
+sign-off configuration, where the mutants check also runs it. ``make test``,
+and with it CI, runs both, and so does ``make signoff``. The workload at two
+and three lanes of R7-5 runs under ``make lanes``, in both as well.
+``plateau`` passes since the start rule was changed, ``ray_gap`` and
+``ray_gap_mirror`` since the split rule was changed, ``steep_rise`` since
+the reference model drops the piece that the deadlock rule drops, and
 ``window_hold`` since the specification and the model let the line-0 hold
 go with the window full, as the RTL does. R6-2 is closed in the
 specification by the R_PIX rule for the steepest table, and ``steep_rise``

@@ -41,8 +41,7 @@ between a tile's corners and an edge pixel, the tile was not split, and the
 pixel past the ray was drawn after its lines had been released. A tile with
 a corner within 64 of the ray is now split by its pixels when they lie on
 both sides of it. The cases `plateau`, `ray_gap` and `ray_gap_mirror` show
-the faults, and they pass under `make known-misses`, which runs them apart
-from the sign-off's twelve bench runs. Release 1.1 (1bb2829,
+the faults, and they pass under `make cases`. Release 1.1 (1bb2829,
 `runs/release_sixth.rst`) has the RTL before these fixes, and release 1.0
 (d5b854f) is superseded.
 
@@ -115,13 +114,15 @@ The test command is
     make test
 
 It runs the reference model's tests and checks the generated cases, then the
-sign-off's lock, design, bench, coverage and mutant checks on the RTL.
-`make known-misses` runs the cases that are kept apart from the sign-off's
-twelve bench runs, and it fails for as long as one of them does. All seven
-of its cases pass. In `steep_rise`, whose R_PIX breaks the rule on purpose,
-the 16 pixels of the stretched tile are expected dropped, and `window_hold`
-shows the line-0 hold let go when the window fills at step 1 of a tile ring
-(R6-4). The
+sign-off's lock, design, bench, coverage and mutant checks on the RTL, with
+`close_race` as an extra bench beside the twelve bench runs. `make cases`
+runs the cases that do not fit among those twelve runs, and `make lanes` the
+workload at two and three lanes from copies of the RTL and the bench whose
+default of `N_LANES` is changed. Both are part of `make test` and of `make
+signoff`, and each fails when one of its runs does. In `steep_rise`, whose
+R_PIX breaks the rule on purpose, the 16 pixels of the stretched tile are
+expected dropped, and `window_hold` shows the line-0 hold let go when the
+window fills at step 1 of a tile ring (R6-4). The
 physical flow runs stage by stage (`make synth`, `floorplan`, `scan`,
 `global_place`, `place`, `cts`, `route`, `eco`, `finish`, `gds`), and
 `make ci-flow` and `make fpcheck` are the flow checks that CI runs.
@@ -130,8 +131,9 @@ of its inputs changes.
 
 `make signoff` builds the block from the checkout to GDS, runs the sign-off
 command on it, and then the project's own checks of what the command does
-not measure: `gating`, `vt`, `fpcheck`, `scan-shift`, `clock-budget`,
-`correlation`, `stage-margins`, `idle-power` and `fourstate`. It takes
+not measure: `cases`, `lanes`, `gating`, `vt`, `fpcheck`, `scan-shift`,
+`clock-budget`, `correlation`, `stage-margins`, `idle-power` and
+`fourstate`. It takes
 hours. The ECO round between routing and finishing repairs the routed
 block on its own extraction and routes it again, and keeps the routed block
 when that misses nothing and has no router violation, or when the new route
