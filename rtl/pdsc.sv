@@ -265,7 +265,9 @@ module pdsc
   logic [N_LANES*4-1:0]           rq_bank;
   logic [N_LANES*4*BANK_ADDR-1:0] rq_addr;
   logic [N_LANES-1:0]             rq_grant;
+  logic [N_LANES*4-1:0]           rq_spare;
   logic [BANKS*BANK_WORD-1:0]     rd_data;
+  logic [BANKS*BANK_WORD-1:0]     sp_data;
   logic [SLOTS-1:0]               sl_valid;
   logic [SLOTS*ACC_W-1:0]         sl_acc;
   logic [SLOTS*RECIP_W-1:0]       sl_recip;
@@ -291,7 +293,9 @@ module pdsc
     .rq_bank   (rq_bank),
     .rq_addr   (rq_addr),
     .rq_grant  (rq_grant),
+    .rq_spare  (rq_spare),
     .rd_data   (rd_data),
+    .sp_data   (sp_data),
     .sl_valid  (sl_valid),
     .sl_acc    (sl_acc),
     .sl_recip  (sl_recip),
@@ -377,7 +381,7 @@ module pdsc
   logic [N_LANES-1:0]         lane_busy;
 
   for (genvar i = 0; i < N_LANES; i++) begin : g_lane
-    pdsc_lane u_lane (
+    pdsc_lane #(.N_LANES(N_LANES)) u_lane (
       .clk       (clk_lane[i]),
       .rst       (rst),
       .px_valid  (px_valid[i]),
@@ -400,7 +404,9 @@ module pdsc
       .rq_bank   (rq_bank[i*4 +: 4]),
       .rq_addr   (rq_addr[i*4*BANK_ADDR +: 4*BANK_ADDR]),
       .rq_grant  (rq_grant[i]),
+      .rq_spare  (rq_spare[i*4 +: 4]),
       .rd_data   (rd_data),
+      .sp_data   (sp_data),
       .op_valid  (op_valid[i]),
       .op_data   (op_data[i*16 +: 16]),
       .op_col    (op_col[i*COORD_W +: COORD_W]),

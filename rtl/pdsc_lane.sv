@@ -2,7 +2,9 @@
 
 module pdsc_lane
   import pdsc_pkg::*;
-(
+#(
+  parameter int N_LANES = 1
+) (
   input  logic                       clk,
   input  logic                       rst,
 
@@ -28,7 +30,9 @@ module pdsc_lane
   output logic [BANKS-1:0]           rq_bank,
   output logic [BANKS*BANK_ADDR-1:0] rq_addr,
   input  logic                       rq_grant,
+  input  logic [BANKS-1:0]           rq_spare,
   input  logic [BANKS*BANK_WORD-1:0] rd_data,
+  input  logic [BANKS*BANK_WORD-1:0] sp_data,
 
   output logic                       op_valid,
   output logic [15:0]                op_data,
@@ -715,10 +719,39 @@ module pdsc_lane
       end
     end
 
-    assign part_lo_d[b]  = {16{take_lo_d}} & at_d;
-    assign part_lo_d1[b] = {16{take_lo_d1}} & at_d1;
-    assign part_hi_d[b]  = {16{take_hi_d}} & at_d;
-    assign part_hi_d1[b] = {16{take_hi_d1}} & at_d1;
+    // take the word from the bank's spare register where the arbiter says so
+    logic [15:0] chosen_d;
+    logic [15:0] chosen_d1;
+
+    if (N_LANES > 1) begin : g_spare
+      (* keep *) logic spare;
+      logic [15:0] spare_d;
+      logic [15:0] spare_d1;
+
+      always_ff @(posedge clk) begin
+        spare <= rq_spare[b];
+      end
+
+      always_comb begin
+        spare_d  = '0;
+        spare_d1 = '0;
+        for (int k = 0; k < 8; k++) begin
+          spare_d  = spare_d | ({16{pick_d[k]}} & sp_data[b*BANK_WORD + k*16 +: 16]);
+          spare_d1 = spare_d1 | ({16{pick_d1[k]}} & sp_data[b*BANK_WORD + k*16 +: 16]);
+        end
+      end
+
+      assign chosen_d  = spare ? spare_d : at_d;
+      assign chosen_d1 = spare ? spare_d1 : at_d1;
+    end else begin : g_bank_only
+      assign chosen_d  = at_d;
+      assign chosen_d1 = at_d1;
+    end
+
+    assign part_lo_d[b]  = {16{take_lo_d}} & chosen_d;
+    assign part_lo_d1[b] = {16{take_lo_d1}} & chosen_d1;
+    assign part_hi_d[b]  = {16{take_hi_d}} & chosen_d;
+    assign part_hi_d1[b] = {16{take_hi_d1}} & chosen_d1;
   end
 
   // merge the banks

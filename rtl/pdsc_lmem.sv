@@ -21,7 +21,9 @@ module pdsc_lmem
   input  logic [N_LANES*BANKS-1:0]           rq_bank,
   input  logic [N_LANES*BANKS*BANK_ADDR-1:0] rq_addr,
   output logic [N_LANES-1:0]                 rq_grant,
+  output logic [N_LANES*BANKS-1:0]           rq_spare,
   output logic [BANKS*BANK_WORD-1:0]         rd_data,
+  output logic [BANKS*BANK_WORD-1:0]         sp_data,
 
   output logic [SLOTS-1:0]                   sl_valid,
   output logic [SLOTS*ACC_W-1:0]             sl_acc,
@@ -127,7 +129,7 @@ module pdsc_lmem
         fits  = rq_valid[i] & (favoured[i] == (pass == 0));
         clash = 1'b0;
         for (int b = 0; b < BANKS; b++) begin
-          if (rq_bank[i*BANKS + b]) begin
+          if (rq_bank[i*BANKS + b] && !rq_spare[i*BANKS + b]) begin
             if (write_first[b]) begin
               fits = 1'b0;
             end
@@ -140,7 +142,7 @@ module pdsc_lmem
         if (fits && !clash) begin
           rq_grant[i] = 1'b1;
           for (int b = 0; b < BANKS; b++) begin
-            if (rq_bank[i*BANKS + b]) begin
+            if (rq_bank[i*BANKS + b] && !rq_spare[i*BANKS + b]) begin
               bank_taken[b] = 1'b1;
               bank_addr[b]  = rq_addr[(i*BANKS + b)*BANK_ADDR +: BANK_ADDR];
             end
@@ -170,6 +172,54 @@ module pdsc_lmem
     assign write_go[b]     = (fifo_count[b] != 3'd0) & (write_first[b] | ~bank_taken[b]);
     assign bank_ce[b]      = bank_taken[b] | write_go[b];
     assign bank_address[b] = write_go[b] ? fifo_addr[b] : bank_addr[b];
+  end
+
+  // With two or more lanes each bank keeps the last word it returned in a
+  // spare register. A lane whose word is the one the spare will hold when the
+  // lane captures takes it from there, which leaves the bank to a lane that
+  // needs another address.
+  if (N_LANES > 1) begin : g_spare
+    logic [BANKS-1:0]     read_last;
+    logic [BANKS-1:0]     write_last;
+    logic [BANK_ADDR-1:0] read_addr [BANKS];
+    logic [BANKS-1:0]     held_ok;
+    logic [BANK_ADDR-1:0] held_addr [BANKS];
+    logic [BANKS-1:0]     spare_ok;
+    logic [BANK_ADDR-1:0] spare_addr [BANKS];
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          read_last[b]  <= 1'b0;
+          write_last[b] <= 1'b0;
+          held_ok[b]    <= 1'b0;
+        end else begin
+          read_last[b]  <= bank_taken[b];
+          write_last[b] <= write_go[b];
+          held_ok[b]    <= spare_ok[b];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        read_addr[b] <= bank_addr[b];
+        held_addr[b] <= spare_addr[b];
+        if (read_last[b]) begin
+          sp_data[b*BANK_WORD +: BANK_WORD] <= rd_data[b*BANK_WORD +: BANK_WORD];
+        end
+      end
+
+      // drop the spare once its bank is written
+      assign spare_ok[b]   = read_last[b] | (held_ok[b] & ~write_last[b]);
+      assign spare_addr[b] = read_last[b] ? read_addr[b] : held_addr[b];
+
+      for (genvar i = 0; i < N_LANES; i++) begin : g_hit
+        assign rq_spare[i*BANKS + b] = rq_bank[i*BANKS + b] & spare_ok[b]
+                                     & (rq_addr[(i*BANKS + b)*BANK_ADDR +: BANK_ADDR] == spare_addr[b]);
+      end
+    end
+  end else begin : g_no_spare
+    assign rq_spare = '0;
+    assign sp_data  = '0;
   end
 
   pdsc_ram256x128 u_bank0 (
