@@ -427,7 +427,7 @@ module pdsc_seq
 
   assign ctx = {ctx_q[1], ctx_q[0]};
 
-  pdsc_seq_walk u_walk (
+  pdsc_seq_walk #(.N_LANES(N_LANES)) u_walk (
     .clk         (clk),
     .rst         (rst),
     .start       (do_switch),

@@ -2,7 +2,9 @@
 
 module pdsc_seq_walk
   import pdsc_pkg::*;
-(
+#(
+  parameter int N_LANES = 1
+) (
   input  logic                     clk,
   input  logic                     rst,
 
@@ -257,6 +259,8 @@ module pdsc_seq_walk
   logic       want [COLS];
   logic       long_group [COLS];
   logic [COLS-1:0] can_take;
+  logic [COLS-1:0] room;
+  logic [COLS-1:0] holds_oldest;
 
   logic       deadlock_valid;
   logic [7:0] deadlock_ring;
@@ -297,8 +301,16 @@ module pdsc_seq_walk
     assign long_group[j] = ~ring_pixel[j]
                           & ((state_open[j] == ST_S0) | (state_open[j] == ST_S1) | (state_open[j] == ST_S2)
                            | (state_open[j] == ST_L2) | (state_open[j] == ST_WRAP));
-    assign can_take[j]    = want[j] & launch_free
-                          & ((state_open[j] == ST_SEARCH) | ({1'b0, reserved} < {1'b0, fifo_free}));
+    assign can_take[j]    = want[j] & launch_free & ((state_open[j] == ST_SEARCH) | room[j]);
+
+    // keep the queue's last two places for a ring that holds the oldest line
+    if (N_LANES == 1) begin : g_room
+      assign room[j]         = {1'b0, reserved} < {1'b0, fifo_free};
+      assign holds_oldest[j] = 1'b0;
+    end else begin : g_room_oldest
+      assign holds_oldest[j] = at_service[j].need == oldest_line[3:0];
+      assign room[j]         = ({1'b0, reserved} + {3'h0, ~holds_oldest[j], 1'b0}) < {1'b0, fifo_free};
+    end
 
     // initialise or release each record
     always_comb begin
@@ -318,11 +330,32 @@ module pdsc_seq_walk
 
   assign take = |can_take;
 
-  always_comb begin
-    take_col = '0;
-    for (int j = COLS - 1; j >= 0; j--) begin
-      if (can_take[j]) begin
-        take_col = COL_W'(j);
+  // With two or more lanes a ring that holds the oldest line goes first, then
+  // the outer column. A ring refused at the service point waits a revolution,
+  // and with inner rings first the rings of the outer column, which hold most
+  // of the tiles, fell behind and ended the frame alone at one piece a
+  // revolution.
+  if (N_LANES == 1) begin : g_inner_first
+    always_comb begin
+      take_col = '0;
+      for (int j = COLS - 1; j >= 0; j--) begin
+        if (can_take[j]) begin
+          take_col = COL_W'(j);
+        end
+      end
+    end
+  end else begin : g_oldest_first
+    always_comb begin
+      take_col = '0;
+      for (int j = 0; j < COLS; j++) begin
+        if (can_take[j]) begin
+          take_col = COL_W'(j);
+        end
+      end
+      for (int j = COLS - 1; j >= 0; j--) begin
+        if (can_take[j] && holds_oldest[j]) begin
+          take_col = COL_W'(j);
+        end
       end
     end
   end
