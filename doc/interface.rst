@@ -197,9 +197,10 @@ Lane reads and a pending line write on one bank     The read wins while the bank
                                                     words, the write wins from two words on. Reads and writes never
                                                     touch the same slot, so data is unaffected either way.
 Two lanes read one bank                             Same address: both are served by the one read. Different
-                                                    addresses: one is served and the other waits a cycle. The lane
-                                                    that lost the previous such conflict wins. Pixel values do not
-                                                    depend on the order.
+                                                    addresses: one is served and the other waits a cycle, unless
+                                                    its word is in the bank's spare register. The lane that lost
+                                                    the previous such conflict wins. Pixel values do not depend on
+                                                    the order.
 A ring update and a frame switch                    An update committed in the core before the first beat of a
                                                     marked A-scan applies to that frame, one committed later applies
                                                     to the next marked A-scan. Which of the two a commit in the same

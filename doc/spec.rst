@@ -438,9 +438,20 @@ The ring records circulate past one service point, pixel rings first and
 then tile rings from the centre out, and the sequencer issues the next piece
 of each ring that can issue one as it passes. The order across rings is
 therefore roughly innermost first in each revolution, and the order within a
-ring is exact. The pixels of a piece go out in row-major order, one pixel per
-lane per cycle at most. Pixels are numbered continuously from reset across
-pieces and frames, and pixel k goes to lane k mod N_LANES.
+ring is exact. Records pass the service point four at a time, and at most one
+of them starts an evaluation in a cycle. With one lane the innermost of them
+goes first. With two or more lanes a ring that holds the oldest line goes
+first and the outermost after it, and a ring that does not hold the oldest
+line takes a place in the piece queue only while three or more places are
+unclaimed. Without these rules the outer rings, which hold most of the tiles,
+fall behind while the queue is full and end the frame alone at one piece per
+revolution of the records.
+
+The pixels of a piece go out in row-major order, one pixel per lane per cycle
+at most. With two or more lanes, the lanes that the end of a piece leaves free
+in a cycle take the first pixels of the next piece. Pixels are numbered
+continuously from reset across pieces and frames, and pixel k goes to lane
+k mod N_LANES.
 
 The pixels of a piece that are adjacent in one row form one output beat of up
 to four pixels, and a pixel piece forms a beat of its own. The beat that holds
@@ -583,6 +594,13 @@ addresses, the lane that lost the previous such conflict wins. A granted
 request reads its banks at the next edge, and the lane captures the selected
 samples one cycle later.
 
+With two or more lanes, each bank also keeps the word it returned in the
+previous cycle in a spare register, which a write to the bank empties. A lane
+whose word on a bank is the one the spare will hold when the lane captures
+takes it from the spare and does not need the bank. Lanes on the two sides of
+a wedge boundary need lines lo and lo + 2, which share a bank pair, and the
+bank then serves one of them while its spare serves the other.
+
 Output
 ------
 
@@ -665,16 +683,36 @@ pixels a cycle at peak.
 The testbench's workload sends a frame of N = 64 lines with W = 512, followed
 by the first line of the next frame, with ``m_axis_tready`` high. The raster
 needs 512 x 512 / 64 = 4,096 pixels per line interval on average and 3,217 in
-the sparsest sector, against 2,048 from two lanes, so the lanes set the pace
-and the input is held off between A-scans. The figure
+the sparsest sector, against 2,048 from two lanes and 3,072 from three, so the
+lanes set the pace and the input is held off between A-scans. The figure
 
 ::
 
   pixel_duty_pct = 100 * pixels / (N_LANES * cycles from the frame's first to its last pixel)
 
-must be at least 90. The expected losses are the line writes, 32 words per
-bank per line (at most 32 / 2,048 = 1.6% of a bank at this pace), and read
-conflicts between lanes.
+must be at least 90 with one, two and three lanes. The workload run gives:
+
+=======  ==============
+N_LANES  pixel_duty_pct
+=======  ==============
+1        97.86
+2        96.31
+3        91.97
+=======  ==============
+
+These are from the testbench's workload run (``+test=workload``) on the RTL of
+b83e943, built with Verilator as the sign-off command builds the bench, with
+the N_LANES defaults of ``pdsc`` and of the testbench both set to the lane
+count. ``input_stall_cycles`` is 0 in all three.
+
+The same runs with a count of the piece queue added to the testbench show
+where the rest goes. Away from the ends of the frame the lanes take pixels in
+98% of the cycles or more, and the line writes and the read conflicts left
+between lanes cost about 1% of a lane's cycles. The piece queue runs empty for
+about 900, 1,700 and 2,000 cycles in the first 4,096 cycles of the frame with
+one, two and three lanes, and for about 4,000, 2,800 and 4,100 cycles after its
+last A-scan, where the last pieces of a few rings come at one per revolution
+of the ring records.
 
 Sizes and margins
 -----------------
