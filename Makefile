@@ -223,7 +223,9 @@ model-test:
 bench:
 	signoff run signoff/pdsc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-test: model-test bench cases lanes
+# The four parts are independent, so they run side by side.
+test:
+	$(MAKE) --no-print-directory -j4 model-test bench cases lanes
 
 # The cases beyond the sign-off bench's twelve runs, each an extra bench run
 # on the RTL. The sign-off command runs extra benches under its coverage
@@ -239,7 +241,7 @@ cases:
 # least 90% and no input stall.
 .PHONY: lanes
 lanes:
-	python3 tb/lanes.py --out build/lanes
+	python3 tb/lanes.py --out build/lanes --jobs 4
 
 # ---------------------------------------------------------------------------
 # Layout picture
