@@ -531,10 +531,27 @@ short of the requirement at two and three lanes.
        waits and checks four frames and the status word. Its second frame
        differed before the fix
    * - R7-5
-     - R7-5-FAILING
+     - The specification's workload gave 88.3 to 89.8% with two lanes and
+       65.6 to 67.7% with three, against the requirement's 90. The head
+       piece alone was issued, so the end of a piece left lanes idle, and
+       lanes on the two sides of a wedge boundary needed lines lo and
+       lo + 2, which share a bank pair, so they waited on each other's
+       reads in 4.5% of the cycles with two lanes and 15 to 21% with three.
      - Medium
-     - R7-5-FIX
-     - R7-5-COVER
+     - With two or more lanes, the lanes that the end of a piece leaves
+       free take the first pixels of the next piece, each bank keeps its
+       last word in a spare register that serves a second lane, and the
+       walk serves the rings that hold the oldest line first. The changes
+       are generated only for two or more lanes, and the one-lane emitter,
+       lane, line memory, walk and sequencer were proved equivalent to
+       those of the release block's RTL in Yosys. The line-memory arbiter
+       of three lanes has about 81 gate levels between registers, which was
+       73 before these changes, and neither two nor three lanes has been
+       synthesised or timed. Three lanes would need the arbiter pipelined
+       for 1 GHz.
+     - ``make lanes``, which fails below 90 or on an input stall and gave
+       89.31 and 68.29 before the fix, and 96.41 and 91.69 after it; the
+       sign-off bench's workload at one lane, 97.86 before and after
 
 Status
 ------

@@ -723,17 +723,17 @@ must be at least 90 with one, two and three lanes. The workload run gives:
 N_LANES  pixel_duty_pct
 =======  ==============
 1        97.86
-2        96.31
-3        91.97
+2        96.41
+3        91.69
 =======  ==============
 
-These are from the testbench's workload run (``+test=workload``) on the RTL of
-b83e943, built with Verilator as the sign-off command builds the bench, with
-the N_LANES defaults of ``pdsc`` and of the testbench both set to the lane
-count. ``input_stall_cycles`` is 0 in all three.
+These are from the RTL of 5aa1cae: one lane from the sign-off bench, two and
+three lanes from ``make lanes``, which builds copies of the RTL and the
+testbench with both defaults of N_LANES set to the lane count, as the sign-off
+command builds the bench. ``input_stall_cycles`` is 0 in all three.
 
-The same runs with a count of the piece queue added to the testbench show
-where the rest goes. Away from the ends of the frame the lanes take pixels in
+Runs with a count of the piece queue added to the testbench, on the RTL of
+b83e943, show where the rest goes. Away from the ends of the frame the lanes take pixels in
 98% of the cycles or more, and the line writes and the read conflicts left
 between lanes cost about 1% of a lane's cycles. The piece queue runs empty for
 about 900, 1,700 and 2,000 cycles in the first 4,096 cycles of the frame with
