@@ -135,6 +135,10 @@ The checks measure what the sign-off does not:
 =======================  ============================================================
 Target                   Measure
 =======================  ============================================================
+``cases``                The bench cases beyond the sign-off's twelve runs, on the
+                         RTL
+``lanes``                The workload at two and three lanes, from copies of the
+                         RTL and the testbench with that default of N_LANES
 ``ci-flow``              The flow through global placement without timing
 ``fpcheck``              Floorplan, pin, layer, bump and scan-chain rules on a placed
                          or routed database
