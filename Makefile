@@ -223,9 +223,7 @@ model-test:
 bench:
 	signoff run signoff/pdsc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# The four parts are independent, so they run side by side.
-test:
-	$(MAKE) --no-print-directory -j4 model-test bench cases lanes
+test: model-test bench cases lanes
 
 # The cases beyond the sign-off bench's twelve runs, each an extra bench run
 # on the RTL. The sign-off command runs extra benches under its coverage
