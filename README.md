@@ -160,7 +160,7 @@ Verilog, KLayout, Python 3 with NumPy, Tcl with tcllib, GNU time, and the ASAP7 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, with the macro, clock-gate and synchroniser wrappers |
-| `tb/` | Top-level testbench, macro simulation models |
+| `tb/` | Top-level testbench, macro simulation models, and the script of the workload at two and three lanes |
 | `model/` | Reference model, its tests and the case generator |
 | `tests/cases/` | Generated bench cases with expected frames |
 | `flow/` | Technology set-up, constraints, synthesis, the flow library and the block's own scripts |
