@@ -41,12 +41,15 @@ if {![string is integer -strict $before_violations]} {
 }
 
 # Keep the routed block when it misses nothing and has no router violation,
-# because a round reroutes every net and takes an hour.
+# because a round reroutes every net and takes an hour. A copy keeps the
+# routed block's date, older than the stage's stamp, so it is dated now, or
+# make would run the round again for every later target.
 set before_misses [eco_misses]
 eco_log_misses 5_1_eco_before $before_misses
 flow_log "5_1_eco_before: $before_violations router violations"
 if {[dict get $before_misses setup] >= 0 && [dict get $before_misses hold] >= 0 && [dict get $before_misses slew] == 0 && [dict get $before_misses capacitance] == 0 && $before_violations == 0} {
     file copy -force $flow(build)/5_route.odb $flow(build)/5_1_eco.odb
+    file mtime $flow(build)/5_1_eco.odb [clock seconds]
     flow_log "5_1_eco: the routed block misses nothing and has no router violation, kept as it is"
     exit
 }
@@ -188,6 +191,7 @@ if {$violations > $before_violations} {
 if {[llength $worse]} {
     file rename -force $flow(build)/5_1_eco_routed.odb $flow(build)/5_1_eco_rejected.odb
     file copy -force $flow(build)/5_route.odb $flow(build)/5_1_eco.odb
+    file mtime $flow(build)/5_1_eco.odb [clock seconds]
     flow_log "5_1_eco: the round made [join $worse {, }] worse, the routed block is kept (rejected round in $flow(build)/5_1_eco_rejected.odb)"
     exit
 }
