@@ -681,3 +681,11 @@ hold by 5.3 ps at FF, and the read path of DR8 is no longer the worst placed
 path. The same run covers DR10 (four-state check in both reset orders) and
 R3-1 (crossings pass) again, and its idle power is 12.3% of the
 workload's.
+
+The clean-checkout run at 1bf43fa (``runs/release_eighth.rst``) is the first
+block with the RTL of R7-1 to R7-4. The one-lane units of the R7-5 changes
+that followed were proved equivalent to it in Yosys. Its ECO round met setup
+and slew but was thrown away for 3.2 ps more hold miss at two write-data pins
+of bank 0, so the block misses setup by 12.3 ps, hold by 5.8 ps and the slew
+limit at 26 pins, and its tree measures 413.7 ps of insertion and 153.6 ps of
+skew. The bench runs of R7-1 to R7-4 pass on its RTL.

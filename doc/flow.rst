@@ -246,18 +246,21 @@ ee89ece, placement                 +7.2%        20.7 ps     ``runs/release_fifth
 1bb2829, global route              +0.8%        17.2 ps     ``runs/release_sixth.rst``
 62b92b1, global route              +3.3%        15.4 ps     ``runs/release_seventh.rst``
 62b92b1, placement                 +9.8%        28.0 ps     ``runs/release_seventh.rst``
+1bf43fa, global route              +1.5%        19.6 ps     ``runs/release_eighth.rst``
+1bf43fa, placement                 +7.6%        24.9 ps     ``runs/release_eighth.rst``
 =================================  ===========  ==========  =====================
 
 A stage margin is the amount by which a stage's setup WNS is expected to
 exceed the extracted WNS of the finished block, and each of the last three
 full runs must put every stage's WNS less its margin within 30 ps of the
 extracted WNS (``make stage-margins``, ``runs/stage_margins.csv``). The
-margins now in ``flow/pdsc/setup.tcl`` (placement -45 ps, clock tree 0 ps,
-routing -15 ps) are the differences measured in the run of d5b854f, in which
-placement read -23.0 ps, the clock tree +21.5 ps and routing +7.1 ps against
-+21.5 ps extracted. The runs of 6099398, ee89ece and 1bb2829 are on these
-margins, and the runs before them used earlier ones. Those three runs pass
-the 30 ps bar at every stage (``runs/release_sixth.rst``):
+margins now in ``flow/pdsc/setup.tcl`` (placement +26 ps, clock tree +8 ps,
+routing -11 ps) are the differences measured in the run of 62b92b1, in which
+placement read +38.5 ps, the clock tree +20.2 ps and routing +1.1 ps against
++12.1 ps extracted. The runs of 6099398, ee89ece, 1bb2829 and 62b92b1 used
+the margins of d5b854f (placement -45 ps, clock tree 0 ps, routing -15 ps),
+and the first three pass the 30 ps bar at every stage
+(``runs/release_sixth.rst``):
 
 =============================  =========  =========  =========  ==========
 Run                            Placement  Tree       Routing    Extracted
@@ -269,6 +272,7 @@ d5b854f, release               -84.5      -20.0      -19.4      +21.5
 ee89ece                        -4.3       -2.4       -10.7      +26.3
 1bb2829                        -4.3       -2.4       -10.7      +26.3
 62b92b1                        +71.4      +8.1       +4.0       +12.1
+1bf43fa                        +65.4      +18.1      +38.8      -12.3
 =============================  =========  =========  =========  ==========
 
 The first three columns give each stage's WNS less its margin less the
@@ -281,7 +285,10 @@ sequencer's busy term for the root gates. Its placed block has no failing
 path, so the placement estimate reads 71.4 ps above the extracted WNS after
 its margin, and the placement margin, which was set where the lane's
 shared select was the worst placed path, must be derived again from runs of
-the present RTL.
+the present RTL. The run of 1bf43fa, the first on the margins of 62b92b1,
+placed at +79.1 ps and finished from the routed block at -12.3 ps after a
+rejected ECO round (``runs/release_eighth.rst``), so placement and routing
+lie beyond the bar again.
 
 Names still tied to ``pdsc``
 ----------------------------

@@ -40,6 +40,7 @@ release_fourth      GDS, sign-off       +24.0       0             -1.4 fast   0 
 release_fifth       GDS, sign-off       +26.3       0             +9.4 fast   0           0          29,029          ``release_fifth.rst``
 release_sixth       GDS, sign-off       +26.3       0             +9.4 fast   0           0          29,029          ``release_sixth.rst``
 release_seventh     GDS, sign-off       +12.1       0             +5.3 fast   0           0          29,029          ``release_seventh.rst``
+release_eighth      GDS, sign-off       -12.3       -78.2         -5.8 fast   0           0          28,958          ``release_eighth.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

@@ -10,25 +10,33 @@ ASAP7 at a 1.0 GHz core clock, with 12 SRAM macros and one interpolator lane.
 
 ![Finished block](runs/pdsc_final.png)
 
-The finished block of the release, 271.6 x 182.5 um, drawn by
-`make picture PICTURE_STAGE=6_final PICTURE_OUT=runs/pdsc_final.png` with one
-colour per unit: compounding blue, rotation green, line memory purple,
-sequencer orange, lane red, output brown, tree and repair buffers grey, and
-the SRAM macros hatched.
+The finished block of the clean-checkout run at 1bf43fa, 271.6 x 182.5 um,
+drawn by `make picture PICTURE_STAGE=6_final PICTURE_OUT=runs/pdsc_final.png`
+with one colour per unit: compounding blue, rotation green, line memory
+purple, sequencer orange, lane red, output brown, tree and repair buffers
+grey, and the SRAM macros hatched.
 
-**Release 1.2** is the block of the clean-checkout run of `make signoff` at
-62b92b1 (`runs/release_seventh.rst`), the first finished block with the RTL
-of design review findings R6-1 and R6-3. The block is **not signed off**.
-In that one run the sign-off command gave `SIGNOFF PASS pdsc` with 27 checks
-passing. Setup (+12.1 ps at SS) and hold (+5.3 ps at FF) are met in every
-mode and corner, with no pin over a slew or capacitance limit and no
-routing, DRC or LVS error. Two of the project's own checks fail. Clock
-insertion and skew miss after five clock trees (358.3 ps and 99.9 ps against
-350 ps and 80 ps), and the placement estimate now reads 71.4 ps beyond its
-stage margin, because the margins were derived on the RTL before the lane's
-select copies and need three runs of the present RTL. Every other own check
-passes. Both items, with their figures and causes, are listed in
-`signoff/pending`.
+The block is **not signed off**. **Release 1.2**, the block of the
+clean-checkout run of `make signoff` at 62b92b1 (`runs/release_seventh.rst`),
+is the latest block that the sign-off command passes (`SIGNOFF PASS pdsc`,
+27 checks). Its RTL has the four faults that design review findings R7-1 to
+R7-4 describe, which runs at its ports found: `s_axis_tready` could fall
+inside an A-scan that started as the timer closed the frame, pixels past
+r_N were dropped while the window held lines N-15 to N, a ring's line hold
+could jump 15 lines ahead when its oldest line was released as its piece
+was judged, and a held first beat of a marked A-scan took a configuration
+committed after its transfer. The RTL of this checkout mends all four, and
+it meets the workload's 90% at two and three lanes as well (R7-5). The
+clean-checkout run at 1bf43fa (`runs/release_eighth.rst`) lays out the
+mended RTL. The throughput changes that followed it are generated only with
+two or more lanes, and the one-lane units were proved equivalent in Yosys,
+so its block is the one-lane block of this checkout. In that run the ECO
+round met setup (+19.7 ps) and slew but made hold at two write-data pins of
+bank 0 worse (-9.0 ps), and it was thrown away whole, so the block was
+finished from the routed database with setup -12.3 ps at SS, hold -5.8 ps at
+FF and 26 pins over the slew limit. The sign-off command fails it on slack
+and electrical, and those misses stand in `signoff/pending` beside the clock
+insertion and skew and the stage margins.
 
 Two functional faults were found after release 1.1 (Pohang-DSC design
 review, R6-1 and R6-3), and both are fixed in the specification and the
@@ -67,39 +75,41 @@ of 271.62 x 182.52 um (49,576 um2) around a core of 267.30 x 178.20 um
 
 ![Routed GDS](runs/pdsc_routed.png)
 
-The routed GDS of the release as KLayout draws it with the kit's layer
+The routed GDS of the run at 1bf43fa as KLayout draws it with the kit's layer
 colours (`make routed-picture`), the supply mesh on top.
 
 ## Targets
 
-Figures are from the release run at 62b92b1 (`runs/release_seventh.rst`)
-unless another run is named. Figures on paths through the SRAM macros rest
-on typical-only views, derated by 10%, and are estimates.
+Figures are from the clean-checkout run at 1bf43fa (`runs/release_eighth.rst`),
+whose block carries the RTL of this checkout at one lane, unless another run
+is named. Release 1.2 (62b92b1, `runs/release_seventh.rst`) is the latest
+block that passes the sign-off command. Figures on paths through the SRAM
+macros rest on typical-only views, derated by 10%, and are estimates.
 
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at the slow corner | setup met, +12.1 ps at SS in func | sign-off slack, 62b92b1 |
-| Hold | met at the fast corner | +5.3 ps at FF, +10.1 ps at TT, +14.0 ps at SS | sign-off slack, 62b92b1 |
-| Slew and capacitance | Liberty's limits | none over any limit; worst slew 286 ps against 320 ps at SS | sign-off electrical, 62b92b1 |
-| Clock-pin slew | at most 60 ps at TT | 36.7 ps, none over; port registers of `clk` within 23.0 ps of the mean arrival at SS | sign-off clocks, 62b92b1 |
-| Workload pixel duty | at least 90% | 97.86% | sign-off bench, 62b92b1 |
-| Input stall inside an A-scan | 0 cycles | 0 | sign-off bench, 62b92b1 |
-| Testbench | every run passes | 12 of 12 on the RTL and on both netlists, and the idle run; the seven cases of `make known-misses` pass on the RTL | sign-off bench and gatesim, 62b92b1; `make known-misses`, 62b92b1 |
-| Coverage | 90% of lines and branches | 99.59% of lines, 97.85% of branches | sign-off coverage, 62b92b1 |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control | sign-off mutants, 62b92b1 |
-| Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 89,307 cells synthesised, 99,078 placed (84,438 logic cells), one lane | sign-off size, 62b92b1 |
-| Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, 62b92b1 |
-| Starting utilization | 53% in a 3:2 outline | 53.4%, core 267.3 x 178.2 um | `make fpcheck`, 62b92b1 |
-| SLVT share | at most 35% of instances | 6.7% | `make vt`, 62b92b1 |
-| Clock insertion and skew | 350 ps and 80 ps | 258.4 to 358.3 ps, skew 99.9 ps (slow, extracted), missed after five trees | `make clock-budget`, 62b92b1 |
-| Flops behind clock gates | at least 90% | 99.4% | `make gating`, 62b92b1 |
-| Scan | eight chains of every flop, shifted through | 20,727 flops in 8 chains, shift simulation passes on the final netlist | `make scan-shift`, 62b92b1 |
-| Idle power | at most 15% of full load | 12.3% of the standard-cell power (4.827 of 39.361 mW) | `make idle-power`, 62b92b1 |
-| Static IR drop | at most 2% per rail | VDD 1.29%, VSS 1.03% | sign-off ir, 62b92b1 |
-| Routing, DRC and LVS | no violation | 0 router violations, DRC clean on the sampled windows, LVS passes | sign-off routing, drc and lvs, 62b92b1 |
-| Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, 62b92b1 |
-| Correlation | capacitance within 10%, slack within 20 ps RMS | +3.3% and 15.4 ps RMS for the global-route estimate (placement estimate +9.8%, 28.0 ps) | `make correlation`, 62b92b1 |
-| Stage margins | within 30 ps of the extracted WNS on three runs | placement +71.4 ps, clock tree +8.1 ps, routing +4.0 ps at 62b92b1; the runs of ee89ece and 1bb2829 (RTL before R6-1 and R6-3) were within 10.7 ps | `make stage-margins`, 62b92b1, `runs/stage_margins.csv` |
+| Core clock | 1.0 GHz at the slow corner | **missed**, -12.3 ps at SS at 8 endpoints of bank 0's write arbitration (+217.9 ps TT, +276.0 ps FF); release 1.2 +12.1 ps | sign-off slack, 1bf43fa; 62b92b1 |
+| Hold | met at the fast corner | **missed**, -5.8 ps at FF at 7 endpoints of the lane (+15.9 ps TT, +31.7 ps SS); release 1.2 +5.3 ps | sign-off slack, 1bf43fa; 62b92b1 |
+| Slew and capacitance | Liberty's limits | **missed**, 26 pins over the slew limit at SS (worst 525 ps against 320 ps), 3 at TT; none over capacitance; release 1.2 none | sign-off electrical, 1bf43fa; 62b92b1 |
+| Clock-pin slew | at most 60 ps at TT | **missed** at one pin, 67.2 ps; one port register of `clk` 65.4 ps from the mean arrival at SS against 50 ps; release 1.2 passes | sign-off clocks, 1bf43fa; 62b92b1 |
+| Workload pixel duty | at least 90% at one to three lanes | 97.86% at one lane, 96.41% at two, 91.69% at three | sign-off bench, 1bf43fa; `make lanes`, 5aa1cae |
+| Input stall inside an A-scan | 0 cycles | 0 at one to three lanes, and none in the close race swept over 201 offsets | sign-off bench and `close_race`, 1bf43fa; `make lanes`, 5aa1cae |
+| Testbench | every run passes | 12 of 12 and `close_race` on the RTL, and the ten cases of `make cases` | sign-off bench, 1bf43fa; `make test`, 5aa1cae |
+| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | sign-off coverage, 1bf43fa |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control (the six survivors of release 1.2) | sign-off mutants, 5aa1cae |
+| Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 89,873 cells synthesised, 98,695 placed, one lane | sign-off size, 1bf43fa |
+| Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, 62b92b1; same floorplan at 1bf43fa |
+| Starting utilization | 53% in a 3:2 outline | 53.5%, core 267.3 x 178.2 um | `make fpcheck`, 1bf43fa |
+| SLVT share | at most 35% of instances | 6.8% | `make vt`, 1bf43fa |
+| Clock insertion and skew | 350 ps and 80 ps | **missed**, 260.1 to 413.7 ps, skew 153.6 ps (slow, extracted); release 1.2 258.4 to 358.3 ps, 99.9 ps | `make clock-budget`, 1bf43fa; 62b92b1 |
+| Flops behind clock gates | at least 90% | 99.4% | `make gating`, 1bf43fa |
+| Scan | eight chains of every flop, shifted through | 20,851 flops in 8 chains, shift simulation passes on the final netlist | `make scan-shift`, 1bf43fa |
+| Idle power | at most 15% of full load | IDLE-ROW | IDLE-RUN |
+| Static IR drop | at most 2% per rail | IR-ROW | IR-RUN |
+| Routing, DRC and LVS | no violation | 0 router violations, LVS passes; DRC-ROW | sign-off routing, drc and lvs, DRC-RUN |
+| Four-state reset | no control output unknown after reset | FOUR-ROW | `make fourstate`, FOUR-RUN |
+| Correlation | capacitance within 10%, slack within 20 ps RMS | +1.5% and 19.6 ps RMS for the global-route estimate (placement estimate +7.6%, 24.9 ps) | `make correlation`, 1bf43fa |
+| Stage margins | within 30 ps of the extracted WNS on three runs | **missed**, placement +65.4 ps, clock tree +18.1 ps, routing +38.8 ps at 1bf43fa with the margins of 62b92b1 | `make stage-margins`, 1bf43fa, `runs/stage_margins.csv` |
 
 ## Using it
 
