@@ -85,18 +85,21 @@ only hold, by 9.0 ps at two pins. The next run needs a hold repair after
 the new route, on the few nets it touches, rather than a round that is kept
 or thrown away whole.
 
-A later ``make picture`` in the same clone started the ECO round again,
-because the stage's copy of the routed block kept that block's date and was
-older than the stage's stamp. It was stopped before it wrote a database,
-and the stage now dates its copy (95852fd).
+The own check ``gating`` of the same ``make signoff``, and a ``make
+picture`` in the same clone, then started the ECO round again, because the
+stage's copy of the routed block kept that block's date and was older than
+the stage's stamp. Both rounds were stopped before they wrote a database,
+and the stage now dates its copy (95852fd). The stop also ended the first
+sign-off pass, as the next section says.
 
 Sign-off command
 ----------------
 
 The sign-off command ran on the finished block, and the project's own checks
-beside it. The first such run was stopped at its slack check together with
-the ECO round that ``gating`` had started again (see above), and both were
-run again on the same build with ``make signoff``, which rebuilt nothing.
+beside it. The first pass ended at the slack check when the ECO round that
+``gating`` had started again was stopped (see above). The date of the
+stage's copy was then set by hand, and ``make signoff`` ran the command and
+every own check again on the same build, which rebuilt nothing (40 min).
 The command fails the block on three checks::
 
   FAIL  slack        33 of 36 items passed
@@ -108,9 +111,17 @@ The command fails the block on three checks::
         fail port_skew/func/SS/clk: 0.065357 ns (at most 0.05), g_lane[0].u_lane/g_channel[0].p0_3[6]$_DFF_P_/CLK at 0.378, mean 0.3126
         fail slew/func/TT: 67.163 ps (at most 60), u_comp/cw_data[42]$_DFF_P_/CLK; 1 of 20852 pins over
 
-Size, placement, structure, design, grid, crossings, bench, coverage, lvs,
-parasitics, corners, constrained, exceptions, sdc, macros and power passed.
-SIGNOFF-REST
+The other 24 checks passed, among them gatesim (24 of 24), equiv, rtl,
+routing, drc, lvs, ir (VDD 1.37%, VSS 1.17%) and mutants (26 of 30 and 18 of
+20 in control, the six survivors of release 1.2)::
+
+  SIGNOFF FAIL pdsc (not signed off): 24 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The mutants check notes that the design's own bench alone catches 25 of 30,
+which is what binds at a release, because the input unit's new term
+(``ready_keep & s_axis_tvalid``) is caught only by ``close_race``, an extra
+bench. A release check would therefore fail on mutants until the race runs
+within the twelve bench runs.
 
 Own checks
 ----------
@@ -133,7 +144,8 @@ correlation        pass, capacitance +1.5% over 7,859 nets, slack 19.6 ps
                    24.9 ps)
 stage-margins      fail, placement +65.4 ps, clock tree +18.1 ps, routing
                    +38.8 ps beyond their margins
-OWN-REST
+fourstate          pass in both reset orders
+idle-power         12.4% of the workload (4.923 of 39.612 mW), pass
 =================  ======================================================
 
 The clock tree is that of the same scripts as release 1.2, and it came out

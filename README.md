@@ -94,9 +94,9 @@ macros rest on typical-only views, derated by 10%, and are estimates.
 | Clock-pin slew | at most 60 ps at TT | **missed** at one pin, 67.2 ps; one port register of `clk` 65.4 ps from the mean arrival at SS against 50 ps; release 1.2 passes | sign-off clocks, 1bf43fa; 62b92b1 |
 | Workload pixel duty | at least 90% at one to three lanes | 97.86% at one lane, 96.41% at two, 91.69% at three | sign-off bench, 1bf43fa; `make lanes`, 5aa1cae |
 | Input stall inside an A-scan | 0 cycles | 0 at one to three lanes, and none in the close race swept over 201 offsets | sign-off bench and `close_race`, 1bf43fa; `make lanes`, 5aa1cae |
-| Testbench | every run passes | 12 of 12 and `close_race` on the RTL, and the ten cases of `make cases` | sign-off bench, 1bf43fa; `make test`, 5aa1cae |
+| Testbench | every run passes | 12 of 12 and `close_race` on the RTL, 12 of 12 on both netlists, and the ten cases of `make cases` | sign-off bench and gatesim, 1bf43fa; `make test`, 5aa1cae |
 | Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | sign-off coverage, 1bf43fa |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control (the six survivors of release 1.2) | sign-off mutants, 5aa1cae |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control (the six survivors of release 1.2); 25 of 30 by the twelve bench runs alone, which is what a release check counts, because only the extra bench `close_race` catches the mutant of the input unit's new term | sign-off mutants, 1bf43fa |
 | Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 89,873 cells synthesised, 98,695 placed, one lane | sign-off size, 1bf43fa |
 | Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, 62b92b1; same floorplan at 1bf43fa |
 | Starting utilization | 53% in a 3:2 outline | 53.5%, core 267.3 x 178.2 um | `make fpcheck`, 1bf43fa |
@@ -104,10 +104,10 @@ macros rest on typical-only views, derated by 10%, and are estimates.
 | Clock insertion and skew | 350 ps and 80 ps | **missed**, 260.1 to 413.7 ps, skew 153.6 ps (slow, extracted); release 1.2 258.4 to 358.3 ps, 99.9 ps | `make clock-budget`, 1bf43fa; 62b92b1 |
 | Flops behind clock gates | at least 90% | 99.4% | `make gating`, 1bf43fa |
 | Scan | eight chains of every flop, shifted through | 20,851 flops in 8 chains, shift simulation passes on the final netlist | `make scan-shift`, 1bf43fa |
-| Idle power | at most 15% of full load | IDLE-ROW | IDLE-RUN |
-| Static IR drop | at most 2% per rail | IR-ROW | IR-RUN |
-| Routing, DRC and LVS | no violation | 0 router violations, LVS passes; DRC-ROW | sign-off routing, drc and lvs, DRC-RUN |
-| Four-state reset | no control output unknown after reset | FOUR-ROW | `make fourstate`, FOUR-RUN |
+| Idle power | at most 15% of full load | 12.4% of the standard-cell power (4.923 of 39.612 mW) | `make idle-power`, 1bf43fa |
+| Static IR drop | at most 2% per rail | VDD 1.37%, VSS 1.17% | sign-off ir, 1bf43fa |
+| Routing, DRC and LVS | no violation | 0 router violations, DRC clean on the sampled windows, LVS passes | sign-off routing, drc and lvs, 1bf43fa |
+| Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, 1bf43fa |
 | Correlation | capacitance within 10%, slack within 20 ps RMS | +1.5% and 19.6 ps RMS for the global-route estimate (placement estimate +7.6%, 24.9 ps) | `make correlation`, 1bf43fa |
 | Stage margins | within 30 ps of the extracted WNS on three runs | **missed**, placement +65.4 ps, clock tree +18.1 ps, routing +38.8 ps at 1bf43fa with the margins of 62b92b1 | `make stage-margins`, 1bf43fa, `runs/stage_margins.csv` |
 
