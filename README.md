@@ -68,7 +68,10 @@ term missed the gates' early clock by 121.6 ps after the clock tree. The R_PIX r
 specification now allows for the steepest correction table (R6-2). Where no
 R_PIX in range meets it, a tile can still stretch past the 16 line-memory
 slots, and the sequencer then drops the pixels of that tile, as the
-specification and the reference model have it.
+specification and the reference model have it. The changes after release
+1.2 answer design review findings R7-1 to R7-5, each with a bench run that
+failed before it (`close_race`, `short_turn`, `exact_hold`, `held_update`
+and `make lanes`).
 At the 53% starting utilization in a 3:2 outline, the frozen RTL gives a die
 of 271.62 x 182.52 um (49,576 um2) around a core of 267.30 x 178.20 um
 (47,633 um2, 53.3% utilization).
