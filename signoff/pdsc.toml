@@ -76,16 +76,6 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
-# The frame close against an A-scan start, kept beside the twelve runs so
-# that the mutants check sees it. It sweeps the A-scan's start across the
-# close one cycle at a time and fails on a stall inside the A-scan or on a
-# frame that matches neither outcome (design review R7-1).
-[[extra_bench]]
-top = "pdsc_tb"
-files = ["tb/pdsc_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=close_race"]
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1543,6 +1543,7 @@ module pdsc_tb;
   localparam int RACE_NONE = 0;
   localparam int RACE_CLOSE = 1;
   localparam int RACE_OPEN = 2;
+  localparam string RACE_CASE = "close_race";
 
   string        race_open_dir;
   int           race_open_labels[$];
@@ -1742,8 +1743,8 @@ module pdsc_tb;
   endtask
 
   // Sweep the race A-scan over every offset from TIMEOUT on, and expect the frames of whichever
-  // outcome each offset gives.
-  task automatic test_close_race();
+  // outcome each offset gives. The core must be out of reset and idle.
+  task automatic race_sweep();
     int outcome;
     int first_offset;
     int last_offset;
@@ -1761,7 +1762,6 @@ module pdsc_tb;
     closes = 0;
     last_open = -1;
     first_close = -1;
-    start_up(20, 5);
     for (int offset = first_offset; offset <= last_offset; offset++) begin
       race_trial(offset, offset == first_offset, offset == last_offset, outcome);
       $display("pdsc_tb: race offset %0d, %s first, cycle %0d", offset,
@@ -1782,6 +1782,24 @@ module pdsc_tb;
     end
     $display("pdsc_tb: race sweep, %0d A-scan first up to offset %0d, %0d close first from offset %0d",
              opens, last_open, closes, first_close);
+  endtask
+
+  task automatic test_close_race();
+    load_case();
+    start_up(20, 5);
+    race_sweep();
+  endtask
+
+  // The timer's close case, then the race sweep with its own case from a core reset. The sweep
+  // runs in this run because the bench's twelve runs are all taken.
+  task automatic test_close();
+    load_case();
+    test_case_run();
+    case_dir = {cases_root, "/", RACE_CASE};
+    load_case();
+    core_reset_pulse(CORE_RESET_MIN);
+    $display("pdsc_tb: race sweep from a core reset at cycle %0d", cycle);
+    race_sweep();
   endtask
 
   // ring update against a held first beat
@@ -2261,7 +2279,7 @@ module pdsc_tb;
     idle_source();
 
     case (test_name)
-      "workload", "framing", "centre", "close", "depth", "contrast": begin
+      "workload", "framing", "centre", "depth", "contrast": begin
         ready_pct = 100;
         load_case();
         test_case_run();
@@ -2294,9 +2312,12 @@ module pdsc_tb;
         ready_pct = 90;
         test_crossing();
       end
+      "close": begin
+        ready_pct = 100;
+        test_close();
+      end
       "close_race": begin
         ready_pct = 100;
-        load_case();
         test_close_race();
       end
       "held_update": begin
