@@ -483,10 +483,12 @@ short of the requirement at two and three lanes.
        closes the frame two edges later, and only if no A-scan was accepted
        meanwhile. Such an A-scan restarts the timer and the frame stays
        open.
-     - Run ``close_race``, which sweeps the A-scan's start over 201
-       offsets around the close, one cycle at a time, and fails on a stall
-       inside the A-scan or a frame that matches neither outcome. It
-       stalled at offset 472 before the fix
+     - Bench run ``close``, which after its own case sweeps the A-scan's
+       start of case ``close_race`` over 201 offsets around the close, one
+       cycle at a time, and fails on a stall inside the A-scan or a frame
+       that matches neither outcome. On the RTL of 99cc4fe it gave a frame
+       of neither outcome at offset 472 and a stall before beat 1 at
+       offset 473
    * - R7-2
      - Pixels with a >= r_N issued while the slots hold lines N-15 to N
        (a turn that ends short of 65,536 units, with the lanes setting the
@@ -560,10 +562,11 @@ Every bench run named in the tables passes (``make test``), and so do the
 model tests named there (``python3 model/test_model.py``). The sign-off
 allows twelve bench runs and all twelve are taken, so the cases of R6-1 to
 R6-4 and R7-2 to R7-4 run as the extra bench of ``signoff/pdsc_cases.toml``
-under ``make cases``, and ``close_race`` of R7-1 as the extra bench of the
-sign-off configuration, where the mutants check also runs it. ``make test``,
-and with it CI, runs both, and so does ``make signoff``. The workload at two
-and three lanes of R7-5 runs under ``make lanes``, in both as well.
+under ``make cases``. The race sweep of R7-1 runs inside the bench run
+``close``, so the mutants check counts it at a release as well. ``make
+test``, and with it CI, runs the bench and ``make cases``, and so does
+``make signoff``. The workload at two and three lanes of R7-5 runs under
+``make lanes``, in both as well.
 ``plateau`` passes since the start rule was changed, ``ray_gap`` and
 ``ray_gap_mirror`` since the split rule was changed, ``steep_rise`` since
 the reference model drops the piece that the deadlock rule drops, and

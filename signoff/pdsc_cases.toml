@@ -5,8 +5,8 @@ name = "pdsc-cases"
 
 # The sign-off bench's twelve runs are taken, so the cases of the design
 # review's findings R6-1 to R6-4 and R7-2 to R7-4 run here, on the RTL,
-# under make test and make signoff, beside the twelve runs and the extra
-# bench of signoff/pdsc.toml, which this file includes. short_turn
+# under make test and make signoff, beside the twelve runs of
+# signoff/pdsc.toml, which this file includes. short_turn
 # draws the pixels past r_N from lines N-1 and N while the slots hold lines
 # N-15 to N (R7-2). exact_hold keeps every line that a piece needs after a
 # full window's exact judgement (R7-3). held_update commits a ring update

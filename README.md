@@ -70,8 +70,8 @@ R_PIX in range meets it, a tile can still stretch past the 16 line-memory
 slots, and the sequencer then drops the pixels of that tile, as the
 specification and the reference model have it. The changes after release
 1.2 answer design review findings R7-1 to R7-5, each with a bench run that
-failed before it (`close_race`, `short_turn`, `exact_hold`, `held_update`
-and `make lanes`).
+failed before it (the race sweep of `close`, `short_turn`, `exact_hold`,
+`held_update` and `make lanes`).
 At the 53% starting utilization in a 3:2 outline, the frozen RTL gives a die
 of 271.62 x 182.52 um (49,576 um2) around a core of 267.30 x 178.20 um
 (47,633 um2, 53.3% utilization).
@@ -127,9 +127,10 @@ The test command is
     make test
 
 It runs the reference model's tests and checks the generated cases, then the
-sign-off's lock, design, bench, coverage and mutant checks on the RTL, with
-`close_race` as an extra bench beside the twelve bench runs. `make cases`
-runs the cases that do not fit among those twelve runs, and `make lanes` the
+sign-off's lock, design, bench, coverage and mutant checks on the RTL. The
+bench run `close` goes on from its own case to the close-race sweep
+(`+test=close_race` runs the sweep alone). `make cases` runs the cases that
+do not fit among the twelve bench runs, and `make lanes` the
 workload at two and three lanes from copies of the RTL and the bench whose
 default of `N_LANES` is changed. Both are part of `make test` and of `make
 signoff`, and each fails when one of its runs does. In `steep_rise`, whose
