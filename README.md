@@ -99,7 +99,7 @@ macros rest on typical-only views, derated by 10%, and are estimates.
 | Input stall inside an A-scan | 0 cycles | 0 at one to three lanes, and none in the close race swept over 201 offsets | sign-off bench and `close_race`, 1bf43fa; `make lanes`, 5aa1cae |
 | Testbench | every run passes | 12 of 12 and `close_race` on the RTL, 12 of 12 on both netlists, and the ten cases of `make cases` | sign-off bench and gatesim, 1bf43fa; `make test`, 5aa1cae |
 | Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | sign-off coverage, 1bf43fa |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control (the six survivors of release 1.2); 25 of 30 by the twelve bench runs alone, which is what a release check counts, because only the extra bench `close_race` catches the mutant of the input unit's new term | sign-off mutants, 1bf43fa |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control, all caught by the twelve bench runs, which a release check counts, since the race sweep runs inside `close` and catches the mutant of the input unit's new term; at 1bf43fa the sweep was an extra bench and the twelve runs caught 25 of 30 | `signoff run signoff/pdsc.toml --only lock,design,bench,mutants`, c322e17; sign-off mutants, 1bf43fa |
 | Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 89,873 cells synthesised, 98,695 placed, one lane | sign-off size, 1bf43fa |
 | Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, 62b92b1; same floorplan at 1bf43fa |
 | Starting utilization | 53% in a 3:2 outline | 53.5%, core 267.3 x 178.2 um | `make fpcheck`, 1bf43fa |
@@ -129,7 +129,11 @@ The test command is
 It runs the reference model's tests and checks the generated cases, then the
 sign-off's lock, design, bench, coverage and mutant checks on the RTL. The
 bench run `close` goes on from its own case to the close-race sweep
-(`+test=close_race` runs the sweep alone). `make cases` runs the cases that
+(`+test=close_race` runs the sweep alone). The sweep makes `close` about
+1.17 million cycles long, against 76,000 for its case, and the twelve runs
+take 11.7 s of simulation together at c322e17. The gatesim check, which
+repeats every run on both netlists from four starts, has not been run with
+the longer `close`. `make cases` runs the cases that
 do not fit among the twelve bench runs, and `make lanes` the
 workload at two and three lanes from copies of the RTL and the bench whose
 default of `N_LANES` is changed. Both are part of `make test` and of `make
