@@ -33,7 +33,7 @@ STAGE := flow/lib/run_stage.sh
 FLOW_COMMON := flow/lib/flow.tcl flow/$(BLOCK)/setup.tcl $(TECH)/platform.tcl
 SDC := flow/sdc/pdsc_flow.sdc flow/sdc/pdsc_func.sdc flow/sdc/pdsc_shift.sdc
 
-.PHONY: tech synth floorplan scan global_place place cts route eco finish gds flow ci-flow fpcheck clean-flow
+.PHONY: tech synth floorplan scan global_place place cts route eco touch finish gds flow ci-flow fpcheck clean-flow
 
 # ---------------------------------------------------------------------------
 # Technology set-up, derived from the installed kit at every build
@@ -56,6 +56,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_1_eco.odb
+touch: $(BUILD)/5_2_touch.odb
 finish: $(BUILD)/6_final.odb
 flow: gds
 
@@ -105,17 +106,22 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 	$(STAGE) 5_route flow/lib/route.tcl
 
 $(BUILD)/5_1_eco.hash: FORCE $(BUILD)/5_route.odb
-	@$(HASH) $@ $(BUILD)/5_route.odb $(BUILD)/5_route_violations.txt flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON) $(SDC)
+	@$(HASH) $@ $(BUILD)/5_route.odb $(BUILD)/5_route_violations.txt flow/lib/eco.tcl flow/lib/eco_touch.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON) $(SDC)
 
 $(BUILD)/5_1_eco.odb: $(BUILD)/5_1_eco.hash
 	$(STAGE) 5_1_eco flow/lib/eco.tcl
 
-# The block is finished from the ECO round's database. The round keeps the
-# routed block when it misses nothing and has no router violation, or when
-# the round makes it worse.
+$(BUILD)/5_2_touch.hash: FORCE $(BUILD)/5_1_eco.odb
+	@$(HASH) $@ $(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.spef $(BUILD)/5_1_eco_violations.txt flow/lib/touch.tcl flow/lib/eco_touch.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON) $(SDC)
+
+$(BUILD)/5_2_touch.odb: $(BUILD)/5_2_touch.hash
+	$(STAGE) 5_2_touch flow/lib/touch.tcl
+
+# The block is finished from the touch-up stage's database, which mends
+# what the ECO round leaves with a route of the touched nets only.
 # ECO=0 finishes from the routed database directly.
 ECO ?= 1
-FINISH_FROM := $(if $(filter 0,$(ECO)),5_route,5_1_eco)
+FINISH_FROM := $(if $(filter 0,$(ECO)),5_route,5_2_touch)
 export FLOW_FINISH_FROM := $(FINISH_FROM)
 
 $(BUILD)/6_final.hash: FORCE $(BUILD)/$(FINISH_FROM).odb

@@ -61,6 +61,7 @@ Target            Script                           Result in ``build/BLOCK/``
 ``cts``           ``flow/lib/cts.tcl``             ``4_cts.odb``
 ``route``         ``flow/lib/route.tcl``           ``5_route.odb``
 ``eco``           ``flow/lib/eco.tcl``             ``5_1_eco.odb``
+``touch``         ``flow/lib/touch.tcl``           ``5_2_touch.odb``
 ``finish``        ``flow/lib/finish.tcl``          ``6_final.odb``, DEF, SPEF,
                                                    netlist, SDC, LEF, chain order
 ``gds``           ``flow/lib/gds.tcl``             ``6_final.gds``
@@ -83,13 +84,27 @@ bank's write data (``runs/release_fourth.rst``).
 
 The ECO round extracts the routed block and repairs setup, hold, slew and
 capacitance on that extraction, then routes every net again from its guides.
-When the routed block misses nothing and the router left no violation on
-it, the round keeps it as it is. The routing stage writes its violation
-count to ``5_route_violations.txt`` for this test. When the rerouted block
-comes out worse in setup or hold than both zero and the routed block, or has
-more pins over a limit or more router violations than the routed block, the
-round keeps the routed block and saves its own as ``5_1_eco_rejected.odb``.
-``ECO=0`` finishes the block from the routed database without the round.
+When the routed block meets timing and the electrical limits and the router
+left no violation on it, the round keeps it as it is. The routing stage
+writes its violation count to ``5_route_violations.txt`` for this test. The
+rerouted block is kept when it fails fewer kinds of check than the routed
+block, or when it is no worse in any kind (slack not below both zero and the
+routed block's, no more pins over a limit, no more router violations).
+Otherwise the round keeps the routed block and saves its own as
+``5_1_eco_rejected.odb``. Either way it hands the kept block on with its
+extraction (``5_1_eco.spef``) and violation count.
+
+The touch-up stage mends what is left on that block without a new route of
+every net. It strengthens the driver of a clock net that has a register
+clock pin over 55 ps of slew at the slow corner, or splits the far loads off
+a net whose driver is already the strongest buffer. It moves a scan chain's
+end to a flop of the chain's end window clocked within 35 ps of the mean, by
+taking that flop out of its place and putting it at the end. It then repairs
+the kinds that miss, and hold with its margin, pads an endpoint that hold
+repair leaves with one delay cell, legalizes the new and resized cells, and
+routes again only the nets on them. The same judgement decides whether the
+touched block is kept (a rejected one is saved as ``5_2_touch_rejected.odb``).
+``ECO=0`` finishes the block from the routed database without either stage.
 
 The technology set-up is built from the installed ASAP7 kit at every build,
 so no kit file is copied into the repository. It checks every list against

@@ -3,6 +3,12 @@
 include = "signoff/pdsc.limits.toml"
 design = "design.json"
 
+# Double every tool's time-out. The bench run close carries the close-race
+# sweep, about 1.17 million cycles, and the netlist runs of the block of
+# 1bf43fa simulated 1.36 us a second, so one start of it takes about 14 of
+# the gate simulation's 20 minutes.
+patience = 2
+
 # The database defaults to the routed block. CI points it at the placed one
 # with -D stage=3_1_global_place.
 [vars]

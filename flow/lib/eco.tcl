@@ -4,6 +4,8 @@ source flow/lib/flow.tcl
 set ::clock_tree_built 1
 flow_open 5_route
 source flow/$flow(block)/eco.tcl
+source flow/$flow(block)/clock.tcl
+source flow/lib/eco_touch.tcl
 set db_block [ord::get_db_block]
 flow_rename_clashing_nets 5_1_eco
 
@@ -16,21 +18,6 @@ foreach corner $block(corners) {
 }
 flow_report_timing 5_1_eco_before
 
-# worst setup and hold slack in ps over both corners, and the pins over
-# their slew and capacitance limits
-proc eco_misses {} {
-    return [list \
-        setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-        hold [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-        slew [sta::max_slew_violation_count] \
-        capacitance [sta::max_capacitance_violation_count]]
-}
-
-proc eco_log_misses {stage misses} {
-    flow_log [format "%s: setup %.1f ps, hold %.1f ps, %d pins over the slew limit, %d over the capacitance limit" \
-        $stage {*}[dict values $misses]]
-}
-
 # Read the router's violation count of the routed block, which its stage
 # wrote. The block is not judged without it.
 set count_file [open $flow(build)/5_route_violations.txt]
@@ -40,17 +27,31 @@ if {![string is integer -strict $before_violations]} {
     error "5_1_eco: no violation count in $flow(build)/5_route_violations.txt"
 }
 
-# Keep the routed block when it misses nothing and has no router violation,
-# because a round reroutes every net and takes an hour. A copy keeps the
-# routed block's date, older than the stage's stamp, so it is dated now, or
-# make would run the round again for every later target.
+# Keep the routed block when it meets timing and the electrical limits and
+# has no router violation, because a round reroutes every net and takes an
+# hour. Clock slew and chain ends are left to the touch-up stage. A copy
+# keeps the routed block's date, older than the stage's stamp, so it is
+# dated now, or make would run the round again for every later target.
 set before_misses [eco_misses]
-eco_log_misses 5_1_eco_before $before_misses
-flow_log "5_1_eco_before: $before_violations router violations"
-if {[dict get $before_misses setup] >= 0 && [dict get $before_misses hold] >= 0 && [dict get $before_misses slew] == 0 && [dict get $before_misses capacitance] == 0 && $before_violations == 0} {
-    file copy -force $flow(build)/5_route.odb $flow(build)/5_1_eco.odb
+eco_log_misses 5_1_eco_before $before_misses $before_violations
+
+# Hand the kept block to the touch-up stage with its extraction and its
+# violation count.
+proc eco_keep {odb spef violations} {
+    global flow
+    file copy -force $odb $flow(build)/5_1_eco.odb
     file mtime $flow(build)/5_1_eco.odb [clock seconds]
-    flow_log "5_1_eco: the routed block misses nothing and has no router violation, kept as it is"
+    if {$spef ne "$flow(build)/5_1_eco.spef"} {
+        file copy -force $spef $flow(build)/5_1_eco.spef
+    }
+    set count_file [open $flow(build)/5_1_eco_violations.txt w]
+    puts $count_file $violations
+    close $count_file
+}
+set round_kinds [lmap kind [eco_failing $before_misses $before_violations] {expr {$kind in {clock_slew chain_ends} ? [continue] : $kind}}]
+if {![llength $round_kinds]} {
+    eco_keep $flow(build)/5_route.odb $flow(build)/5_route.spef $before_violations
+    flow_log "5_1_eco: the routed block meets timing and the limits and has no router violation, kept as it is"
     exit
 }
 
@@ -162,10 +163,13 @@ check_antennas -report_file $flow(reports)/5_1_eco_antenna.rpt
 write_db $flow(build)/5_1_eco_routed.odb
 
 # Extract the rerouted block and keep the routed one instead when the round
-# made setup or hold worse than both zero and the routed block, put more
-# pins over a limit, or left more router violations than the routed block.
-# In the run of d5b854f a round lost 158 ps of setup in its new route
-# (runs/release_third.rst).
+# fails as many kinds of check and is worse in one of them (slack below both
+# zero and the routed block's, more pins over a limit, or more router
+# violations). In the run of d5b854f a round lost 158 ps of setup in its
+# new route (runs/release_third.rst). A round that fails fewer kinds is
+# kept, since the touch-up stage mends a few endpoints without a new route
+# of every net: in the run of 1bf43fa the round met setup and slew and
+# missed hold at two write-data pins of bank 0.
 extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
 write_spef $flow(build)/5_1_eco.spef
 foreach corner $block(corners) {
@@ -173,27 +177,15 @@ foreach corner $block(corners) {
 }
 flow_report_timing 5_1_eco_after
 set after_misses [eco_misses]
-eco_log_misses 5_1_eco_after $after_misses
-set worse {}
-foreach kind {setup hold} {
-    if {[dict get $after_misses $kind] < min(0, [dict get $before_misses $kind])} {
-        lappend worse $kind
-    }
-}
-foreach kind {slew capacitance} {
-    if {[dict get $after_misses $kind] > [dict get $before_misses $kind]} {
-        lappend worse $kind
-    }
-}
-if {$violations > $before_violations} {
-    lappend worse "router violations"
-}
+eco_log_misses 5_1_eco_after $after_misses $violations
+set worse [eco_judge $before_misses $before_violations $after_misses $violations]
 if {[llength $worse]} {
     file rename -force $flow(build)/5_1_eco_routed.odb $flow(build)/5_1_eco_rejected.odb
-    file copy -force $flow(build)/5_route.odb $flow(build)/5_1_eco.odb
-    file mtime $flow(build)/5_1_eco.odb [clock seconds]
+    file rename -force $flow(build)/5_1_eco.spef $flow(build)/5_1_eco_rejected.spef
+    eco_keep $flow(build)/5_route.odb $flow(build)/5_route.spef $before_violations
     flow_log "5_1_eco: the round made [join $worse {, }] worse, the routed block is kept (rejected round in $flow(build)/5_1_eco_rejected.odb)"
     exit
 }
-file rename -force $flow(build)/5_1_eco_routed.odb $flow(build)/5_1_eco.odb
+eco_keep $flow(build)/5_1_eco_routed.odb $flow(build)/5_1_eco.spef $violations
+file delete $flow(build)/5_1_eco_routed.odb
 flow_log "wrote $flow(build)/5_1_eco.odb"

@@ -11,3 +11,14 @@ set eco(setup_margin) 20
 set eco(hold_margin) 10
 set eco(slew_margin) 10
 set eco(cap_margin) 10
+
+# The touch-up after the round acts on register clock pins over 55 ps of
+# slew at the slow corner, which read 67.6 ps at typical against sign-off's
+# 60 (u_comp/cw_data[42] on the block of 1bf43fa, 70.5 ps slow), and on
+# chain ends more than 35 ps from the mean arrival, against sign-off's 50.
+# An endpoint that hold repair leaves gets one delay cell when it keeps
+# 50 ps of setup slack.
+set eco(clock_slew) 55
+set eco(port_skew) 35
+set eco(pad_cell) HB1xp67_ASAP7_75t_R
+set eco(pad_setup) 50
