@@ -41,6 +41,8 @@ release_fifth       GDS, sign-off       +26.3       0             +9.4 fast   0 
 release_sixth       GDS, sign-off       +26.3       0             +9.4 fast   0           0          29,029          ``release_sixth.rst``
 release_seventh     GDS, sign-off       +12.1       0             +5.3 fast   0           0          29,029          ``release_seventh.rst``
 release_eighth      GDS, sign-off       -12.3       -78.2         -5.8 fast   0           0          28,958          ``release_eighth.rst``
+touch_trial         ECO touch-up,       +19.7       0             +10.9 fast  \-          stopped    \-               ``touch_trial.rst``
+                    before its route
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

@@ -142,7 +142,7 @@ R_PIX breaks the rule on purpose, the 16 pixels of the stretched tile are
 expected dropped, and `window_hold` shows the line-0 hold let go when the
 window fills at step 1 of a tile ring (R6-4). The
 physical flow runs stage by stage (`make synth`, `floorplan`, `scan`,
-`global_place`, `place`, `cts`, `route`, `eco`, `finish`, `gds`), and
+`global_place`, `place`, `cts`, `route`, `eco`, `touch`, `finish`, `gds`), and
 `make ci-flow` and `make fpcheck` are the flow checks that CI runs.
 Everything is built under `build/`, and each stage reruns when the content
 of its inputs changes.
@@ -152,12 +152,16 @@ command on it, and then the project's own checks of what the command does
 not measure: `cases`, `lanes`, `gating`, `vt`, `fpcheck`, `scan-shift`,
 `clock-budget`, `correlation`, `stage-margins`, `idle-power` and
 `fourstate`. It takes
-hours. The ECO round between routing and finishing repairs the routed
-block on its own extraction and routes it again, and keeps the routed block
-when that misses nothing and has no router violation, or when the new route
-comes out worse. `ECO=0`
-finishes from the routed block directly. Each stage prints its peak memory. One detailed route needs about 41 GB at 8
-threads, so run one at a time on a 48 GB machine.
+hours. The ECO round after routing repairs the routed block on its own
+extraction and routes every net again. It keeps the routed block when that
+meets timing and the limits with no router violation, or when the new route
+fails as many kinds of check and is worse in one. The touch-up stage then
+mends clock-pin slew, chain ends off the mean clock arrival and hold on the
+kept block, and routes only the nets that it touched (`doc/flow.rst`).
+`ECO=0`
+finishes from the routed block directly. Each stage prints its peak memory. One detailed route needs about 43 GB at 8
+threads, the touch-up's partial one as much, so run one at a time on a 48 GB
+machine.
 
 `make handoff` writes the views for chip integration from the finished
 block into `build/pdsc/handoff/` (`doc/integration.rst`), `make
