@@ -344,8 +344,10 @@ proc eco_failing {misses violations} {
 
 # Judge a repaired block against the block it came from. It is kept when it
 # fails fewer kinds of check, or when it is no worse in any kind: slack not
-# below both zero and the old figure, and no count above the old one.
-# Returns the kinds in which it is worse, empty when it is kept.
+# below both zero and the old figure, and no count above the old one. More
+# router violations always reject it, because they break the layout checks
+# that no later stage mends. Returns the kinds in which it is worse, empty
+# when it is kept.
 proc eco_judge {old_misses old_violations new_misses new_violations} {
     set worse {}
     foreach kind {setup hold} {
@@ -361,7 +363,7 @@ proc eco_judge {old_misses old_violations new_misses new_violations} {
     if {$new_violations > $old_violations} {
         lappend worse "router violations"
     }
-    if {[llength [eco_failing $new_misses $new_violations]] < [llength [eco_failing $old_misses $old_violations]]} {
+    if {$new_violations <= $old_violations && [llength [eco_failing $new_misses $new_violations]] < [llength [eco_failing $old_misses $old_violations]]} {
         return {}
     }
     return $worse

@@ -130,10 +130,10 @@ check_placement -verbose
 flow_check_supplies 5_2_touch
 
 # A detailed route can stop on a pin without access on a net that it did
-# not touch (DRT-1231, in the run of 1bf43fa on a scan-enable pin beside a
-# new hold buffer). The error names the pin only in the log, so the log is
-# read, the wires of the nets on the pins named there are removed too, and
-# the route is run again, at most twice.
+# not touch (DRT-1231, on a scan-enable pin in the trial on the block of
+# 1bf43fa, runs/touch_trial.rst). The error names the pin only in the log,
+# so the log is read, the wires of the nets on the pins named there are
+# removed too, and the route is run again, at most twice.
 set log_path $flow(build)/logs/5_2_touch.log
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $flow(reports)/5_2_touch_drc.rpt -droute_end_iter 10 -verbose 1} message]} {
@@ -175,6 +175,7 @@ check_antennas -report_file $flow(reports)/5_2_touch_antenna.rpt
 
 # save before the extraction, which drops the router's patch wires
 write_db $flow(build)/5_2_touch_routed.odb
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
 write_spef $flow(build)/5_2_touch_routed.spef
 foreach corner $block(corners) {
