@@ -119,9 +119,11 @@ $(BUILD)/5_2_touch.odb: $(BUILD)/5_2_touch.hash
 
 # The block is finished from the touch-up stage's database, which mends
 # what the ECO round leaves with a route of the touched nets only.
-# ECO=0 finishes from the routed database directly.
+# TOUCH=0 finishes from the ECO round's database, and ECO=0 from the routed
+# database directly.
 ECO ?= 1
-FINISH_FROM := $(if $(filter 0,$(ECO)),5_route,5_2_touch)
+TOUCH ?= 1
+FINISH_FROM := $(if $(filter 0,$(ECO)),5_route,$(if $(filter 0,$(TOUCH)),5_1_eco,5_2_touch))
 export FLOW_FINISH_FROM := $(FINISH_FROM)
 
 $(BUILD)/6_final.hash: FORCE $(BUILD)/$(FINISH_FROM).odb

@@ -104,7 +104,11 @@ the kinds that miss, and hold with its margin, pads an endpoint that hold
 repair leaves with one delay cell, legalizes the new and resized cells, and
 routes again only the nets on them. The same judgement decides whether the
 touched block is kept (a rejected one is saved as ``5_2_touch_rejected.odb``).
-``ECO=0`` finishes the block from the routed database without either stage.
+The detailed route of the touched nets can stop on a pin without access
+(DRT-1231) on a net that the stage did not touch. The stage then removes
+that net's wires and routes again, and after the third stop it keeps the
+ECO round's block. ``TOUCH=0`` finishes the block from the ECO round's
+database, and ``ECO=0`` from the routed database without either stage.
 
 The technology set-up is built from the installed ASAP7 kit at every build,
 so no kit file is copied into the repository. It checks every list against

@@ -141,7 +141,10 @@ for {set attempt 1} {1} {incr attempt} {
     }
     flow_log "5_2_touch: detailed routing stopped: $message"
     if {$attempt == 3} {
-        error "5_2_touch: detailed routing stopped three times"
+        file copy -force $flow(build)/5_1_eco.odb $flow(build)/5_2_touch.odb
+        file mtime $flow(build)/5_2_touch.odb [clock seconds]
+        flow_log "5_2_touch: detailed routing stopped three times, the block before the touch-up is kept"
+        exit
     }
     flush stdout
     set log_file [open $log_path]
