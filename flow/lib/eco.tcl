@@ -76,8 +76,13 @@ proc eco_repair_hold {} {
     set_dont_use $hold_cells
 }
 
+# Mend clock-pin slew and the chain ends first, as the touch-up stage does,
+# since this round routes every net again anyway. In the run of e7211db the
+# round left both to the touch-up, whose route then stopped on DRT-1231.
 remove_fillers
 global_route -start_incremental
+eco_repair_clock_slew
+eco_move_chain_ends
 set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin)

@@ -175,7 +175,7 @@ proc eco_move_chain_ends {} {
             }
         }
         if {$best eq ""} {
-            flow_log [format "5_2_touch: chain %d %s flop %s is %.1f ps off the mean, no better flop in its window" $chain $end [$end_inst getName] $offset]
+            flow_log [format "eco: chain %d %s flop %s is %.1f ps off the mean, no better flop in its window" $chain $end [$end_inst getName] $offset]
             continue
         }
 
@@ -201,7 +201,7 @@ proc eco_move_chain_ends {} {
         foreach {entry net} $moves {
             eco_move_entry $entry $net
         }
-        flow_log [format "5_2_touch: chain %d %s flop %s (%.1f ps off the mean) replaced by %s (%.1f ps)" \
+        flow_log [format "eco: chain %d %s flop %s (%.1f ps off the mean) replaced by %s (%.1f ps)" \
             $chain $end [$end_inst getName] $offset [$flop getName] $best_offset]
     }
     return [dict keys $changed]
@@ -231,9 +231,9 @@ proc eco_clock_slew_nets {} {
 
 # Give the driver of every tree net with a register clock pin over
 # eco(clock_slew) ps the next stronger master of its own kind. A net whose
-# driver is already the strongest has its loads further than
-# clock(split_distance) um from the driver split off onto a buffer of the
-# same master placed among them, as the clock tree stage does. Returns the
+# driver is already the strongest, or is not a tree buffer, has its loads
+# further than clock(split_distance) um from the driver split off onto a
+# buffer placed among them, as the clock tree stage does. Returns the
 # names of the changed nets.
 proc eco_repair_clock_slew {} {
     global clock
@@ -260,7 +260,7 @@ proc eco_repair_clock_slew {} {
                     dict set changed [$driven getName] 1
                 }
             }
-            flow_log [format "5_2_touch: clock net %s at %.1f ps, driver %s from %s to %s" $name $slew [$driver getName] $master $stronger]
+            flow_log [format "eco: clock net %s at %.1f ps, driver %s from %s to %s" $name $slew [$driver getName] $master $stronger]
             continue
         }
 
@@ -276,12 +276,16 @@ proc eco_repair_clock_slew {} {
                 lappend far $iterm
             }
         }
-        if {![llength $far] || [lsearch -exact $clock(buffers) $master] < 0} {
-            flow_log [format "5_2_touch: clock net %s at %.1f ps, driven by %s with no far load, left as it is" $name $slew $master]
+        if {![llength $far]} {
+            flow_log [format "eco: clock net %s at %.1f ps, driven by %s with no load further than %d um, left as it is" $name $slew $master $clock(split_distance)]
             continue
         }
+
+        # A repeater that repair put on a clock wire (wire8662, a BUFx12f on
+        # an ungated leaf of the run of e7211db) gets a tree buffer below it.
+        set split_master [expr {[lsearch -exact $clock(buffers) $master] >= 0 ? [$driver getMaster] : [$db findMaster [lindex $clock(buffers) end]]}]
         set buffer_name "eco_clock_split_$splits"
-        set buffer [odb::dbInst_create $db_block [$driver getMaster] $buffer_name]
+        set buffer [odb::dbInst_create $db_block $split_master $buffer_name]
         set split_net [odb::dbNet_create $db_block "${buffer_name}_net"]
         $split_net setSigType CLOCK
         [$buffer findITerm A] connect $net
@@ -300,7 +304,7 @@ proc eco_repair_clock_slew {} {
         dict set changed $name 1
         dict set changed [$split_net getName] 1
         incr splits
-        flow_log [format "5_2_touch: clock net %s at %.1f ps, %d loads further than %d um split onto %s" $name $slew [llength $far] $clock(split_distance) $buffer_name]
+        flow_log [format "eco: clock net %s at %.1f ps, %d loads further than %d um split onto %s" $name $slew [llength $far] $clock(split_distance) $buffer_name]
     }
     return [dict keys $changed]
 }
