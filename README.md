@@ -10,7 +10,7 @@ ASAP7 at a 1.0 GHz core clock, with 12 SRAM macros and one interpolator lane.
 
 ![Finished block](runs/pdsc_final.png)
 
-The finished block of the clean-checkout run at 1bf43fa, 271.6 x 182.5 um,
+The finished block of the clean-checkout run at 8894e59, 271.6 x 182.5 um,
 drawn by `make picture PICTURE_STAGE=6_final PICTURE_OUT=runs/pdsc_final.png`
 with one colour per unit: compounding blue, rotation green, line memory
 purple, sequencer orange, lane red, output brown, tree and repair buffers
@@ -27,16 +27,17 @@ could jump 15 lines ahead when its oldest line was released as its piece
 was judged, and a held first beat of a marked A-scan took a configuration
 committed after its transfer. The RTL of this checkout mends all four, and
 it meets the workload's 90% at two and three lanes as well (R7-5). The
-clean-checkout run at 1bf43fa (`runs/release_eighth.rst`) lays out the
-mended RTL. The throughput changes that followed it are generated only with
-two or more lanes, and the one-lane units were proved equivalent in Yosys,
-so its block is the one-lane block of this checkout. In that run the ECO
-round met setup (+19.7 ps) and slew but made hold at two write-data pins of
-bank 0 worse (-9.0 ps), and it was thrown away whole, so the block was
-finished from the routed database with setup -12.3 ps at SS, hold -5.8 ps at
-FF and 26 pins over the slew limit. The sign-off command fails it on slack
-and electrical, and those misses stand in `signoff/pending` beside the clock
-insertion and skew and the stage margins.
+clean-checkout run at 8894e59 (`runs/release_ninth.rst`, `make signoff
+TOUCH=0`) lays out that RTL. Its block meets setup (+16.9 ps at SS) and hold
+(+9.9 ps at FF) in every mode and corner, and the sign-off command fails it
+on three pins at most 4.7 ps over the slew limit, on one scan chain's end
+65.8 ps from the mean clock arrival, and on 12 clock pins over 60 ps of slew
+on one leaf. The ECO touch-up stage had mended all three, but its route of
+the touched nets stopped on a router fault (DRT-1231) and was stopped, so the
+block was finished from the ECO round's database. These misses stand in
+`signoff/pending` beside the clock insertion and skew and the stage margins.
+The ECO scripts have changed since that run (17b031f), and the change has
+not been run.
 
 Two functional faults were found after release 1.1 (Pohang-DSC design
 review, R6-1 and R6-3), and both are fixed in the specification and the
@@ -78,7 +79,7 @@ of 271.62 x 182.52 um (49,576 um2) around a core of 267.30 x 178.20 um
 
 ![Routed GDS](runs/pdsc_routed.png)
 
-The routed GDS of the run at 1bf43fa as KLayout draws it with the kit's layer
+The routed GDS of the run at 8894e59 as KLayout draws it with the kit's layer
 colours (`make routed-picture`), the supply mesh on top.
 
 ## Targets
