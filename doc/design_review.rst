@@ -692,3 +692,10 @@ and slew but was thrown away for 3.2 ps more hold miss at two write-data pins
 of bank 0, so the block misses setup by 12.3 ps, hold by 5.8 ps and the slew
 limit at 26 pins, and its tree measures 413.7 ps of insertion and 153.6 ps of
 skew. The bench runs of R7-1 to R7-4 pass on its RTL.
+
+The clean-checkout run at 8894e59 (``runs/release_ninth.rst``) lays out the
+RTL of R7-1 to R7-5 at one lane. Its block meets setup by 16.9 ps at SS and
+hold by 9.9 ps at FF, and its tree measures 440.6 ps of insertion and
+162.9 ps of skew, so DR7 and the skew part of DR8 stay open. The bench runs
+of R7-1 to R7-4, the race sweep now inside ``close``, pass on its RTL, and
+``make lanes`` gives 96.41 and 91.69 at two and three lanes (R7-5).

@@ -94,12 +94,16 @@ Otherwise the round keeps the routed block and saves its own as
 ``5_1_eco_rejected.odb``. Either way it hands the kept block on with its
 extraction (``5_1_eco.spef``) and violation count.
 
-The touch-up stage mends what is left on that block without a new route of
-every net. It strengthens the driver of a clock net that has a register
-clock pin over 55 ps of slew at the slow corner, or splits the far loads off
-a net whose driver is already the strongest buffer. It moves a scan chain's
-end to a flop of the chain's end window clocked within 35 ps of the mean, by
-taking that flop out of its place and putting it at the end. It then repairs
+The round first mends clock-pin slew and chain ends, the same way as the
+touch-up stage below, so that its new route carries them. The touch-up stage
+mends what is left on the kept block without a new route of every net. It
+strengthens the driver of a clock net that has a register clock pin over
+55 ps of slew at the slow corner, or splits the loads further than 30 um off
+a net whose driver is already the strongest tree buffer or is a repeater
+that repair put on the clock wire. It moves a scan chain's end to a flop of
+the chain's end window clocked closer to the mean, when the end is more than
+35 ps from it, by taking that flop out of its place and putting it at the
+end. It then repairs
 the kinds that miss, and hold with its margin, pads an endpoint that hold
 repair leaves with one delay cell, legalizes the new and resized cells, and
 routes again only the nets on them. The same judgement decides whether the
@@ -267,6 +271,8 @@ ee89ece, placement                 +7.2%        20.7 ps     ``runs/release_fifth
 62b92b1, placement                 +9.8%        28.0 ps     ``runs/release_seventh.rst``
 1bf43fa, global route              +1.5%        19.6 ps     ``runs/release_eighth.rst``
 1bf43fa, placement                 +7.6%        24.9 ps     ``runs/release_eighth.rst``
+8894e59, global route              +0.9%        15.1 ps     ``runs/release_ninth.rst``
+8894e59, placement                 +6.9%        29.1 ps     ``runs/release_ninth.rst``
 =================================  ===========  ==========  =====================
 
 A stage margin is the amount by which a stage's setup WNS is expected to
@@ -292,6 +298,7 @@ ee89ece                        -4.3       -2.4       -10.7      +26.3
 1bb2829                        -4.3       -2.4       -10.7      +26.3
 62b92b1                        +71.4      +8.1       +4.0       +12.1
 1bf43fa                        +65.4      +18.1      +38.8      -12.3
+8894e59                        +19.2      +0.4       -2.6       +16.9
 =============================  =========  =========  =========  ==========
 
 The first three columns give each stage's WNS less its margin less the
@@ -307,7 +314,9 @@ shared select was the worst placed path, must be derived again from runs of
 the present RTL. The run of 1bf43fa, the first on the margins of 62b92b1,
 placed at +79.1 ps and finished from the routed block at -12.3 ps after a
 rejected ECO round (``runs/release_eighth.rst``), so placement and routing
-lie beyond the bar again.
+lie beyond the bar again. The run of 8894e59, the first to lay out the RTL
+of R7-5 with one lane, lies within the bar at every stage
+(``runs/release_ninth.rst``), so two more such runs are needed.
 
 Names still tied to ``pdsc``
 ----------------------------

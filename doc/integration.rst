@@ -9,10 +9,11 @@ build its views with ``make handoff`` and place it as a hard macro.
 The block is not signed off. The release block is that of the
 clean-checkout run at 62b92b1 (release 1.2, ``runs/release_seventh.rst``).
 Its RTL has the four faults of design review findings R7-1 to R7-4, which
-the present RTL mends. The clean-checkout run of the mended RTL at 1bf43fa
-(``runs/release_eighth.rst``) has the same die, pins and macro placement,
-but it misses setup, hold and slew, so it is not a release, and its views
-were not written.
+the present RTL mends. The clean-checkout run of the present RTL at 8894e59
+(``runs/release_ninth.rst``) has the same die, pins and macro placement and
+meets setup and hold, but it misses the slew limit at three pins and the
+clock check at one scan chain's end and one clock leaf, so it is not a
+release, and its views were not written.
 Figures on this page that name ee89ece are from release 1.1, the block of
 the RTL before design review findings R6-1 and R6-3
 (``runs/release_fifth.rst``).

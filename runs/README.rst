@@ -43,6 +43,7 @@ release_seventh     GDS, sign-off       +12.1       0             +5.3 fast   0 
 release_eighth      GDS, sign-off       -12.3       -78.2         -5.8 fast   0           0          28,958          ``release_eighth.rst``
 touch_trial         ECO touch-up,       +19.7       0             +10.9 fast  \-          stopped    \-               ``touch_trial.rst``
                     before its route
+release_ninth       GDS, sign-off       +16.9       0             +9.9 fast   0           0          28,963          ``release_ninth.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

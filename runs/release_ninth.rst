@@ -86,12 +86,60 @@ stop (8894e59). None of these was run here.
 Sign-off command
 ----------------
 
-SIGNOFF_PLACEHOLDER
+The sign-off command ran on the finished block, and the project's own checks
+beside it. Every timing item passes in both modes at SS, TT and FF (setup
++16.9 ps at SS, hold +9.9 ps at FF). The slack check still reads FAIL,
+because the configuration of 8894e59 kept the pending row of the block of
+1bf43fa, and the command fails a row under which nothing fails. The row is
+removed now. Electrical and clocks fail and are open under their rows::
+
+  FAIL  slack        36 of 37 items passed
+        fail pending/*: nothing fails under the pending row pdsc:slack: remove the row
+        fail slew/func/SS: 3 pins over; worst u_comp/place7609/A 0.3247 ns (at most 0.32), u_comp/hold8862/Y 0.3235 ns (at most 0.32)
+        fail port_skew/func/SS/clk: 0.065805 ns (at most 0.05), g_lane[0].u_lane/g_channel[1].p0_4[7]$_DFF_P_/CLK at 0.4406, mean 0.3748; 1 of 192 port registers over
+        fail slew/func/TT: 83.928 ps (at most 60), u_cfg/input_fresh$_DFFE_PP_/CLK; 12 of 20852 pins over
+  SIGNOFF FAIL pdsc (not signed off): 24 passed; failed: slack; open: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The other 24 checks passed, among them gatesim (24 of 24, with the race
+sweep inside ``close``), equiv, rtl, routing, drc, lvs, ir (VDD 1.30%, VSS
+1.20%) and mutants (26 of 30 and 18 of 20 in control, the six survivors of
+release 1.2, all caught by the twelve bench runs). The command took 2,503 s,
+and the ``TOUCH=0`` part of ``make signoff`` 49 minutes.
+
+==================================  ==============  ==============
+Figure                              1bf43fa         8894e59
+==================================  ==============  ==============
+Setup WNS at SS                     -12.3 ps        +16.9 ps
+Hold WNS at FF                      -5.8 ps         +9.9 ps
+Slew pins over the limit at SS      26              3
+Chain end from the mean at SS       65.4 ps         65.8 ps
+Clock pins over 60 ps at TT         1               12
+Insertion and skew (clock-budget)   413.7, 153.6    440.6, 162.9
+Placed cells                        98,695          100,194
+Cell and macro area                 28,958 um2      28,963 um2
+==================================  ==============  ==============
 
 Own checks
 ----------
 
-OWN_PLACEHOLDER
+=================  ======  =====================================================
+Check              Result  Figure
+=================  ======  =====================================================
+``cases``          pass    the ten cases of the design review
+``lanes``          pass    pixel duty 96.41 at two lanes, 91.69 at three, no
+                           input stall
+``gating``         pass    20,726 of 20,852 flops (99.4%) behind clock gates
+``vt``             pass    SLVT 6.6% of 100,194 cells
+``fpcheck``        pass    99 items, utilization 53.6% at the start
+``scan-shift``     pass    8 chains, 20,851 flops, no fault
+``clock-budget``   fail    insertion 440.6 ps, skew 162.9 ps at SS
+``correlation``    pass    capacitance +0.9%, slack 15.1 ps RMS (global route);
+                           placement estimate +6.9%, 29.1 ps
+``stage-margins``  fail    this run +19.2, +0.4 and -2.6 ps; 62b92b1 and 1bf43fa
+                           beyond 30 ps
+``idle-power``     pass    idle 12.7% of the workload (5.086 of 40.111 mW)
+``fourstate``      pass    no unknown control output in both reset orders
+=================  ======  =====================================================
 
 What is open
 ------------
@@ -100,7 +148,8 @@ What is open
   which the touch-up had repaired on its unrouted block.
 - Clocks: the end of chain 3 at 65.8 ps from the mean (the same chain and
   lane as at 1bf43fa), and 12 clock pins over 60 ps at TT, all on
-  ``net8652``. Both were mended by the touch-up before its route stopped.
+  ``net8652``. The touch-up moved the chain end and left the leaf, and its
+  route was stopped.
 - Clock insertion and skew (440.6 ps and 162.9 ps), which this tree misses
   by more than the tree of 1bf43fa.
 - Stage margins: this run lies within 30 ps at every stage (place +19.2 ps,

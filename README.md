@@ -32,9 +32,11 @@ TOUCH=0`) lays out that RTL. Its block meets setup (+16.9 ps at SS) and hold
 (+9.9 ps at FF) in every mode and corner, and the sign-off command fails it
 on three pins at most 4.7 ps over the slew limit, on one scan chain's end
 65.8 ps from the mean clock arrival, and on 12 clock pins over 60 ps of slew
-on one leaf. The ECO touch-up stage had mended all three, but its route of
-the touched nets stopped on a router fault (DRT-1231) and was stopped, so the
-block was finished from the ECO round's database. These misses stand in
+on one leaf. The ECO touch-up stage had mended the slew pins and the chain
+end, though not that leaf, whose driver is a repeater that repair put on the
+clock wire, but its route of the touched nets stopped on a router fault
+(DRT-1231) and was stopped, so the block was finished from the ECO round's
+database. These misses stand in
 `signoff/pending` beside the clock insertion and skew and the stage margins.
 The ECO scripts have changed since that run (17b031f), and the change has
 not been run.
@@ -84,36 +86,37 @@ colours (`make routed-picture`), the supply mesh on top.
 
 ## Targets
 
-Figures are from the clean-checkout run at 1bf43fa (`runs/release_eighth.rst`),
-whose block carries the RTL of this checkout at one lane, unless another run
-is named. Release 1.2 (62b92b1, `runs/release_seventh.rst`) is the latest
-block that passes the sign-off command. Figures on paths through the SRAM
-macros rest on typical-only views, derated by 10%, and are estimates.
+Figures are from the clean-checkout run at 8894e59 (`runs/release_ninth.rst`,
+`make signoff TOUCH=0`), whose block carries the RTL of this checkout at one
+lane, unless another run is named. Release 1.2 (62b92b1,
+`runs/release_seventh.rst`) is the latest block that passes the sign-off
+command. Figures on paths through the SRAM macros rest on typical-only
+views, derated by 10%, and are estimates.
 
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at the slow corner | **missed**, -12.3 ps at SS at 8 endpoints of bank 0's write arbitration (+217.9 ps TT, +276.0 ps FF); release 1.2 +12.1 ps | sign-off slack, 1bf43fa; 62b92b1 |
-| Hold | met at the fast corner | **missed**, -5.8 ps at FF at 7 endpoints of the lane (+15.9 ps TT, +31.7 ps SS); release 1.2 +5.3 ps | sign-off slack, 1bf43fa; 62b92b1 |
-| Slew and capacitance | Liberty's limits | **missed**, 26 pins over the slew limit at SS (worst 525 ps against 320 ps), 3 at TT; none over capacitance; release 1.2 none | sign-off electrical, 1bf43fa; 62b92b1 |
-| Clock-pin slew | at most 60 ps at TT | **missed** at one pin, 67.2 ps; one port register of `clk` 65.4 ps from the mean arrival at SS against 50 ps; release 1.2 passes | sign-off clocks, 1bf43fa; 62b92b1 |
-| Workload pixel duty | at least 90% at one to three lanes | 97.86% at one lane, 96.41% at two, 91.69% at three | sign-off bench, 1bf43fa; `make lanes`, 5aa1cae |
-| Input stall inside an A-scan | 0 cycles | 0 at one to three lanes, and none in the close race swept over 201 offsets | sign-off bench and `close_race`, 1bf43fa; `make lanes`, 5aa1cae |
-| Testbench | every run passes | 12 of 12 and `close_race` on the RTL, 12 of 12 on both netlists, and the ten cases of `make cases` | sign-off bench and gatesim, 1bf43fa; `make test`, 5aa1cae |
-| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | sign-off coverage, 1bf43fa |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control, all caught by the twelve bench runs, which a release check counts, since the race sweep runs inside `close` and catches the mutant of the input unit's new term; at 1bf43fa the sweep was an extra bench and the twelve runs caught 25 of 30 | `signoff run signoff/pdsc.toml --only lock,design,bench,mutants`, c322e17; sign-off mutants, 1bf43fa |
-| Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 89,873 cells synthesised, 98,695 placed, one lane | sign-off size, 1bf43fa |
-| Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, 62b92b1; same floorplan at 1bf43fa |
-| Starting utilization | 53% in a 3:2 outline | 53.5%, core 267.3 x 178.2 um | `make fpcheck`, 1bf43fa |
-| SLVT share | at most 35% of instances | 6.8% | `make vt`, 1bf43fa |
-| Clock insertion and skew | 350 ps and 80 ps | **missed**, 260.1 to 413.7 ps, skew 153.6 ps (slow, extracted); release 1.2 258.4 to 358.3 ps, 99.9 ps | `make clock-budget`, 1bf43fa; 62b92b1 |
-| Flops behind clock gates | at least 90% | 99.4% | `make gating`, 1bf43fa |
-| Scan | eight chains of every flop, shifted through | 20,851 flops in 8 chains, shift simulation passes on the final netlist | `make scan-shift`, 1bf43fa |
-| Idle power | at most 15% of full load | 12.4% of the standard-cell power (4.923 of 39.612 mW) | `make idle-power`, 1bf43fa |
-| Static IR drop | at most 2% per rail | VDD 1.37%, VSS 1.17% | sign-off ir, 1bf43fa |
-| Routing, DRC and LVS | no violation | 0 router violations, DRC clean on the sampled windows, LVS passes | sign-off routing, drc and lvs, 1bf43fa |
-| Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, 1bf43fa |
-| Correlation | capacitance within 10%, slack within 20 ps RMS | +1.5% and 19.6 ps RMS for the global-route estimate (placement estimate +7.6%, 24.9 ps) | `make correlation`, 1bf43fa |
-| Stage margins | within 30 ps of the extracted WNS on three runs | **missed**, placement +65.4 ps, clock tree +18.1 ps, routing +38.8 ps at 1bf43fa with the margins of 62b92b1 | `make stage-margins`, 1bf43fa, `runs/stage_margins.csv` |
+| Core clock | 1.0 GHz at the slow corner | met, +16.9 ps at SS (+204.9 ps TT, +262.6 ps FF) | sign-off slack, 8894e59 |
+| Hold | met at the fast corner | met, +9.9 ps at FF (+19.2 ps TT, +31.6 ps SS) | sign-off slack, 8894e59 |
+| Slew and capacitance | Liberty's limits | **missed**, 3 pins over the slew limit at SS, at most 324.7 ps against 320 ps, none at TT; none over capacitance | sign-off electrical, 8894e59 |
+| Clock-pin slew | at most 60 ps at TT | **missed** at 12 pins of one leaf, worst 83.9 ps; the end of chain 3, a port register of `clk`, 65.8 ps from the mean arrival at SS against 50 ps; release 1.2 passes | sign-off clocks, 8894e59; 62b92b1 |
+| Workload pixel duty | at least 90% at one to three lanes | 97.86% at one lane, 96.41% at two, 91.69% at three | sign-off bench and `make lanes`, 8894e59 |
+| Input stall inside an A-scan | 0 cycles | 0 at one to three lanes, and none in the close race swept over 201 offsets | sign-off bench and `make lanes`, 8894e59 |
+| Testbench | every run passes | 12 of 12 on the RTL, the race sweep inside `close`, 12 of 12 on both netlists from four starts, and the ten cases of `make cases` | sign-off bench and gatesim, `make cases`, 8894e59 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | sign-off coverage, 8894e59 |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control, all by the twelve bench runs (the six survivors of release 1.2) | sign-off mutants, 8894e59 |
+| Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 90,512 cells synthesised, 100,194 placed, one lane | sign-off size, 8894e59 |
+| Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, 8894e59 |
+| Starting utilization | 53% in a 3:2 outline | 53.6%, core 267.3 x 178.2 um | `make fpcheck`, 8894e59 |
+| SLVT share | at most 35% of instances | 6.6% | `make vt`, 8894e59 |
+| Clock insertion and skew | 350 ps and 80 ps | **missed**, 440.6 ps, skew 162.9 ps (slow, extracted); release 1.2 358.3 ps, 99.9 ps | `make clock-budget`, 8894e59; 62b92b1 |
+| Flops behind clock gates | at least 90% | 99.4% | `make gating`, 8894e59 |
+| Scan | eight chains of every flop, shifted through | 20,851 flops in 8 chains, shift simulation passes on the final netlist | `make scan-shift`, 8894e59 |
+| Idle power | at most 15% of full load | 12.7% of the standard-cell power (5.086 of 40.111 mW) | `make idle-power`, 8894e59 |
+| Static IR drop | at most 2% per rail | VDD 1.30%, VSS 1.20% | sign-off ir, 8894e59 |
+| Routing, DRC and LVS | no violation | 0 router violations, DRC clean on the sampled windows, LVS passes | sign-off routing, drc and lvs, 8894e59 |
+| Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, 8894e59 |
+| Correlation | capacitance within 10%, slack within 20 ps RMS | +0.9% and 15.1 ps RMS for the global-route estimate (placement estimate +6.9%, 29.1 ps) | `make correlation`, 8894e59 |
+| Stage margins | within 30 ps of the extracted WNS on three runs | **missed**, this run within 30 ps at every stage (placement +19.2 ps, clock tree +0.4 ps, routing -2.6 ps), the runs of 62b92b1 and 1bf43fa not | `make stage-margins`, 8894e59, `runs/stage_margins.csv` |
 
 ## Using it
 
@@ -132,9 +135,9 @@ sign-off's lock, design, bench, coverage and mutant checks on the RTL. The
 bench run `close` goes on from its own case to the close-race sweep
 (`+test=close_race` runs the sweep alone). The sweep makes `close` about
 1.17 million cycles long, against 76,000 for its case, and the twelve runs
-take 11.7 s of simulation together at c322e17. The gatesim check, which
-repeats every run on both netlists from four starts, has not been run with
-the longer `close`. `make cases` runs the cases that
+take 11.8 s of simulation together in the run at 8894e59. The gatesim check
+repeats every run on both netlists from four starts, and the configuration
+doubles the tools' time-outs for it (`patience = 2`). `make cases` runs the cases that
 do not fit among the twelve bench runs, and `make lanes` the
 workload at two and three lanes from copies of the RTL and the bench whose
 default of `N_LANES` is changed. Both are part of `make test` and of `make
