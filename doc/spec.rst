@@ -348,11 +348,15 @@ fraction held at 255.
 The sequencer starts a frame (the frame switch) when the previous frame has
 been issued in full, the frame's first line is stored, the rotation unit's
 next table is ready, and no pixel of the frame before the previous one is
-still in a lane. At the switch it loads into one of two frame contexts the
-table, s0, acc_0, the frame number, and the raster settings W8, R_PIX, R0,
-DSCALE and TIMEOUT that the core configuration held at the first beat of the
-frame's marked A-scan. Every pixel carries the context it was issued with, so
-the pixels of two frames can be in the lanes together.
+still in a lane. The rotation unit takes up to 14 cycles to finish each sector
+of the table, so the switch comes at most 229 cycles after the later of the
+last beat of the frame's marked A-scan and the last output beat of the frame
+before, whatever N and the back-pressure on ``m_axis``. At the switch it loads
+into one of two frame contexts the table, s0, acc_0, the frame number, and the
+raster settings W8, R_PIX, R0, DSCALE and TIMEOUT that the core configuration
+held at the first beat of the frame's marked A-scan. Every pixel carries the
+context it was issued with, so the pixels of two frames can be in the lanes
+together.
 
 After the switch the sequencer searches every ring for its start element and
 judges the ring's first steps. It launches one evaluation group at a time, and
