@@ -721,7 +721,9 @@ lanes set the pace and the input is held off between A-scans. The figure
 
   pixel_duty_pct = 100 * pixels / (N_LANES * cycles from the frame's first to its last pixel)
 
-must be at least 90 with one, two and three lanes. The workload run gives:
+must be at least 90 with one, two and three lanes. The workload gives these
+figures, at one lane from the sign-off bench and at two and three lanes from
+``make lanes``:
 
 =======  ==============
 N_LANES  pixel_duty_pct
@@ -731,19 +733,10 @@ N_LANES  pixel_duty_pct
 3        91.69
 =======  ==============
 
-These are from the RTL of 5aa1cae: one lane from the sign-off bench, two and
-three lanes from ``make lanes``, which builds copies of the RTL and the
-testbench with both defaults of N_LANES set to the lane count, as the sign-off
-command builds the bench. ``input_stall_cycles`` is 0 in all three.
-
-Runs with a count of the piece queue added to the testbench, on the RTL of
-b83e943, show where the rest goes. Away from the ends of the frame the lanes take pixels in
-98% of the cycles or more, and the line writes and the read conflicts left
-between lanes cost about 1% of a lane's cycles. The piece queue runs empty for
-about 900, 1,700 and 2,000 cycles in the first 4,096 cycles of the frame with
-one, two and three lanes, and for about 4,000, 2,800 and 4,100 cycles after its
-last A-scan, where the last pieces of a few rings come at one per revolution
-of the ring records.
+The rest is lost mainly at the ends of the frame, where the piece queue runs
+empty while the first lines arrive and while the last pieces of a few rings
+come at one per revolution of the ring records, and to a small part in line
+writes and read conflicts between lanes.
 
 Sizes and margins
 -----------------
