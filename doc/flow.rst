@@ -19,9 +19,11 @@ File                            Contents
 ``flow/BLOCK/floorplan.tcl``    Core size, macro placement, taps, pin regions and the supply
                                 grid, sourced by the floorplan stage
 ``flow/BLOCK/clock.tcl``        The ``clock(...)`` settings: tree buffers and root buffer,
-                                macro clock pins and their count, the late-tap limit, the
-                                non-default rule, registers per clock gate, leaf diameter,
-                                the slew target and the distances for moving, repeating and
+                                macro clock pins and their count, the late-tap limits of
+                                macros and register leaves, the early limit of register
+                                leaves, the non-default rule, registers
+                                per clock gate and their spread, leaf diameter, the slew
+                                target and the distances for moving, repeating and
                                 splitting leaves, and the chain-end window
 ``flow/BLOCK/eco.tcl``          ``eco(setup_margin)``, ``eco(hold_margin)`` in ps, ``eco(slew_margin)``,
                                 ``eco(cap_margin)`` in percent of the limit
@@ -77,6 +79,20 @@ their root gates. Global placement stitches the chains by location
 or a clock open. The clock-tree stage stitches them again by clock leaf, and
 starts and ends each chain on a flop clocked near the register mean.
 
+Before the tree is built, the clock-tree stage splits every clock gate whose
+registers are more than ``clock(gate_sinks)`` or spread wider than
+``clock(gate_span)`` into clones, each placed among its group. The tree
+builder pads every branch to the latency of its slowest one, so one sparse
+group makes the whole tree late. After the tree is built, the repeaters
+that the tool's clock-net repair adds get the tree buffer nearest in
+strength, so that the stage's later steps see them. A register leaf whose
+latest clock pin comes more than ``clock(register_late)`` ps after the
+register mean is tapped up to three buffers higher, as a late macro pin is,
+when that makes it earlier and no register later than the latest. A leaf
+whose earliest pin comes more than ``clock(register_early)`` ps before the
+mean gets the smallest tree buffer on its input, unless that makes its
+latest pin later than the latest register.
+
 The routing stage and the ECO round repair hold again after every slew
 repair. A slew repair resizes and buffers cells on paths that hold repair
 has already padded, and in the run of 6099398 that cost 25 ps of hold at a
@@ -100,7 +116,9 @@ mends what is left on the kept block without a new route of every net. It
 strengthens the driver of a clock net that has a register clock pin over
 55 ps of slew at the slow corner, or splits the loads further than 30 um off
 a net whose driver is already the strongest tree buffer or is a repeater
-that repair put on the clock wire. It moves a scan chain's end to a flop of
+that repair put on the clock wire. A hold cell that drives a pin over the
+slew limit gets the next stronger hold cell, or a buffer after it when it is
+already the strongest, since slew repair does not touch hold cells. It moves a scan chain's end to a flop of
 the chain's end window clocked closer to the mean, when the end is more than
 35 ps from it, by taking that flop out of its place and putting it at the
 end. It then repairs
@@ -110,8 +128,8 @@ routes again only the nets on them. The same judgement decides whether the
 touched block is kept (a rejected one is saved as ``5_2_touch_rejected.odb``).
 The detailed route of the touched nets can stop on a pin without access
 (DRT-1231) on a net that the stage did not touch. The stage then removes
-that net's wires and routes again, and after the third stop it keeps the
-ECO round's block. ``TOUCH=0`` finishes the block from the ECO round's
+every signal wire and routes the block again from its guides, as the ECO
+round does, and after a second stop it keeps the ECO round's block. ``TOUCH=0`` finishes the block from the ECO round's
 database, and ``ECO=0`` from the routed database without either stage.
 
 The technology set-up is built from the installed ASAP7 kit at every build,

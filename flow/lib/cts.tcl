@@ -78,10 +78,40 @@ if {[llength $macro_clock_pins] != $clock(macro_pin_count)} {
 }
 flow_log "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 
-# Split every clock gate that clocks more than clock(gate_sinks) registers
-# into clones, one for each group of nearby registers, so that every path
-# has a short tree after its gate. The groups come from halving the sinks
-# along the longer side of their box until each is small enough.
+# Groups of nearby clock pins, at most clock(gate_sinks) of them spread at
+# most clock(gate_span) um, found by halving the pins along the longer side
+# of their box until each group is small enough.
+proc clock_sink_groups {sinks} {
+    global clock
+    set pending [list $sinks]
+    set groups {}
+    while {[llength $pending]} {
+        set pending [lassign $pending group]
+        if {[llength $group] < 2} {
+            lappend groups $group
+            continue
+        }
+        set points [lmap iterm $group {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $group] <= $clock(gate_sinks) && max($width, $height) <= $clock(gate_span) * 1000} {
+            lappend groups $group
+            continue
+        }
+        set index [expr {$width >= $height ? 1 : 2}]
+        set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
+        set half [expr {[llength $sorted] / 2}]
+        lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    return $groups
+}
+
+# Split every clock gate that clocks more than clock(gate_sinks) registers,
+# or registers spread wider than clock(gate_span), into clones, one for each
+# group of nearby registers, so that every path has a short tree after its
+# gate.
 set clones 0
 set clone_nets {}
 foreach inst [$db_block getInsts] {
@@ -90,24 +120,9 @@ foreach inst [$db_block getInsts] {
     }
     set output [[$inst findITerm GCLK] getNet]
     set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $sinks] <= $clock(gate_sinks)} {
+    set groups [clock_sink_groups $sinks]
+    if {[llength $groups] < 2} {
         continue
-    }
-    set pending [list $sinks]
-    set groups {}
-    while {[llength $pending]} {
-        set pending [lassign $pending group]
-        if {[llength $group] <= $clock(gate_sinks)} {
-            lappend groups $group
-            continue
-        }
-        set points [lmap iterm $group {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
-        set xs [lmap point $points {lindex $point 1}]
-        set ys [lmap point $points {lindex $point 2}]
-        set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-        set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
-        set half [expr {[llength $sorted] / 2}]
-        lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
     }
 
     # The first group stays on the gate and each other one gets a clone,
@@ -201,6 +216,48 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -dont_use_dummy_load \
     -apply_ndr $clock(ndr)
+
+# Give the repeaters that the tool's clock-net repair adds the tree buffer
+# nearest in strength. The steps below follow only the tree's own buffers,
+# and in the run of 8894e59 a BUFx12f repeater hid an ungated leaf of 12
+# registers from them, 94 um from its far load.
+set swapped 0
+set pending [lmap clock_object [all_clocks] {$db_block findNet [get_property $clock_object name]}]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output [$inst getFirstOutput]
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pending [$output getNet]
+            continue
+        }
+        if {![string match BUF* $master]} {
+            continue
+        }
+        lappend pending [$output getNet]
+        if {$master in [concat $clock(buffers) $clock(root_buffer)]} {
+            continue
+        }
+        regexp {x(\d+)} $master -> strength
+        set nearest ""
+        foreach name $clock(buffers) {
+            regexp {x(\d+)} $name -> tree_strength
+            if {$nearest eq "" || abs($tree_strength - $strength) < $nearest_gap} {
+                set nearest $name
+                set nearest_gap [expr {abs($tree_strength - $strength)}]
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $nearest]
+        flow_log "cts: clock repeater [$inst getName] is $nearest, was $master"
+        incr swapped
+    }
+}
+flow_log "cts: $swapped clock repeaters of the tool's repair on tree buffers"
 
 # Move every leaf buffer of the tree to the middle of its loads, and give a
 # moved leaf a repeater halfway up its input wire when that wire is long.
@@ -536,6 +593,145 @@ foreach move $moves {
         $pin_name [$upper getName] $latency $now $expected $register_latest]
 }
 flow_log "cts: $moved macro clock taps moved up the tree"
+
+# Move a register leaf up the tree in the same way when its latest clock pin
+# comes more than clock(register_late) ps after the registers' mean, up to
+# three buffers and never past a clock gate. A move is kept only when the
+# leaf comes earlier and no register comes later than the latest one was.
+# In the run of 8894e59 the two latest registers sat on leaves of the
+# ungated branch, wired 94 and 99 um to them.
+set leaf_latest {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    if {![dict exists $leaf_latest $net] || [dict get $leaf_latest $net] < $time} {
+        dict set leaf_latest $net $time
+    }
+}
+set register_times [register_arrivals]
+set flop_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+set register_latest [tcl::mathfunc::max {*}$register_times]
+set late_leaves {}
+dict for {net time} $leaf_latest {
+    if {$time > $flop_mean + $clock(register_late)} {
+        lappend late_leaves [list $net $time]
+    }
+}
+flow_log [format "cts: %d register leaves later than %.1f ps, the register mean of %.1f ps and %.0f ps" \
+    [llength $late_leaves] [expr {$flop_mean + $clock(register_late)}] $flop_mean $clock(register_late)]
+proc leaf_latest {net} {
+    sta::worst_slack_cmd max
+    set latest 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set time [slow_clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$time ne "" && $time > $latest} {
+            set latest $time
+        }
+    }
+    return $latest
+}
+set leaves_moved 0
+foreach entry [lsort -real -decreasing -index 1 $late_leaves] {
+    lassign $entry net latency
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ni $clock(buffers)} {
+        continue
+    }
+    set input [$driver findITerm A]
+    set lower [$input getNet]
+    set best $lower
+    set best_latency $latency
+    set upper $lower
+    for {set step 0} {$step < 3} {incr step} {
+        set above [[$upper getFirstOutput] getInst]
+        if {[[$above getMaster] getName] ni $clock(buffers)} {
+            break
+        }
+        set upper [[$above findITerm A] getNet]
+        $input disconnect
+        $input connect $upper
+        estimate_parasitics -placement
+        set now [leaf_latest $net]
+        if {$now < $best_latency} {
+            set best $upper
+            set best_latency $now
+        }
+    }
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    set register_after [tcl::mathfunc::max {*}[register_arrivals]]
+    if {$best eq $lower || $register_after > $register_latest} {
+        $input disconnect
+        $input connect $lower
+        estimate_parasitics -placement
+        flow_log [format "cts: leaf %s left on %s at %.1f ps" [$net getName] [$lower getName] $latency]
+        continue
+    }
+    set register_latest $register_after
+    incr leaves_moved
+    flow_log [format "cts: leaf %s tapped from %s, %.1f ps to %.1f ps, latest register %.1f ps" \
+        [$net getName] [$best getName] $latency $best_latency $register_latest]
+}
+flow_log "cts: $leaves_moved register leaves moved up the tree"
+
+# Delay a register leaf by the smallest tree buffer on its input when its
+# earliest clock pin comes more than clock(register_early) ps before the
+# registers' mean. The buffer is taken out again when the leaf's latest pin
+# then comes later than the latest register.
+set leaf_earliest {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    if {![dict exists $leaf_earliest $net] || [dict get $leaf_earliest $net] > $time} {
+        dict set leaf_earliest $net $time
+    }
+}
+set register_times [register_arrivals]
+set flop_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+set register_latest [tcl::mathfunc::max {*}$register_times]
+set delay_master [[ord::get_db] findMaster [lindex $clock(buffers) 0]]
+set early_leaves 0
+set delayed 0
+dict for {net time} $leaf_earliest {
+    if {$time >= $flop_mean - $clock(register_early)} {
+        continue
+    }
+    incr early_leaves
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ni $clock(buffers)} {
+        continue
+    }
+    set input [$driver findITerm A]
+    set upper [$input getNet]
+    set name "[$driver getName]_delay"
+    set buffer [odb::dbInst_create $db_block $delay_master $name]
+    set delay_net [odb::dbNet_create $db_block $name]
+    $input disconnect
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm Y] connect $delay_net
+    $input connect $delay_net
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set latest [leaf_latest $net]
+    if {$latest > $register_latest} {
+        $input disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $delay_net
+        $input connect $upper
+        estimate_parasitics -placement
+        flow_log [format "cts: leaf %s not delayed, its latest pin would come at %.1f ps" [$net getName] $latest]
+        continue
+    }
+    incr delayed
+}
+flow_log [format "cts: %d of %d register leaves earlier than %.1f ps delayed by a buffer" \
+    $delayed $early_leaves [expr {$flop_mean - $clock(register_early)}]]
 
 # check every macro clock pin for an arrival
 set unclocked {}

@@ -89,6 +89,7 @@ repair_timing -setup -setup_margin $eco(setup_margin)
 eco_repair_hold
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 eco_repair_hold
+eco_mend_hold_drivers
 set locked {}
 foreach inst [$db_block getInsts] {
     set name [$inst getName]

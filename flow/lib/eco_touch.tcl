@@ -309,6 +309,65 @@ proc eco_repair_clock_slew {} {
     return [dict keys $changed]
 }
 
+# Give every hold cell that drives a pin over the slew limit the next
+# stronger hold cell of its Vt, or a buffer of its Vt after it when it is
+# the strongest. Slew repair never touches them, because the hold cells are
+# barred from it, and in the run of 8894e59 a HB4xp67 of the last hold
+# repair drove two pins at 323.5 ps against 320 ps. Returns the names of the
+# changed nets.
+proc eco_mend_hold_drivers {} {
+    set changed {}
+    if {[sta::max_slew_violation_count] == 0} {
+        return $changed
+    }
+    set limit [sta::max_slew_check_limit]
+    set slow {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ HB*"] {
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {![llength $net]} {
+            continue
+        }
+        set worst 0
+        foreach pin [get_pins -of_objects $net] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst > $limit} {
+            lappend slow [list [sta::sta_to_db_inst $cell] $worst]
+        }
+    }
+    set added 0
+    foreach entry $slow {
+        lassign $entry inst worst
+        set master [[$inst getMaster] getName]
+        if {![regexp {^HB(\d)xp67(_.*)$} $master -> strength flavour]} {
+            continue
+        }
+        set output [[$inst getFirstOutput] getNet]
+        lappend changed [$output getName] [[[$inst findITerm A] getNet] getName]
+        if {$strength < 4} {
+            set stronger HB[expr {$strength + 1}]xp67$flavour
+            $inst swapMaster [[ord::get_db] findMaster $stronger]
+            flow_log [format "eco: hold cell %s is %s, a pin of its net read %.1f ps" [$inst getName] $stronger $worst]
+            continue
+        }
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        insert_buffer -buffer_cell BUFx4$flavour -load_pins $loads \
+            -buffer_name eco_hold_buffer_$added -net_name eco_hold_net_$added
+        lappend changed eco_hold_net_$added
+        flow_log [format "eco: buffer eco_hold_buffer_%d after hold cell %s, a pin of its net read %.1f ps" $added [$inst getName] $worst]
+        incr added
+    }
+    return $changed
+}
+
 # Worst setup and hold slack in ps over both corners, the pins over their
 # slew and capacitance limits, the register clock pins over eco(clock_slew)
 # ps and the chain ends over eco(port_skew) ps from their clock's mean.

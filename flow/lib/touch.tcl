@@ -76,6 +76,7 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
 }
 set_dont_use $hold_cells
 flow_log "5_2_touch: $padded endpoints padded after hold repair"
+lappend changed {*}[eco_mend_hold_drivers]
 
 # legalize only new and resized cells
 set locked {}
@@ -130,47 +131,31 @@ check_placement -verbose
 flow_check_supplies 5_2_touch
 
 # A detailed route can stop on a pin without access on a net that it did
-# not touch (DRT-1231, on a scan-enable pin in the trial on the block of
-# 1bf43fa, runs/touch_trial.rst). The error names the pin only in the log,
-# so the log is read, the wires of the nets on the pins named there are
-# removed too, and the route is run again, at most twice.
-set log_path $flow(build)/logs/5_2_touch.log
+# not touch (DRT-1231). In the run of 8894e59 it stopped twice on scan
+# inputs of untouched flops, and each new route with those nets cleared
+# began with more violations (589, 1,016, 1,443). After a stop every signal
+# wire is removed and the block is routed again from its guides, as the ECO
+# round routes, and after a second stop the block before the touch-up is
+# kept.
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $flow(reports)/5_2_touch_drc.rpt -droute_end_iter 10 -verbose 1} message]} {
         break
     }
     flow_log "5_2_touch: detailed routing stopped: $message"
-    if {$attempt == 3} {
+    if {$attempt == 2} {
         file copy -force $flow(build)/5_1_eco.odb $flow(build)/5_2_touch.odb
         file mtime $flow(build)/5_2_touch.odb [clock seconds]
-        flow_log "5_2_touch: detailed routing stopped three times, the block before the touch-up is kept"
+        flow_log "5_2_touch: detailed routing stopped twice, the block before the touch-up is kept"
         exit
     }
-    flush stdout
-    set log_file [open $log_path]
-    set log_text [read $log_file]
-    close $log_file
-    set cleared 0
-    foreach {line pin_name} [regexp -all -inline -line {^\[ERROR DRT-[0-9]+\] Pin (\S+) does not have access point} $log_text] {
-        set slash [string last / $pin_name]
-        set inst [$db_block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
+    set destroyed 0
+    foreach net [$db_block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            incr cleared
-            flow_log "5_2_touch: removed the wires of [$net getName] at $pin_name"
+            incr destroyed
         }
     }
-    if {!$cleared} {
-        error "5_2_touch: the log names no pin whose net still has wires ($log_path)"
-    }
+    flow_log "5_2_touch: removed the wires of $destroyed nets, guides kept"
 }
 set violations [detailed_route_num_drvs]
 flow_log "5_2_touch: $violations violations after detailed routing"

@@ -17,6 +17,13 @@ set clock(macro_pin_count) 16
 # past a clock gate.
 set clock(macro_late) 15
 
+# A register leaf whose latest clock pin comes clock(register_late) ps
+# after the registers' mean is moved up the tree in the same way, and one
+# whose earliest pin comes clock(register_early) ps before it is delayed by
+# a buffer.
+set clock(register_late) 35
+set clock(register_early) 40
+
 # Build the tree without a non-default rule, because repair_timing after the
 # tree can stop on one (ODB-0445).
 set clock(ndr) none
@@ -24,6 +31,12 @@ set clock(ndr) none
 # Registers that one clock gate may clock. Larger gates are cloned, so that
 # the tree after each gate stays at two levels or so.
 set clock(gate_sinks) 48
+
+# Registers of one clock gate or clone spread at most this many um. The tree
+# builder pads every branch to the latency of its slowest one, and in the run
+# of 8894e59 one clone of the rotation unit with 32 registers across 108 um
+# set that latency, so 20,000 registers came about 90 ps later than needed.
+set clock(gate_span) 50
 
 # Leaf clusters at most 25 um across. At the tool's 50 um, leaves reached
 # across a 16.7 um bank and along the profile store, and 169 clock pins read
