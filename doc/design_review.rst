@@ -699,3 +699,12 @@ hold by 9.9 ps at FF, and its tree measures 440.6 ps of insertion and
 162.9 ps of skew, so DR7 and the skew part of DR8 stay open. The bench runs
 of R7-1 to R7-4, the race sweep now inside ``close``, pass on its RTL, and
 ``make lanes`` gives 96.41 and 91.69 at two and three lanes (R7-5).
+
+The clean-checkout run at c1590fc (``runs/release_tenth.rst``) lays out the
+same RTL with a clock-tree stage that splits sparse gates, gives the tool's
+clock-net repeaters tree masters, and taps late and delays early register
+leaves. Its block meets setup by 13.9 ps at SS and hold by 10.8 ps at FF
+with no pin over the slew limit, and its tree measures 355.8 ps of insertion
+and 109.6 ps of skew, so DR7 and the skew part of DR8 stay open. The A-scan
+input capture registers come up to 58.4 ps from the mean clock arrival,
+against 50 ps for port registers.

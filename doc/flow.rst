@@ -291,6 +291,8 @@ ee89ece, placement                 +7.2%        20.7 ps     ``runs/release_fifth
 1bf43fa, placement                 +7.6%        24.9 ps     ``runs/release_eighth.rst``
 8894e59, global route              +0.9%        15.1 ps     ``runs/release_ninth.rst``
 8894e59, placement                 +6.9%        29.1 ps     ``runs/release_ninth.rst``
+c1590fc, global route              +1.0%        16.7 ps     ``runs/release_tenth.rst``
+c1590fc, placement                 +7.5%        27.8 ps     ``runs/release_tenth.rst``
 =================================  ===========  ==========  =====================
 
 A stage margin is the amount by which a stage's setup WNS is expected to
@@ -317,6 +319,7 @@ ee89ece                        -4.3       -2.4       -10.7      +26.3
 62b92b1                        +71.4      +8.1       +4.0       +12.1
 1bf43fa                        +65.4      +18.1      +38.8      -12.3
 8894e59                        +19.2      +0.4       -2.6       +16.9
+c1590fc                        +22.2      +1.0       +5.2       +13.9
 =============================  =========  =========  =========  ==========
 
 The first three columns give each stage's WNS less its margin less the
@@ -332,9 +335,10 @@ shared select was the worst placed path, must be derived again from runs of
 the present RTL. The run of 1bf43fa, the first on the margins of 62b92b1,
 placed at +79.1 ps and finished from the routed block at -12.3 ps after a
 rejected ECO round (``runs/release_eighth.rst``), so placement and routing
-lie beyond the bar again. The run of 8894e59, the first to lay out the RTL
-of R7-5 with one lane, lies within the bar at every stage
-(``runs/release_ninth.rst``), so two more such runs are needed.
+lie beyond the bar again. The runs of 8894e59 and c1590fc, the first two to
+lay out the RTL of R7-5 with one lane, lie within the bar at every stage
+(``runs/release_ninth.rst``, ``runs/release_tenth.rst``), so one more such
+run is needed.
 
 Names still tied to ``pdsc``
 ----------------------------

@@ -9,11 +9,13 @@ build its views with ``make handoff`` and place it as a hard macro.
 The block is not signed off. The release block is that of the
 clean-checkout run at 62b92b1 (release 1.2, ``runs/release_seventh.rst``).
 Its RTL has the four faults of design review findings R7-1 to R7-4, which
-the present RTL mends. The clean-checkout run of the present RTL at 8894e59
-(``runs/release_ninth.rst``) has the same die, pins and macro placement and
-meets setup and hold, but it misses the slew limit at three pins and the
-clock check at one scan chain's end and one clock leaf, so it is not a
-release, and its views were not written.
+the present RTL mends. The clean-checkout run of the present RTL at c1590fc
+(``runs/release_tenth.rst``) has the same die, pins and macro placement,
+meets setup and hold and the electrical limits, and measures 355.8 ps of
+clock insertion and 109.6 ps of skew at SS. Its 44 A-scan input capture
+registers are up to 58.4 ps from the mean clock arrival against the 50 ps
+that sign-off allows port registers, so it is not a release, and its views
+were not written.
 Figures on this page that name ee89ece are from release 1.1, the block of
 the RTL before design review findings R6-1 and R6-3
 (``runs/release_fifth.rst``).

@@ -44,6 +44,9 @@ release_eighth      GDS, sign-off       -12.3       -78.2         -5.8 fast   0 
 touch_trial         ECO touch-up,       +19.7       0             +10.9 fast  \-          stopped    \-               ``touch_trial.rst``
                     before its route
 release_ninth       GDS, sign-off       +16.9       0             +9.9 fast   0           0          28,963          ``release_ninth.rst``
+cts_gate_span       clock tree, trials  +22.9       0             +7.5 fast   not run     not run    \-               ``release_tenth.rst``
+                    on 8894e59
+release_tenth       GDS, sign-off       +13.9       0             +10.8 fast  0           0          28,958          ``release_tenth.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

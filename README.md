@@ -10,7 +10,7 @@ ASAP7 at a 1.0 GHz core clock, with 12 SRAM macros and one interpolator lane.
 
 ![Finished block](runs/pdsc_final.png)
 
-The finished block of the clean-checkout run at 8894e59, 271.6 x 182.5 um,
+The finished block of the clean-checkout run at c1590fc, 271.6 x 182.5 um,
 drawn by `make picture PICTURE_STAGE=6_final PICTURE_OUT=runs/pdsc_final.png`
 with one colour per unit: compounding blue, rotation green, line memory
 purple, sequencer orange, lane red, output brown, tree and repair buffers
@@ -27,19 +27,17 @@ could jump 15 lines ahead when its oldest line was released as its piece
 was judged, and a held first beat of a marked A-scan took a configuration
 committed after its transfer. The RTL of this checkout mends all four, and
 it meets the workload's 90% at two and three lanes as well (R7-5). The
-clean-checkout run at 8894e59 (`runs/release_ninth.rst`, `make signoff
-TOUCH=0`) lays out that RTL. Its block meets setup (+16.9 ps at SS) and hold
-(+9.9 ps at FF) in every mode and corner, and the sign-off command fails it
-on three pins at most 4.7 ps over the slew limit, on one scan chain's end
-65.8 ps from the mean clock arrival, and on 12 clock pins over 60 ps of slew
-on one leaf. The ECO touch-up stage had mended the slew pins and the chain
-end, though not that leaf, whose driver is a repeater that repair put on the
-clock wire, but its route of the touched nets stopped on a router fault
-(DRT-1231) and was stopped, so the block was finished from the ECO round's
-database. These misses stand in
-`signoff/pending` beside the clock insertion and skew and the stage margins.
-The ECO scripts have changed since that run (17b031f), and the change has
-not been run.
+clean-checkout run of `make signoff` at c1590fc (`runs/release_tenth.rst`)
+lays out that RTL. Its block meets setup (+13.9 ps at SS) and hold
+(+10.8 ps at FF), has no pin over the slew or capacitance limits and no
+clock pin over 60 ps of slew, and its tree measures 355.8 ps of insertion
+and 109.6 ps of skew at SS (440.6 ps and 162.9 ps at 8894e59). The sign-off
+command still fails it on the clock check, because the 44 A-scan input
+capture registers, port registers of `clk`, are up to 58.4 ps from the mean
+clock arrival against 50 ps. It fails the electrical check only on that
+check's pending row, under which nothing failed any more, and the row is
+removed. That miss stands in `signoff/pending` beside
+the clock insertion and skew and the stage margins.
 
 Two functional faults were found after release 1.1 (Pohang-DSC design
 review, R6-1 and R6-3), and both are fixed in the specification and the
@@ -81,42 +79,42 @@ of 271.62 x 182.52 um (49,576 um2) around a core of 267.30 x 178.20 um
 
 ![Routed GDS](runs/pdsc_routed.png)
 
-The routed GDS of the run at 8894e59 as KLayout draws it with the kit's layer
+The routed GDS of the run at c1590fc as KLayout draws it with the kit's layer
 colours (`make routed-picture`), the supply mesh on top.
 
 ## Targets
 
-Figures are from the clean-checkout run at 8894e59 (`runs/release_ninth.rst`,
-`make signoff TOUCH=0`), whose block carries the RTL of this checkout at one
-lane, unless another run is named. Release 1.2 (62b92b1,
+Figures are from the clean-checkout run of `make signoff` at c1590fc
+(`runs/release_tenth.rst`), whose block carries the RTL of this checkout at
+one lane, unless another run is named. Release 1.2 (62b92b1,
 `runs/release_seventh.rst`) is the latest block that passes the sign-off
 command. Figures on paths through the SRAM macros rest on typical-only
 views, derated by 10%, and are estimates.
 
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at the slow corner | met, +16.9 ps at SS (+204.9 ps TT, +262.6 ps FF) | sign-off slack, 8894e59 |
-| Hold | met at the fast corner | met, +9.9 ps at FF (+19.2 ps TT, +31.6 ps SS) | sign-off slack, 8894e59 |
-| Slew and capacitance | Liberty's limits | **missed**, 3 pins over the slew limit at SS, at most 324.7 ps against 320 ps, none at TT; none over capacitance | sign-off electrical, 8894e59 |
-| Clock-pin slew | at most 60 ps at TT | **missed** at 12 pins of one leaf, worst 83.9 ps; the end of chain 3, a port register of `clk`, 65.8 ps from the mean arrival at SS against 50 ps; release 1.2 passes | sign-off clocks, 8894e59; 62b92b1 |
-| Workload pixel duty | at least 90% at one to three lanes | 97.86% at one lane, 96.41% at two, 91.69% at three | sign-off bench and `make lanes`, 8894e59 |
-| Input stall inside an A-scan | 0 cycles | 0 at one to three lanes, and none in the close race swept over 201 offsets | sign-off bench and `make lanes`, 8894e59 |
-| Testbench | every run passes | 12 of 12 on the RTL, the race sweep inside `close`, 12 of 12 on both netlists from four starts, and the ten cases of `make cases` | sign-off bench and gatesim, `make cases`, 8894e59 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | sign-off coverage, 8894e59 |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control, all by the twelve bench runs (the six survivors of release 1.2) | sign-off mutants, 8894e59 |
-| Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 90,512 cells synthesised, 100,194 placed, one lane | sign-off size, 8894e59 |
-| Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, 8894e59 |
-| Starting utilization | 53% in a 3:2 outline | 53.6%, core 267.3 x 178.2 um | `make fpcheck`, 8894e59 |
-| SLVT share | at most 35% of instances | 6.6% | `make vt`, 8894e59 |
-| Clock insertion and skew | 350 ps and 80 ps | **missed**, 440.6 ps, skew 162.9 ps (slow, extracted); release 1.2 358.3 ps, 99.9 ps | `make clock-budget`, 8894e59; 62b92b1 |
-| Flops behind clock gates | at least 90% | 99.4% | `make gating`, 8894e59 |
-| Scan | eight chains of every flop, shifted through | 20,851 flops in 8 chains, shift simulation passes on the final netlist | `make scan-shift`, 8894e59 |
-| Idle power | at most 15% of full load | 12.7% of the standard-cell power (5.086 of 40.111 mW) | `make idle-power`, 8894e59 |
-| Static IR drop | at most 2% per rail | VDD 1.30%, VSS 1.20% | sign-off ir, 8894e59 |
-| Routing, DRC and LVS | no violation | 0 router violations, DRC clean on the sampled windows, LVS passes | sign-off routing, drc and lvs, 8894e59 |
-| Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, 8894e59 |
-| Correlation | capacitance within 10%, slack within 20 ps RMS | +0.9% and 15.1 ps RMS for the global-route estimate (placement estimate +6.9%, 29.1 ps) | `make correlation`, 8894e59 |
-| Stage margins | within 30 ps of the extracted WNS on three runs | **missed**, this run within 30 ps at every stage (placement +19.2 ps, clock tree +0.4 ps, routing -2.6 ps), the runs of 62b92b1 and 1bf43fa not | `make stage-margins`, 8894e59, `runs/stage_margins.csv` |
+| Core clock | 1.0 GHz at the slow corner | met, +13.9 ps at SS (+220.5 ps TT, +276.7 ps FF) | sign-off slack, c1590fc |
+| Hold | met at the fast corner | met, +10.8 ps at FF (+20.9 ps TT, +34.3 ps SS) | sign-off slack, c1590fc |
+| Slew and capacitance | Liberty's limits | met, worst slew 315.4 ps against 320 ps at SS, worst load 11.6 fF against 23.0 fF | sign-off electrical, c1590fc |
+| Clock pins and port registers | at most 60 ps of clock-pin slew at TT, port registers within 50 ps of the mean clock arrival | clock-pin slew met, worst 31.4 ps; port registers **missed** at SS, 44 A-scan input capture registers up to 58.4 ps from the mean (42.8 ps at TT, 35.1 ps at FF); release 1.2 passes | sign-off clocks, c1590fc; 62b92b1 |
+| Workload pixel duty | at least 90% at one to three lanes | 97.86% at one lane, 96.41% at two, 91.69% at three | sign-off bench and `make lanes`, c1590fc |
+| Input stall inside an A-scan | 0 cycles | 0 at one to three lanes, and none in the close race swept over 201 offsets | sign-off bench and `make lanes`, c1590fc |
+| Testbench | every run passes | 12 of 12 on the RTL, the race sweep inside `close`, 12 of 12 on both netlists from four starts, and the ten cases of `make cases` | sign-off bench and gatesim, `make cases`, c1590fc |
+| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | sign-off coverage, c1590fc |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 18 of 20 in control, all by the twelve bench runs (the six survivors of release 1.2) | sign-off mutants, c1590fc |
+| Size | about 50,000 instances; the limits plan 100,000 with one lane, and the size check allows 1.5 times that | 90,512 cells synthesised, 99,904 placed, one lane | sign-off size, c1590fc |
+| Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, c1590fc |
+| Starting utilization | 53% in a 3:2 outline | 53.6%, core 267.3 x 178.2 um | `make fpcheck`, c1590fc |
+| SLVT share | at most 35% of instances | 6.8% | `make vt`, c1590fc |
+| Clock insertion and skew | 350 ps and 80 ps | **missed**, 355.8 ps, skew 109.6 ps (slow, extracted); release 1.2 358.3 ps, 99.9 ps | `make clock-budget`, c1590fc; 62b92b1 |
+| Flops behind clock gates | at least 90% | 99.4% | `make gating`, c1590fc |
+| Scan | eight chains of every flop, shifted through | 20,851 flops in 8 chains, shift simulation passes on the final netlist | `make scan-shift`, c1590fc |
+| Idle power | at most 15% of full load | @@IDLE@@ | `make idle-power`, c1590fc |
+| Static IR drop | at most 2% per rail | VDD 1.30%, VSS 1.19% | sign-off ir, c1590fc |
+| Routing, DRC and LVS | no violation | 0 router violations, DRC clean on the sampled windows, LVS passes | sign-off routing, drc and lvs, c1590fc |
+| Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, c1590fc |
+| Correlation | capacitance within 10%, slack within 20 ps RMS | +1.0% and 16.7 ps RMS for the global-route estimate (placement estimate +7.5%, 27.8 ps) | `make correlation`, c1590fc |
+| Stage margins | within 30 ps of the extracted WNS on three runs | **missed**, this run and that of 8894e59 within 30 ps at every stage (placement +22.2 ps, clock tree +1.0 ps, routing +5.2 ps here), the run of 1bf43fa not | `make stage-margins`, c1590fc, `runs/stage_margins.csv` |
 
 ## Using it
 
@@ -161,7 +159,8 @@ extraction and routes every net again. It keeps the routed block when that
 meets timing and the limits with no router violation, or when the new route
 fails as many kinds of check and is worse in one. The touch-up stage then
 mends clock-pin slew, chain ends off the mean clock arrival and hold on the
-kept block, and routes only the nets that it touched (`doc/flow.rst`).
+kept block, and routes only the nets that it touched, or every net from its
+guides after a router stop (`doc/flow.rst`).
 `ECO=0`
 finishes from the routed block directly. Each stage prints its peak memory. One detailed route needs about 43 GB at 8
 threads, the touch-up's partial one as much, so run one at a time on a 48 GB
