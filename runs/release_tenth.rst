@@ -170,7 +170,9 @@ and these leaves less than the mean. Clock-pin slew at TT is met with
 
 The other 25 checks passed, among them gatesim (24 of 24), equiv, rtl,
 routing, drc, lvs, ir (VDD 1.30%, VSS 1.19%) and mutants (26 of 30 and 18 of
-20 in control, the six survivors of release 1.2). The command took 2,582 s.
+20 in control, the six survivors of release 1.2). The command took 2,582 s,
+and the second ``make signoff``, from the routing stage to the last own
+check, 187 minutes.
 
 ==================================  ==============  ==============
 Figure                              8894e59         c1590fc
@@ -204,7 +206,7 @@ Check              Result  Figure
                            placement estimate +7.5%, 27.8 ps
 ``stage-margins``  fail    this run +22.2, +1.0 and +5.2 ps; 1bf43fa beyond
                            30 ps
-``idle-power``     @@IDLE1@@
+``idle-power``     pass    idle 12.3% of the workload (4.950 of 40.190 mW)
 ``fourstate``      pass    no unknown control output in both reset orders
 =================  ======  =====================================================
 

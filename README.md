@@ -109,7 +109,7 @@ views, derated by 10%, and are estimates.
 | Clock insertion and skew | 350 ps and 80 ps | **missed**, 355.8 ps, skew 109.6 ps (slow, extracted); release 1.2 358.3 ps, 99.9 ps | `make clock-budget`, c1590fc; 62b92b1 |
 | Flops behind clock gates | at least 90% | 99.4% | `make gating`, c1590fc |
 | Scan | eight chains of every flop, shifted through | 20,851 flops in 8 chains, shift simulation passes on the final netlist | `make scan-shift`, c1590fc |
-| Idle power | at most 15% of full load | @@IDLE@@ | `make idle-power`, c1590fc |
+| Idle power | at most 15% of full load | 12.3% of the standard-cell power (4.950 of 40.190 mW) | `make idle-power`, c1590fc |
 | Static IR drop | at most 2% per rail | VDD 1.30%, VSS 1.19% | sign-off ir, c1590fc |
 | Routing, DRC and LVS | no violation | 0 router violations, DRC clean on the sampled windows, LVS passes | sign-off routing, drc and lvs, c1590fc |
 | Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, c1590fc |
