@@ -36,8 +36,10 @@ command still fails it on the clock check, because the 44 A-scan input
 capture registers, port registers of `clk`, are up to 58.4 ps from the mean
 clock arrival against 50 ps. It fails the electrical check only on that
 check's pending row, under which nothing failed any more, and the row is
-removed. That miss stands in `signoff/pending` beside
-the clock insertion and skew and the stage margins.
+removed. The port-register miss stands in `signoff/pending` beside the
+clock insertion and skew and the stage margins. The run's routing stage was
+killed by a memory limit of the shell it was started from, and `make
+signoff` was run again in the same clone at the same commit.
 
 Two functional faults were found after release 1.1 (Pohang-DSC design
 review, R6-1 and R6-3), and both are fixed in the specification and the
