@@ -87,11 +87,16 @@ group makes the whole tree late. After the tree is built, the repeaters
 that the tool's clock-net repair adds get the tree buffer nearest in
 strength, so that the stage's later steps see them. A register leaf whose
 latest clock pin comes more than ``clock(register_late)`` ps after the
-register mean is tapped up to three buffers higher, as a late macro pin is,
-when that makes it earlier and no register later than the latest. A leaf
-whose earliest pin comes more than ``clock(register_early)`` ps before the
-mean gets the smallest tree buffer on its input, unless that makes its
-latest pin later than the latest register.
+register mean is tapped up to three buffers higher, as a late macro pin is.
+Below a clock gate the gate's own clock pin can be tapped higher instead, so
+that all of its registers move and the gate keeps its enable. A tap is kept
+when it brings the sinks closer to the mean, no register comes later than
+the latest, and none comes earlier than ``clock(register_early)`` ps before
+the mean. A leaf whose earliest pin comes more than ``clock(register_early)``
+ps before the mean gets the smallest tree buffer on its input, unless that
+takes it no closer to the mean. Both steps run before the setup and hold
+repair and again after it, because the hold buffers and their legalization
+moved the A-scan input's capture leaves 17 ps later in the run of c1590fc.
 
 The routing stage and the ECO round repair hold again after every slew
 repair. A slew repair resizes and buffers cells on paths that hold repair

@@ -492,6 +492,15 @@ proc register_arrivals {} {
     return $times
 }
 
+# the same, by the timer's pin
+proc register_arrivals_by_pin {} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        dict set times $pin [sta::time_sta_ui [dict get $corners slow]]
+    }
+    return $times
+}
+
 proc macro_arrivals {pin_names} {
     set times {}
     foreach pin_name $pin_names {
@@ -502,6 +511,23 @@ proc macro_arrivals {pin_names} {
         dict set times $pin_name $time
     }
     return $times
+}
+
+# Estimate the given nets again and bring the timer up to date. A full
+# estimate takes 6 s on this block, and each tap below changes two nets.
+# The delays are all found again, because the timer's incremental update
+# kept a stale delay when a pin went back to its first net (383.0 ps where
+# a full estimate gave 378.0 ps).
+proc update_nets {nets} {
+    foreach net $nets {
+        set sta_net [get_nets [$net getName]]
+        if {![llength $sta_net]} {
+            error "cts: the timer has no net [$net getName]"
+        }
+        est::estimate_parasitic_net $sta_net
+    }
+    sta::delays_invalid
+    sta::worst_slack_cmd max
 }
 
 # register mean at the slow corner
@@ -565,7 +591,7 @@ foreach move $moves {
     set lower [$input getNet]
     $input disconnect
     $input connect $upper
-    estimate_parasitics -placement
+    update_nets [list $lower $upper]
     set register_after [tcl::mathfunc::max {*}[register_arrivals]]
     set after [macro_arrivals $macro_pin_names]
     set now [dict get $after $pin_name]
@@ -578,7 +604,7 @@ foreach move $moves {
     if {$now >= $latency || $register_after > $register_latest || [llength $worse]} {
         $input disconnect
         $input connect $lower
-        estimate_parasitics -placement
+        update_nets [list $lower $upper]
         set register_latest [tcl::mathfunc::max {*}[register_arrivals]]
         set times [macro_arrivals $macro_pin_names]
         flow_log [format "cts: %s left on %s, from %s it came at %.1f ps (%.1f ps expected), latest register %.1f ps%s" \
@@ -594,144 +620,280 @@ foreach move $moves {
 }
 flow_log "cts: $moved macro clock taps moved up the tree"
 
-# Move a register leaf up the tree in the same way when its latest clock pin
-# comes more than clock(register_late) ps after the registers' mean, up to
-# three buffers and never past a clock gate. A move is kept only when the
-# leaf comes earlier and no register comes later than the latest one was.
-# In the run of 8894e59 the two latest registers sat on leaves of the
-# ungated branch, wired 94 and 99 um to them.
-set leaf_latest {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set time [sta::time_sta_ui [dict get $corners slow]]
-    if {![dict exists $leaf_latest $net] || [dict get $leaf_latest $net] < $time} {
-        dict set leaf_latest $net $time
-    }
-}
-set register_times [register_arrivals]
-set flop_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
-set register_latest [tcl::mathfunc::max {*}$register_times]
-set late_leaves {}
-dict for {net time} $leaf_latest {
-    if {$time > $flop_mean + $clock(register_late)} {
-        lappend late_leaves [list $net $time]
-    }
-}
-flow_log [format "cts: %d register leaves later than %.1f ps, the register mean of %.1f ps and %.0f ps" \
-    [llength $late_leaves] [expr {$flop_mean + $clock(register_late)}] $flop_mean $clock(register_late)]
-proc leaf_latest {net} {
-    sta::worst_slack_cmd max
-    set latest 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set time [slow_clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$time ne "" && $time > $latest} {
-            set latest $time
+# Register and macro clock pins below a tree net, through the tree's
+# buffers and the clock gates.
+proc tree_sink_pins {net} {
+    global clock
+    set pins {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set output [$inst getFirstOutput]
+            set through [expr {[$master getName] in $clock(buffers) || ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")}]
+            if {$through && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            } else {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
         }
     }
-    return $latest
+    return $pins
 }
-set leaves_moved 0
-foreach entry [lsort -real -decreasing -index 1 $late_leaves] {
-    lassign $entry net latency
-    set driver [[$net getFirstOutput] getInst]
-    if {[[$driver getMaster] getName] ni $clock(buffers)} {
-        continue
+
+# Distance of the given pins' clk arrivals from the registers' mean, the
+# larger of the latest pin's lead and the earliest pin's lag, with the
+# earliest and latest arrivals.
+proc arrival_offset {pins mean} {
+    set times {}
+    foreach pin_name $pins {
+        set time [slow_clock_arrival $pin_name]
+        if {$time eq ""} {
+            error "cts: $pin_name shows no clk arrival"
+        }
+        lappend times $time
     }
-    set input [$driver findITerm A]
-    set lower [$input getNet]
-    set best $lower
-    set best_latency $latency
-    set upper $lower
+    set early [tcl::mathfunc::min {*}$times]
+    set late [tcl::mathfunc::max {*}$times]
+    return [list [expr {max($late - $mean, $mean - $early)}] $early $late]
+}
+
+# Nets above a tree net, up to three buffers of the tree, each with the
+# input pin of the buffer that it drives on the way down, and the clock gate
+# that stopped the walk, if any.
+proc nets_above {net} {
+    global clock
+    set steps {}
+    set gate ""
     for {set step 0} {$step < 3} {incr step} {
-        set above [[$upper getFirstOutput] getInst]
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} {
+            break
+        }
+        set above [$output getInst]
+        if {[string match ICG* [[$above getMaster] getName]]} {
+            set gate $above
+            break
+        }
         if {[[$above getMaster] getName] ni $clock(buffers)} {
             break
         }
-        set upper [[$above findITerm A] getNet]
-        $input disconnect
-        $input connect $upper
-        estimate_parasitics -placement
-        set now [leaf_latest $net]
-        if {$now < $best_latency} {
-            set best $upper
-            set best_latency $now
+        set net [[$above findITerm A] getNet]
+        lappend steps [list $net "[$above getName]/A"]
+    }
+    return [list $steps $gate]
+}
+
+# Move a register leaf up the tree when its latest clock pin comes more than
+# clock(register_late) ps after the registers' mean. The leaf buffer's input
+# can go to each of the three nets above it. Below a clock gate, the gate's
+# clock pin, or the input of the buffer that drives it, can go to each of
+# the three nets above its own instead, which moves every sink of the gate,
+# or of the gates on that buffer, and keeps the enables. In the run of
+# c1590fc the A-scan input's capture registers sat 53 ps late below their
+# gates, behind two delay buffers that the tool had put above the gates. A
+# tap is expected to give the moved pin the arrival of the buffer input
+# beside the new net's end, and the two taps expected to bring their sinks
+# closest to the mean are timed in turn. One is kept when it does, no
+# register comes more than 2 ps later than the leaf's latest pin was (or
+# than itself), and none earlier than the earliest one or
+# clock(register_early) ps before the mean. The 2 ps let the registers
+# beside the moved ones come later from the added load. Without them the
+# four gates of the A-scan input and the rotation unit's west edge, on one
+# gate leaf, each blocked the others' moves by a picosecond or two.
+proc balance_late_leaves {pass} {
+    global clock
+    set leaf_latest {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set time [sta::time_sta_ui [dict get $corners slow]]
+        if {![dict exists $leaf_latest $net] || [dict get $leaf_latest $net] < $time} {
+            dict set leaf_latest $net $time
         }
     }
-    $input disconnect
-    $input connect $best
-    estimate_parasitics -placement
-    set register_after [tcl::mathfunc::max {*}[register_arrivals]]
-    if {$best eq $lower || $register_after > $register_latest} {
-        $input disconnect
-        $input connect $lower
-        estimate_parasitics -placement
-        flow_log [format "cts: leaf %s left on %s at %.1f ps" [$net getName] [$lower getName] $latency]
-        continue
+    set register_times [register_arrivals_by_pin]
+    set times [dict values $register_times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set floor [expr {min([tcl::mathfunc::min {*}$times], $mean - $clock(register_early))}]
+    set late_leaves {}
+    dict for {net time} $leaf_latest {
+        if {$time > $mean + $clock(register_late)} {
+            lappend late_leaves [list $net $time]
+        }
     }
-    set register_latest $register_after
-    incr leaves_moved
-    flow_log [format "cts: leaf %s tapped from %s, %.1f ps to %.1f ps, latest register %.1f ps" \
-        [$net getName] [$best getName] $latency $best_latency $register_latest]
+    flow_log [format "cts: pass %d, %d register leaves later than %.1f ps, the register mean of %.1f ps and %.0f ps" \
+        $pass [llength $late_leaves] [expr {$mean + $clock(register_late)}] $mean $clock(register_late)]
+    set moved 0
+    foreach entry [lsort -real -decreasing -index 1 $late_leaves] {
+        set net [lindex $entry 0]
+        set driver [[$net getFirstOutput] getInst]
+        if {[[$driver getMaster] getName] ni $clock(buffers)} {
+            continue
+        }
+        set leaf_pins [tree_sink_pins $net]
+        lassign [arrival_offset $leaf_pins $mean] offset early late
+        if {$late <= $mean + $clock(register_late)} {
+            continue
+        }
+
+        # the leaf buffer's input, then the clock pin of the gate above and
+        # the input of the buffer that drives it
+        lassign [nets_above [[$driver findITerm A] getNet]] leaf_steps gate
+        set movers [list [list [$driver findITerm A] $leaf_steps $leaf_pins]]
+        if {$gate ne ""} {
+            set gate_clock [$gate findITerm CLK]
+            lappend movers [list $gate_clock [lindex [nets_above [$gate_clock getNet]] 0] [tree_sink_pins [[$gate findITerm GCLK] getNet]]]
+            set gate_output [[$gate_clock getNet] getFirstOutput]
+            if {$gate_output ne "NULL" && [[[$gate_output getInst] getMaster] getName] in $clock(buffers)} {
+                set gate_leaf [$gate_output getInst]
+                set gate_leaf_input [$gate_leaf findITerm A]
+                lappend movers [list $gate_leaf_input [lindex [nets_above [$gate_leaf_input getNet]] 0] [tree_sink_pins [$gate_output getNet]]]
+            }
+        }
+
+        # expected gain of every tap
+        set taps {}
+        foreach mover $movers {
+            lassign $mover iterm steps pins
+            lassign [arrival_offset [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $mean] offset pin_time
+            lassign [arrival_offset $pins $mean] before pins_early pins_late
+            foreach step $steps {
+                lassign $step upper beside
+                lassign [arrival_offset [list $beside] $mean] offset beside_time
+                set shift [expr {$beside_time - $pin_time}]
+                if {$pins_early + $shift < $floor} {
+                    break
+                }
+                set after [expr {max($pins_late + $shift - $mean, $mean - $pins_early - $shift)}]
+                if {$before - $after > 0.5} {
+                    lappend taps [list $iterm $upper $pins $before $after [expr {$before - $after}]]
+                }
+            }
+        }
+        if {![llength $taps]} {
+            flow_log [format "cts: leaf %s left at %.1f ps, no tap above it is expected to help" [$net getName] $late]
+            continue
+        }
+
+        # Time the two best taps in turn and keep the first that helps and
+        # delays no other register.
+        set kept 0
+        foreach tap [lrange [lsort -real -decreasing -index 5 $taps] 0 1] {
+            lassign $tap iterm upper pins before expected
+            set lower [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $upper
+            update_nets [list $lower $upper]
+            lassign [arrival_offset $pins $mean] after early_now late_now
+            set times_now [register_arrivals_by_pin]
+            set later 0
+            dict for {pin time} $times_now {
+                if {$time > max([dict get $register_times $pin], $late) + 2.0} {
+                    incr later
+                }
+            }
+            set earliest [tcl::mathfunc::min {*}[dict values $times_now]]
+            set latest [tcl::mathfunc::max {*}[dict values $times_now]]
+            set mover_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {$after >= $before || $later > 0 || $earliest < $floor} {
+                $iterm disconnect
+                $iterm connect $lower
+                update_nets [list $lower $upper]
+                flow_log [format "cts: leaf %s at %.1f ps, with %s on %s its sinks spanned %.1f to %.1f ps, the registers %.1f to %.1f ps, %d registers later, taken back" \
+                    [$net getName] $late $mover_name [$upper getName] $early_now $late_now $earliest $latest $later]
+                continue
+            }
+            set kept 1
+            break
+        }
+        if {!$kept} {
+            continue
+        }
+        set register_times $times_now
+        incr moved
+        flow_log [format "cts: leaf %s at %.1f ps, %s tapped from %s, %d sinks %.1f to %.1f ps (%.1f ps from the mean, %.1f expected)" \
+            [$net getName] $late $mover_name [$upper getName] [llength $pins] $early_now $late_now $after $expected]
+    }
+    flow_log "cts: pass $pass, $moved register leaves or their gates moved up the tree"
 }
-flow_log "cts: $leaves_moved register leaves moved up the tree"
 
 # Delay a register leaf by the smallest tree buffer on its input when its
 # earliest clock pin comes more than clock(register_early) ps before the
-# registers' mean. The buffer is taken out again when the leaf's latest pin
-# then comes later than the latest register.
-set leaf_earliest {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set time [sta::time_sta_ui [dict get $corners slow]]
-    if {![dict exists $leaf_earliest $net] || [dict get $leaf_earliest $net] > $time} {
-        dict set leaf_earliest $net $time
+# registers' mean. The buffer is taken out again when the leaf comes no
+# closer to the mean, or its latest pin later than clock(register_late) ps
+# after it.
+proc delay_early_leaves {pass} {
+    global clock
+    set db_block [ord::get_db_block]
+    set leaf_earliest {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set time [sta::time_sta_ui [dict get $corners slow]]
+        if {![dict exists $leaf_earliest $net] || [dict get $leaf_earliest $net] > $time} {
+            dict set leaf_earliest $net $time
+        }
     }
-}
-set register_times [register_arrivals]
-set flop_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
-set register_latest [tcl::mathfunc::max {*}$register_times]
-set delay_master [[ord::get_db] findMaster [lindex $clock(buffers) 0]]
-set early_leaves 0
-set delayed 0
-dict for {net time} $leaf_earliest {
-    if {$time >= $flop_mean - $clock(register_early)} {
-        continue
-    }
-    incr early_leaves
-    set driver [[$net getFirstOutput] getInst]
-    if {[[$driver getMaster] getName] ni $clock(buffers)} {
-        continue
-    }
-    set input [$driver findITerm A]
-    set upper [$input getNet]
-    set name "[$driver getName]_delay"
-    set buffer [odb::dbInst_create $db_block $delay_master $name]
-    set delay_net [odb::dbNet_create $db_block $name]
-    $input disconnect
-    [$buffer findITerm A] connect $upper
-    [$buffer findITerm Y] connect $delay_net
-    $input connect $delay_net
-    lassign [$driver getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set latest [leaf_latest $net]
-    if {$latest > $register_latest} {
+    set register_times [register_arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+    set delay_master [[ord::get_db] findMaster [lindex $clock(buffers) 0]]
+    set early_leaves 0
+    set delayed 0
+    dict for {net time} $leaf_earliest {
+        if {$time >= $mean - $clock(register_early)} {
+            continue
+        }
+        incr early_leaves
+        set driver [[$net getFirstOutput] getInst]
+        if {[[$driver getMaster] getName] ni $clock(buffers)} {
+            continue
+        }
+        set pins [tree_sink_pins $net]
+        set before [lindex [arrival_offset $pins $mean] 0]
+        set input [$driver findITerm A]
+        set upper [$input getNet]
+        set name "[$driver getName]_delay_$pass"
+        set buffer [odb::dbInst_create $db_block $delay_master $name]
+        set delay_net [odb::dbNet_create $db_block $name]
         $input disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $delay_net
-        $input connect $upper
-        estimate_parasitics -placement
-        flow_log [format "cts: leaf %s not delayed, its latest pin would come at %.1f ps" [$net getName] $latest]
-        continue
+        [$buffer findITerm A] connect $upper
+        [$buffer findITerm Y] connect $delay_net
+        $input connect $delay_net
+        lassign [$driver getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        update_nets [list $upper $delay_net]
+        lassign [arrival_offset $pins $mean] after early late
+        if {$after >= $before || $late > $mean + $clock(register_late)} {
+            $input disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delay_net
+            $input connect $upper
+            update_nets [list $upper]
+            flow_log [format "cts: leaf %s not delayed, its pins would span %.1f to %.1f ps" [$net getName] $early $late]
+            continue
+        }
+        incr delayed
     }
-    incr delayed
+    flow_log [format "cts: pass %d, %d of %d register leaves earlier than %.1f ps delayed by a buffer" \
+        $pass $delayed $early_leaves [expr {$mean - $clock(register_early)}]]
 }
-flow_log [format "cts: %d of %d register leaves earlier than %.1f ps delayed by a buffer" \
-    $delayed $early_leaves [expr {$flop_mean - $clock(register_early)}]]
+
+# Log the spread of the registers' clk arrivals at the slow corner.
+proc log_register_spread {label} {
+    set times [register_arrivals]
+    flow_log [format "cts: %s, registers %.1f to %.1f ps, mean %.1f ps" $label \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+log_register_spread "before the leaves are evened out"
+balance_late_leaves 1
+delay_early_leaves 1
+log_register_spread "after the first pass"
 
 # check every macro clock pin for an arrival
 set unclocked {}
@@ -760,9 +922,24 @@ repair_timing -hold -hold_margin [dict get $block(repair,cts) hold]
 
 # legalize the repairs
 detailed_placement
+estimate_parasitics -placement
+
+# Even out the leaves again on the repaired and legalized block, then
+# legalize the delay buffers and repair what the moves changed. In the run
+# of c1590fc the A-scan input's capture leaves went from 36 ps to 53 ps
+# after the mean between the first pass and the end of the stage.
+balance_late_leaves 2
+delay_early_leaves 2
+log_register_spread "after the second pass"
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin [dict get $block(repair,cts) setup]
+repair_timing -hold -hold_margin [dict get $block(repair,cts) hold]
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+log_register_spread "at the end of the stage"
 
 # report setup at slow, hold at both corners
 flow_check_constraints 4_cts

@@ -18,11 +18,14 @@ set clock(macro_pin_count) 16
 set clock(macro_late) 15
 
 # A register leaf whose latest clock pin comes clock(register_late) ps
-# after the registers' mean is moved up the tree in the same way, and one
-# whose earliest pin comes clock(register_early) ps before it is delayed by
-# a buffer.
-set clock(register_late) 35
-set clock(register_early) 40
+# after the registers' mean is moved up the tree, or its clock gate is, and
+# one whose earliest pin comes clock(register_early) ps before it is delayed
+# by a buffer. In the run of c1590fc a register's arrival, taken from the
+# mean, moved by 4.4 ps (standard deviation, at most 24 ps) between this
+# stage's estimate and the routed block, so these bounds leave 25 ps of the
+# 80 ps skew to the route.
+set clock(register_late) 25
+set clock(register_early) 30
 
 # Build the tree without a non-default rule, because repair_timing after the
 # tree can stop on one (ODB-0445).
