@@ -47,6 +47,8 @@ release_ninth       GDS, sign-off       +16.9       0             +9.9 fast   0 
 cts_gate_span       clock tree, trials  +22.9       0             +7.5 fast   not run     not run    \-               ``release_tenth.rst``
                     on 8894e59
 release_tenth       GDS, sign-off       +13.9       0             +10.8 fast  0           0          28,958          ``release_tenth.rst``
+release_eleventh    ECO round, stopped  +25.9       0             +9.3 fast   0           0          \-               ``release_eleventh.rst``
+                    in the touch-up
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

@@ -40,6 +40,10 @@ removed. The port-register miss stands in `signoff/pending` beside the
 clock insertion and skew and the stage margins. The run's routing stage was
 killed by a memory limit of the shell it was started from, and `make
 signoff` was run again in the same clone at the same commit.
+A clean-checkout run at 52498e7, whose clock-tree stage also moves late
+leaves through their clock gates, was stopped in its touch-up stage before
+sign-off (`runs/release_eleventh.rst`). Its tree estimate spans 56.3 ps at
+the clock-tree stage, against 99.4 ps at c1590fc.
 
 Two functional faults were found after release 1.1 (Pohang-DSC design
 review, R6-1 and R6-3), and both are fixed in the specification and the
