@@ -119,9 +119,11 @@ The round first mends clock-pin slew and chain ends, the same way as the
 touch-up stage below, so that its new route carries them. The touch-up stage
 mends what is left on the kept block without a new route of every net. It
 strengthens the driver of a clock net that has a register clock pin over
-55 ps of slew at the slow corner, or splits the loads further than 30 um off
-a net whose driver is already the strongest tree buffer or is a repeater
-that repair put on the clock wire. A hold cell that drives a pin over the
+55 ps of slew at the slow corner. Where the driver is already the strongest
+tree buffer or gate, the loads further than 30 um from it go to a clone of
+the driver, fed from the driver's inputs and placed among them, so that they
+keep the tree level of the other loads; where it is a repeater that repair
+put on the clock wire, they go to a tree buffer below it. A hold cell that drives a pin over the
 slew limit gets the next stronger hold cell, or a buffer after it when it is
 already the strongest, since slew repair does not touch hold cells. It moves a scan chain's end to a flop of
 the chain's end window clocked closer to the mean, when the end is more than

@@ -231,10 +231,16 @@ proc eco_clock_slew_nets {} {
 
 # Give the driver of every tree net with a register clock pin over
 # eco(clock_slew) ps the next stronger master of its own kind. A net whose
-# driver is already the strongest, or is not a tree buffer, has its loads
-# further than clock(split_distance) um from the driver split off onto a
-# buffer placed among them, as the clock tree stage does. Returns the
-# names of the changed nets.
+# driver is already the strongest has its loads further than
+# clock(split_distance) um from the driver moved to a clone of the driver,
+# fed from the driver's own input nets and placed among them, so that they
+# stay at the tree level of the driver's other loads. A buffer below the
+# driver, as these scripts put there before, clocked its two loads 17 ps
+# and more after the mean in the runs of c1590fc and 52498e7 and set the
+# block's latest register. A net driven by a repeater that repair put on a
+# clock wire (wire8662, a BUFx12f on an ungated leaf of the run of e7211db)
+# has its far loads split onto a tree buffer below it. Returns the names of
+# the changed nets.
 proc eco_repair_clock_slew {} {
     global clock
     set changed {}
@@ -247,9 +253,10 @@ proc eco_repair_clock_slew {} {
         set master [[$driver getMaster] getName]
         set stronger ""
         set index [lsearch -exact $clock(buffers) $master]
+        set is_gate [regexp {^ICGx([0-9]+)(_ASAP7_75t_.*)$} $master -> size suffix]
         if {$index >= 0 && $index < [llength $clock(buffers)] - 1} {
             set stronger [lindex $clock(buffers) [expr {$index + 1}]]
-        } elseif {[regexp {^ICGx([0-9]+)(_ASAP7_75t_.*)$} $master -> size suffix] && [$db findMaster ICGx[expr {$size + 1}]$suffix] ne "NULL"} {
+        } elseif {$is_gate && [$db findMaster ICGx[expr {$size + 1}]$suffix] ne "NULL"} {
             set stronger ICGx[expr {$size + 1}]$suffix
         }
         if {$stronger ne ""} {
@@ -264,7 +271,7 @@ proc eco_repair_clock_slew {} {
             continue
         }
 
-        # split off the far loads
+        # the far loads
         lassign [$driver getLocation] driver_x driver_y
         set far {}
         foreach iterm [$net getITerms] {
@@ -281,15 +288,34 @@ proc eco_repair_clock_slew {} {
             continue
         }
 
-        # A repeater that repair put on a clock wire (wire8662, a BUFx12f on
-        # an ungated leaf of the run of e7211db) gets a tree buffer below it.
-        set split_master [expr {[lsearch -exact $clock(buffers) $master] >= 0 ? [$driver getMaster] : [$db findMaster [lindex $clock(buffers) end]]}]
-        set buffer_name "eco_clock_split_$splits"
-        set buffer [odb::dbInst_create $db_block $split_master $buffer_name]
-        set split_net [odb::dbNet_create $db_block "${buffer_name}_net"]
-        $split_net setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $split_net
+        # a clone of a tree buffer or gate beside its driver, or a tree
+        # buffer below a repeater
+        set clone [expr {$index >= 0 || $is_gate}]
+        set new_master [expr {$clone ? [$driver getMaster] : [$db findMaster [lindex $clock(buffers) end]]}]
+        set new_name [expr {$clone ? "eco_clock_clone_$splits" : "eco_clock_split_$splits"}]
+        set new_inst [odb::dbInst_create $db_block $new_master $new_name]
+        set new_net [odb::dbNet_create $db_block "${new_name}_net"]
+        $new_net setSigType CLOCK
+        set output_term ""
+        foreach iterm [$driver getITerms] {
+            set term [[$iterm getMTerm] getName]
+            set input_net [$iterm getNet]
+            if {$input_net eq "NULL" || [$input_net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set output_term $term
+            } elseif {$clone && [$iterm isInputSignal]} {
+                [$new_inst findITerm $term] connect $input_net
+                dict set changed [$input_net getName] 1
+            }
+        }
+        if {$clone} {
+            [$new_inst findITerm $output_term] connect $new_net
+        } else {
+            [$new_inst findITerm A] connect $net
+            [$new_inst findITerm Y] connect $new_net
+        }
         set sum_x 0
         set sum_y 0
         foreach iterm $far {
@@ -297,14 +323,15 @@ proc eco_repair_clock_slew {} {
             incr sum_x $x
             incr sum_y $y
             $iterm disconnect
-            $iterm connect $split_net
+            $iterm connect $new_net
         }
-        $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-        $buffer setPlacementStatus PLACED
+        $new_inst setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $new_inst setPlacementStatus PLACED
         dict set changed $name 1
-        dict set changed [$split_net getName] 1
+        dict set changed [$new_net getName] 1
         incr splits
-        flow_log [format "eco: clock net %s at %.1f ps, %d loads further than %d um split onto %s" $name $slew [llength $far] $clock(split_distance) $buffer_name]
+        flow_log [format "eco: clock net %s at %.1f ps, %d loads further than %d um moved onto %s %s" \
+            $name $slew [llength $far] $clock(split_distance) [expr {$clone ? "the driver's clone" : "the buffer"}] $new_name]
     }
     return [dict keys $changed]
 }
