@@ -43,7 +43,10 @@ signoff` was run again in the same clone at the same commit.
 A clean-checkout run at 52498e7, whose clock-tree stage also moves late
 leaves through their clock gates, was stopped in its touch-up stage before
 sign-off (`runs/release_eleventh.rst`). Its tree estimate spans 56.3 ps at
-the clock-tree stage, against 99.4 ps at c1590fc.
+the clock-tree stage, against 99.4 ps at c1590fc. The clean-checkout run at
+aa3f5e6 (`runs/release_twelfth.rst`) carries that tree and an ECO clock-slew
+repair that moves a leaf's far loads to a clone of its driver, not to a
+buffer below it; its figures are in its record.
 
 Two functional faults were found after release 1.1 (Pohang-DSC design
 review, R6-1 and R6-3), and both are fixed in the specification and the
