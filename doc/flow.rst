@@ -135,8 +135,9 @@ routes again only the nets on them. The same judgement decides whether the
 touched block is kept (a rejected one is saved as ``5_2_touch_rejected.odb``).
 The detailed route of the touched nets can stop on a pin without access
 (DRT-1231) on a net that the stage did not touch. The stage then removes
-every signal wire and routes the block again from its guides, as the ECO
-round does, and after a second stop it keeps the ECO round's block. ``TOUCH=0`` finishes the block from the ECO round's
+every signal wire and routes the block again from its guides, up to the
+router's own pass limit where the ECO round stops after ten passes, and
+after a second stop it keeps the ECO round's block. ``TOUCH=0`` finishes the block from the ECO round's
 database, and ``ECO=0`` from the routed database without either stage.
 
 The technology set-up is built from the installed ASAP7 kit at every build,

@@ -136,9 +136,12 @@ flow_check_supplies 5_2_touch
 # began with more violations (589, 1,016, 1,443). After a stop every signal
 # wire is removed and the block is routed again from its guides, as the ECO
 # round routes, and after a second stop the block before the touch-up is
-# kept.
+# kept. That full route runs up to the router's own pass limit, not ten
+# passes: in the run of aa3f5e6 it ended its tenth pass with 143
+# violations, and the touch-up's block, which met hold, was rejected.
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $flow(reports)/5_2_touch_drc.rpt -droute_end_iter 10 -verbose 1} message]} {
+    set passes [expr {$attempt == 1 ? {-droute_end_iter 10} : {}}]
+    if {![catch {detailed_route -output_drc $flow(reports)/5_2_touch_drc.rpt {*}$passes -verbose 1} message]} {
         break
     }
     flow_log "5_2_touch: detailed routing stopped: $message"
