@@ -708,3 +708,13 @@ with no pin over the slew limit, and its tree measures 355.8 ps of insertion
 and 109.6 ps of skew, so DR7 and the skew part of DR8 stay open. The A-scan
 input capture registers come up to 58.4 ps from the mean clock arrival,
 against 50 ps for port registers.
+
+The clean-checkout run at aa3f5e6 (``runs/release_twelfth.rst``) lays out the
+same RTL with a clock-tree stage that also moves late leaves through their
+clock gates, and an ECO clock-slew repair that moves a leaf's far loads to a
+clone of its driver. Its tree measures 342.6 ps of insertion, within DR7's
+350 ps, and 88.1 ps of skew, so the skew part of DR8 stays open. Every port
+register lies within 50 ps of the mean and every clock pin within 60 ps of
+slew at TT. The block misses hold at FF by 5.2 ps on 7 endpoints, which the
+touch-up stage mended on a block that it then rejected for router
+violations.

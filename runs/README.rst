@@ -49,8 +49,7 @@ cts_gate_span       clock tree, trials  +22.9       0             +7.5 fast   no
 release_tenth       GDS, sign-off       +13.9       0             +10.8 fast  0           0          28,958          ``release_tenth.rst``
 release_eleventh    ECO round, stopped  +25.9       0             +9.3 fast   0           0          \-               ``release_eleventh.rst``
                     in the touch-up
-release_twelfth     touch-up, in        +24.1       0             -5.2 fast   0           0          \-               ``release_twelfth.rst``
-                    progress
+release_twelfth     GDS, sign-off       +24.1       0             -5.2 fast   0           0          \-               ``release_twelfth.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

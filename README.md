@@ -10,7 +10,7 @@ ASAP7 at a 1.0 GHz core clock, with 12 SRAM macros and one interpolator lane.
 
 ![Finished block](runs/pdsc_final.png)
 
-The finished block of the clean-checkout run at c1590fc, 271.6 x 182.5 um,
+The finished block of the clean-checkout run at aa3f5e6, 271.6 x 182.5 um,
 drawn by `make picture PICTURE_STAGE=6_final PICTURE_OUT=runs/pdsc_final.png`
 with one colour per unit: compounding blue, rotation green, line memory
 purple, sequencer orange, lane red, output brown, tree and repair buffers
@@ -36,8 +36,7 @@ command still fails it on the clock check, because the 44 A-scan input
 capture registers, port registers of `clk`, are up to 58.4 ps from the mean
 clock arrival against 50 ps. It fails the electrical check only on that
 check's pending row, under which nothing failed any more, and the row is
-removed. The port-register miss stands in `signoff/pending` beside the
-clock insertion and skew and the stage margins. The run's routing stage was
+removed. The run's routing stage was
 killed by a memory limit of the shell it was started from, and `make
 signoff` was run again in the same clone at the same commit.
 A clean-checkout run at 52498e7, whose clock-tree stage also moves late
@@ -46,7 +45,13 @@ sign-off (`runs/release_eleventh.rst`). Its tree estimate spans 56.3 ps at
 the clock-tree stage, against 99.4 ps at c1590fc. The clean-checkout run at
 aa3f5e6 (`runs/release_twelfth.rst`) carries that tree and an ECO clock-slew
 repair that moves a leaf's far loads to a clone of its driver, not to a
-buffer below it; its figures are in its record.
+buffer below it. Its block passes the electrical check and every item of
+the clock check, whose pending row `pdsc:clocks` is removed now, and
+`make clock-budget` measures 342.6 ps of insertion and 88.1 ps of skew at
+SS. It misses hold at FF by 5.2 ps on 7 endpoints, because the touch-up
+stage's block, which met hold, was rejected for 143 router violations after
+a ten-pass route; that route now runs to the router's own limit (9c23b13,
+not yet run).
 
 Two functional faults were found after release 1.1 (Pohang-DSC design
 review, R6-1 and R6-3), and both are fixed in the specification and the
@@ -88,7 +93,7 @@ of 271.62 x 182.52 um (49,576 um2) around a core of 267.30 x 178.20 um
 
 ![Routed GDS](runs/pdsc_routed.png)
 
-The routed GDS of the run at c1590fc as KLayout draws it with the kit's layer
+The routed GDS of the run at aa3f5e6 as KLayout draws it with the kit's layer
 colours (`make routed-picture`), the supply mesh on top.
 
 ## Targets
@@ -103,9 +108,9 @@ views, derated by 10%, and are estimates.
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
 | Core clock | 1.0 GHz at the slow corner | met, +13.9 ps at SS (+220.5 ps TT, +276.7 ps FF) | sign-off slack, c1590fc |
-| Hold | met at the fast corner | met, +10.8 ps at FF (+20.9 ps TT, +34.3 ps SS) | sign-off slack, c1590fc |
+| Hold | met at the fast corner | met, +10.8 ps at FF (+20.9 ps TT, +34.3 ps SS), c1590fc; **missed** by 5.2 ps at FF on 7 endpoints into line-memory bank 0 at aa3f5e6 | sign-off slack, c1590fc and aa3f5e6 |
 | Slew and capacitance | Liberty's limits | met, worst slew 315.4 ps against 320 ps at SS, worst load 11.6 fF against 23.0 fF | sign-off electrical, c1590fc |
-| Clock pins and port registers | at most 60 ps of clock-pin slew at TT, port registers within 50 ps of the mean clock arrival | clock-pin slew met, worst 31.4 ps; port registers **missed** at SS, 44 A-scan input capture registers up to 58.4 ps from the mean (42.8 ps at TT, 35.1 ps at FF); release 1.2 passes | sign-off clocks, c1590fc; 62b92b1 |
+| Clock pins and port registers | at most 60 ps of clock-pin slew at TT, port registers within 50 ps of the mean clock arrival | met at aa3f5e6, every item of the sign-off clock check passes (at c1590fc 44 A-scan capture registers were up to 58.4 ps from the mean) | sign-off clocks, aa3f5e6 |
 | Workload pixel duty | at least 90% at one to three lanes | 97.86% at one lane, 96.41% at two, 91.69% at three | sign-off bench and `make lanes`, c1590fc |
 | Input stall inside an A-scan | 0 cycles | 0 at one to three lanes, and none in the close race swept over 201 offsets | sign-off bench and `make lanes`, c1590fc |
 | Testbench | every run passes | 12 of 12 on the RTL, the race sweep inside `close`, 12 of 12 on both netlists from four starts, and the ten cases of `make cases` | sign-off bench and gatesim, `make cases`, c1590fc |
@@ -115,7 +120,7 @@ views, derated by 10%, and are estimates.
 | Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, c1590fc |
 | Starting utilization | 53% in a 3:2 outline | 53.6%, core 267.3 x 178.2 um | `make fpcheck`, c1590fc |
 | SLVT share | at most 35% of instances | 6.8% | `make vt`, c1590fc |
-| Clock insertion and skew | 350 ps and 80 ps | **missed**, 355.8 ps, skew 109.6 ps (slow, extracted); release 1.2 358.3 ps, 99.9 ps | `make clock-budget`, c1590fc; 62b92b1 |
+| Clock insertion and skew | 350 ps and 80 ps | insertion met, 342.6 ps; skew **missed**, 88.1 ps (slow, extracted); c1590fc 355.8 ps, 109.6 ps; release 1.2 358.3 ps, 99.9 ps | `make clock-budget`, aa3f5e6; c1590fc; 62b92b1 |
 | Flops behind clock gates | at least 90% | 99.4% | `make gating`, c1590fc |
 | Scan | eight chains of every flop, shifted through | 20,851 flops in 8 chains, shift simulation passes on the final netlist | `make scan-shift`, c1590fc |
 | Idle power | at most 15% of full load | 12.3% of the standard-cell power (4.950 of 40.190 mW) | `make idle-power`, c1590fc |
@@ -123,7 +128,7 @@ views, derated by 10%, and are estimates.
 | Routing, DRC and LVS | no violation | 0 router violations, DRC clean on the sampled windows, LVS passes | sign-off routing, drc and lvs, c1590fc |
 | Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, c1590fc |
 | Correlation | capacitance within 10%, slack within 20 ps RMS | +1.0% and 16.7 ps RMS for the global-route estimate (placement estimate +7.5%, 27.8 ps) | `make correlation`, c1590fc |
-| Stage margins | within 30 ps of the extracted WNS on three runs | **missed**, this run and that of 8894e59 within 30 ps at every stage (placement +22.2 ps, clock tree +1.0 ps, routing +5.2 ps here), the run of 1bf43fa not | `make stage-margins`, c1590fc, `runs/stage_margins.csv` |
+| Stage margins | within 30 ps of the extracted WNS on three runs | met, the runs of 8894e59, c1590fc and aa3f5e6 within 30 ps at every stage (largest 22.2 ps; placement +12.0 ps, clock tree -8.7 ps, routing -4.5 ps at aa3f5e6) | `make stage-margins`, aa3f5e6, `runs/stage_margins.csv` |
 
 ## Using it
 
