@@ -105,7 +105,7 @@ Sign-off command
 ----------------
 
 The sign-off command ran on the finished block, and the project's own checks
-beside it. The checks that had reported when this record was written::
+beside it::
 
   PASS  size         2 of 2 items passed, 59 s
   PASS  design       14 of 14 items passed, 63 s
@@ -130,6 +130,14 @@ beside it. The checks that had reported when this record was written::
   FAIL  clocks       16 of 17 items passed, 1864 s
           fail pending/*: nothing fails under the pending row pdsc:clocks: remove the row
   PASS  ir           2 of 2 items passed, 1987 s
+  PASS  rtl          7 of 7 items passed, 2911 s
+  PASS  routing      6 of 6 items passed, 3140 s
+  PASS  gatesim      24 of 24 items passed, 3269 s
+  PASS  drc          3 of 3 items passed, 3351 s
+  PASS  equiv        6 of 6 items passed, 3370 s
+  PASS  mutants      2 of 2 items passed, 3556 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF FAIL pdsc (not signed off): 25 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Electrical passes every item. Clocks passes every item of the block, port
 registers and clock-pin slew among them, and fails only on the pending row
