@@ -12,7 +12,10 @@ SHELL := /bin/bash
 BLOCK := pdsc
 BUILD := build/$(BLOCK)
 TECH := build/tech
-THREADS ?= 8
+# One run of the full block fills the machine's memory (about 45 GB in detailed
+# routing), so it takes all but one of its 15 cores; results repeat at a
+# fixed count.
+THREADS ?= 14
 N_LANES ?=
 DESIGN_JSON ?= design.json
 GPL_TIMING ?= 1

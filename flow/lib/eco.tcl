@@ -68,12 +68,79 @@ foreach inst [$db_block getInsts] {
 # repair_design took HB1xp67 as the repeater of long wires, and three of
 # them in a row made a path 158 ps slower once routed. Placed cells are
 # locked around the legalisation, so that only new and resized cells move.
+#
+# The macros' inputs are repaired to eco(macro_hold_margin) instead, because
+# the new route moves their hold slack further than the margin: bank 0's
+# write data came out of it 19.0 ps (1bf43fa) and 15.2 ps (aa3f5e6) below
+# the 10 ps that the round had repaired them to. The repair sees that margin
+# through a hold uncertainty on the macros' clock pins, which takes the
+# place of the clock's own for their checks, so it is set to the clock's
+# uncertainty, measured on the worst macro input, plus the difference of the
+# two margins. It is taken off again before the block is judged.
+proc eco_macro_hold_pins {} {
+    global clock
+    set clock_pins {}
+    set data_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL"} {
+                error "5_1_eco: no timing pin [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            if {[[$iterm getMTerm] getName] in $clock(macro_pins)} {
+                lappend clock_pins $pin
+            } else {
+                lappend data_pins $pin
+            }
+        }
+    }
+    if {[llength $clock_pins] != $clock(macro_pin_count) || ![llength $data_pins]} {
+        error "5_1_eco: found [llength $clock_pins] macro clock pins and [llength $data_pins] macro inputs, expected $clock(macro_pin_count) clock pins"
+    }
+    return [list $clock_pins $data_pins]
+}
+
+proc eco_macro_hold_slack {data_pins} {
+    set ends [find_timing_paths -path_delay min -to $data_pins -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        error "5_1_eco: no hold path to a macro input"
+    }
+    set end [lindex $ends 0]
+    return [list [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
+}
+
+proc eco_set_macro_hold_margin {} {
+    global eco
+    lassign [eco_macro_hold_pins] clock_pins data_pins
+    lassign [eco_macro_hold_slack $data_pins] pin slack
+    set_clock_uncertainty -hold 0 $clock_pins
+    set free [lindex [eco_macro_hold_slack [list [sta::find_pin $pin]]] 1]
+    set uncertainty [expr {$free - $slack}]
+    if {$uncertainty < 0} {
+        error [format "5_1_eco: clock hold uncertainty at %s measured %.1f ps" $pin $uncertainty]
+    }
+    set extra [expr {$eco(macro_hold_margin) - $eco(hold_margin)}]
+    set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $clock_pins
+    lassign [eco_macro_hold_slack $data_pins] pin now
+    flow_log [format "5_1_eco: macro clock pins given %.1f ps of hold uncertainty (%.1f ps of the clock and %.1f ps for the margin of %.1f ps), worst macro input %s %.1f ps" \
+        [expr {$uncertainty + $extra}] $uncertainty $extra $eco(macro_hold_margin) $pin $now]
+    return $clock_pins
+}
+
 proc eco_repair_hold {} {
     global eco
+    set clock_pins [eco_set_macro_hold_margin]
     set hold_cells [get_lib_cells */HB*]
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco(hold_margin)
     set_dont_use $hold_cells
+    unset_clock_uncertainty -hold $clock_pins
 }
 
 # Mend clock-pin slew and the chain ends first, as the touch-up stage does,
