@@ -25,8 +25,12 @@ File                            Contents
                                 per clock gate and their spread, leaf diameter, the slew
                                 target and the distances for moving, repeating and
                                 splitting leaves, and the chain-end window
-``flow/BLOCK/eco.tcl``          ``eco(setup_margin)``, ``eco(hold_margin)`` in ps, ``eco(slew_margin)``,
-                                ``eco(cap_margin)`` in percent of the limit
+``flow/BLOCK/eco.tcl``          ``eco(setup_margin)``, ``eco(hold_margin)`` and
+                                ``eco(macro_hold_margin)`` in ps, ``eco(slew_margin)``,
+                                ``eco(cap_margin)`` in percent of the limit, the touch-up's
+                                clock-slew and chain-end limits, its pad cell, and
+                                ``eco(neighbour_x)``, the reach in um of its reroute
+                                beside new or moved cells
 ``flow/sdc/BLOCK_func.sdc``     Functional mode
 ``flow/sdc/BLOCK_shift.sdc``    Scan shift
 ``flow/sdc/BLOCK_flow.sdc``     The mode that the flow times, named in ``block(sdc)``
@@ -105,6 +109,12 @@ bank's write data (``runs/release_fourth.rst``).
 
 The ECO round extracts the routed block and repairs setup, hold, slew and
 capacitance on that extraction, then routes every net again from its guides.
+Its hold repair takes the macros' inputs to ``eco(macro_hold_margin)`` (30 ps)
+instead of ``eco(hold_margin)`` (10 ps), because the new route moved bank 0's
+write data 19.0 ps (1bf43fa) and 15.2 ps (aa3f5e6) below the margin they had
+been repaired to. It does so by a hold uncertainty on the macros' clock pins,
+the clock's own (measured on the worst macro input) plus the difference of
+the two margins, which it takes off again before the block is judged.
 When the routed block meets timing and the electrical limits and the router
 left no violation on it, the round keeps it as it is. The routing stage
 writes its violation count to ``5_route_violations.txt`` for this test. The
@@ -131,10 +141,15 @@ the chain's end window clocked closer to the mean, when the end is more than
 end. It then repairs
 the kinds that miss, and hold with its margin, pads an endpoint that hold
 repair leaves with one delay cell, legalizes the new and resized cells, and
-routes again only the nets on them. The same judgement decides whether the
+routes again only the nets on them and on every cell within
+``eco(neighbour_x)`` (1 um) of one of them in its row or the rows above and
+below. The router chooses a pin's access points with the cell's neighbours
+in view, and the route of the touched nets alone stopped on a pin without
+access (DRT-1231) at the scan input of an untouched flop in every run in which
+it routed, up to aa3f5e6. The same judgement decides whether the
 touched block is kept (a rejected one is saved as ``5_2_touch_rejected.odb``).
-The detailed route of the touched nets can stop on a pin without access
-(DRT-1231) on a net that the stage did not touch. The stage then removes
+If the detailed route of the touched nets still stops on a pin without
+access, the stage removes
 every signal wire and routes the block again from its guides, up to the
 router's own pass limit where the ECO round stops after ten passes, and
 after a second stop it keeps the ECO round's block. ``TOUCH=0`` finishes the block from the ECO round's
