@@ -9,7 +9,14 @@ source flow/lib/eco_touch.tcl
 set db_block [ord::get_db_block]
 flow_rename_clashing_nets 5_1_eco
 
-# extract the routed block and annotate both corners
+# Extract the routed block and annotate both corners. The placement
+# estimate is set first, so that a net that the repairs below create or
+# change gets an estimated wire in place of its extraction. Without it such
+# a net had no parasitics (EST-0027) and was timed with no wire: in the run
+# of 1ac4450 two hold cells that this round put before a pair of register-
+# file inputs read nothing over the slew limit here, and 367 and 447 ps
+# against 320 ps once routed (405 and 393 ps on the placement estimate).
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
 write_spef $flow(build)/5_route.spef
