@@ -9,14 +9,7 @@ source flow/lib/eco_touch.tcl
 set db_block [ord::get_db_block]
 flow_rename_clashing_nets 5_1_eco
 
-# Extract the routed block and annotate both corners. The placement
-# estimate is set first, so that a net that the repairs below create or
-# change gets an estimated wire in place of its extraction. Without it such
-# a net had no parasitics (EST-0027) and was timed with no wire: in the run
-# of 1ac4450 two hold cells that this round put before a pair of register-
-# file inputs read nothing over the slew limit here, and 367 and 447 ps
-# against 320 ps once routed (405 and 393 ps on the placement estimate).
-estimate_parasitics -placement
+# extract the routed block and annotate both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
 write_spef $flow(build)/5_route.spef
@@ -164,18 +157,41 @@ eco_repair_hold
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 eco_repair_hold
 eco_mend_hold_drivers
-set locked {}
-foreach inst [$db_block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc eco_legalize {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+eco_legalize $before
+
+# The repairs above time the nets that they create or change with no wire,
+# because the extraction is annotated and such a net has none (EST-0027).
+# In the run of 1ac4450 two hold cells that the round put before pairs of
+# register-file write-data inputs 34 um apart read under the slew limit
+# here, and 447 and 367 ps against 320 ps once routed (405 and 393 ps on the
+# placement estimate of the finished block), and a third pin read 326 ps.
+# So slew, hold and the hold cells' loads are repaired once more on the
+# placement estimate of every net, now that the new cells stand legal, and
+# the new cells legalized again. The estimate cannot be set ahead of the
+# extraction instead: repair_design then stops on EST-0104 (inconsistent
+# parasitics state).
+estimate_parasitics -placement
+flow_log "5_1_eco: [sta::max_slew_violation_count] pins over the slew limit on the placement estimate"
+repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+eco_repair_hold
+eco_mend_hold_drivers
+eco_legalize $before
+estimate_parasitics -placement
+flow_log "5_1_eco: [sta::max_slew_violation_count] pins over the slew limit on the placement estimate after its repair"
 flow_report_timing 5_1_eco_repaired
 
 # list every net on a new, resized or moved cell

@@ -11,10 +11,7 @@ flow_rename_clashing_nets 5_2_touch
 
 # Annotate the ECO round's extraction of the block it kept, because an
 # extraction in this session would drop the router's patch wires before
-# the block is saved. The placement estimate is set first, so that the nets
-# that the repairs change are timed with an estimated wire, as in the ECO
-# round.
-estimate_parasitics -placement
+# the block is saved.
 foreach corner $block(corners) {
     read_spef -corner $corner $flow(build)/5_1_eco.spef
 }
