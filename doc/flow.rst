@@ -28,9 +28,7 @@ File                            Contents
 ``flow/BLOCK/eco.tcl``          ``eco(setup_margin)``, ``eco(hold_margin)`` and
                                 ``eco(macro_hold_margin)`` in ps, ``eco(slew_margin)``,
                                 ``eco(cap_margin)`` in percent of the limit, the touch-up's
-                                clock-slew and chain-end limits, its pad cell, and
-                                ``eco(neighbour_x)``, the reach in um of its reroute
-                                beside new or moved cells
+                                clock-slew and chain-end limits and its pad cell
 ``flow/sdc/BLOCK_func.sdc``     Functional mode
 ``flow/sdc/BLOCK_shift.sdc``    Scan shift
 ``flow/sdc/BLOCK_flow.sdc``     The mode that the flow times, named in ``block(sdc)``
@@ -115,6 +113,11 @@ write data 19.0 ps (1bf43fa) and 15.2 ps (aa3f5e6) below the margin they had
 been repaired to. It does so by a hold uncertainty on the macros' clock pins,
 the clock's own (measured on the worst macro input) plus the difference of
 the two margins, which it takes off again before the block is judged.
+The repairs on the extraction time a net that they create or change with no
+wire (EST-0027), so after legalising them the round sets the placement
+estimate of every net, repairs slew, hold and the loads of hold cells once
+more, and legalizes again before its new route. Setting the estimate ahead of
+the extraction instead stops repair_design on EST-0104.
 When the routed block meets timing and the electrical limits and the router
 left no violation on it, the round keeps it as it is. The routing stage
 writes its violation count to ``5_route_violations.txt`` for this test. The
@@ -141,15 +144,14 @@ the chain's end window clocked closer to the mean, when the end is more than
 end. It then repairs
 the kinds that miss, and hold with its margin, pads an endpoint that hold
 repair leaves with one delay cell, legalizes the new and resized cells, and
-routes again only the nets on them and on every cell within
-``eco(neighbour_x)`` (1 um) of one of them in its row or the rows above and
-below. The router chooses a pin's access points with the cell's neighbours
-in view, and the route of the touched nets alone stopped on a pin without
-access (DRT-1231) at the scan input of an untouched flop in every run in which
-it routed, up to aa3f5e6. The same judgement decides whether the
+routes again only the nets on them. The same judgement decides whether the
 touched block is kept (a rejected one is saved as ``5_2_touch_rejected.odb``).
-If the detailed route of the touched nets still stops on a pin without
-access, the stage removes
+The detailed route of the touched nets has stopped on a pin without access
+(DRT-1231) at the scan input of an untouched flop in every run in which it
+routed, up to 1ac4450. On the ECO database of 1ac4450 the same route with no
+edit at all (fill removed and placed again, incremental global route)
+stopped at the same pin, so the stop does not come from the touch-up's
+changes; its cause is not known yet. After such a stop the stage removes
 every signal wire and routes the block again from its guides, up to the
 router's own pass limit where the ECO round stops after ten passes, and
 after a second stop it keeps the ECO round's block. ``TOUCH=0`` finishes the block from the ECO round's

@@ -98,13 +98,11 @@ set touched {}
 foreach name $changed {
     dict set touched $name 1
 }
-set moved {}
 foreach inst [$db_block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         continue
     }
-    lappend moved $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -113,50 +111,6 @@ foreach inst [$db_block getInsts] {
     }
 }
 flow_log "5_2_touch: [dict size $touched] nets touched"
-
-# The router chooses the access points of a cell's pins with its neighbours
-# in view, and a pin whose wire stays while a new or moved cell now stands
-# next to it can be left without an access point (DRT-1231). The route of
-# the touched nets stopped so at the scan input of an untouched flop in the
-# trial on 1bf43fa and the runs of 8894e59, 52498e7 and aa3f5e6. The nets of
-# every cell within eco(neighbour_x) um in its row or the rows above and
-# below a new or moved cell are routed again too.
-set rows {}
-foreach inst [$db_block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} {
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [expr {round($eco(neighbour_x) * [$db_block getDbUnitsPerMicron])}]
-set neighbours {}
-foreach inst $moved {
-    set box [$inst getBBox]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-        if {![dict exists $rows $y]} {
-            continue
-        }
-        foreach entry [dict get $rows $y] {
-            lassign $entry x_min x_max other
-            if {$x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach} {
-                dict set neighbours [$other getName] $other
-            }
-        }
-    }
-}
-set added 0
-dict for {name other} $neighbours {
-    foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] 1
-            incr added
-        }
-    }
-}
-flow_log "5_2_touch: $added more nets on [dict size $neighbours] cells beside the [llength $moved] new or moved ones, [dict size $touched] nets routed again"
 
 # Route the touched nets again and keep every other wire.
 foreach name [dict keys $touched] {

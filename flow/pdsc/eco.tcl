@@ -23,8 +23,3 @@ set eco(clock_slew) 55
 set eco(port_skew) 35
 set eco(pad_cell) HB1xp67_ASAP7_75t_R
 set eco(pad_setup) 50
-
-# The touch-up routes again the nets of cells up to this many um beside a new
-# or moved cell, in its row and the rows above and below, so that their pins
-# get new access points.
-set eco(neighbour_x) 1.0
