@@ -718,3 +718,12 @@ register lies within 50 ps of the mean and every clock pin within 60 ps of
 slew at TT. The block misses hold at FF by 5.2 ps on 7 endpoints, which the
 touch-up stage mended on a block that it then rejected for router
 violations.
+
+The clean-checkout run at 1ac4450 (``runs/release_thirteenth.rst``) lays out
+the same RTL with an ECO round that repairs the macros' inputs to a hold
+margin of 30 ps. Its block meets hold at FF by 10.6 ps and setup at SS by
+23.7 ps, passes every item of the clock check, and its tree measures
+336.4 ps of insertion and 81.8 ps of skew, so the skew part of DR8 stays
+open. It fails the electrical check on three pins over the slew limit at
+SS, two of them at hold cells that the ECO round put before register-file
+inputs while it timed their new nets with no wire.

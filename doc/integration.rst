@@ -15,10 +15,11 @@ meets setup and hold and the electrical limits, and measures 355.8 ps of
 clock insertion and 109.6 ps of skew at SS. Its 44 A-scan input capture
 registers are up to 58.4 ps from the mean clock arrival against the 50 ps
 that sign-off allows port registers, so it is not a release, and its views
-were not written. The clean-checkout run at aa3f5e6
-(``runs/release_twelfth.rst``) has the same die, pins and macro placement,
-passes the electrical and clock checks and measures 342.6 ps of insertion
-and 88.1 ps of skew at SS, but misses hold at FF by 5.2 ps, so it is not a
+were not written. The clean-checkout run at 1ac4450
+(``runs/release_thirteenth.rst``) has the same die, pins and macro
+placement, passes the slack and clock checks (hold +10.6 ps at FF) and
+measures 336.4 ps of insertion and 81.8 ps of skew at SS, but fails the
+electrical check on three pins over the slew limit at SS, so it is not a
 release either, and its views were not written.
 Figures on this page that name ee89ece are from release 1.1, the block of
 the RTL before design review findings R6-1 and R6-3
@@ -51,11 +52,11 @@ skew at the slow corner on extracted parasitics, with a mean of 310.9 ps
 over the registers (``runs/release_seventh.rst``). This misses the block's
 own budget of 350 ps and 80 ps. The 322 ``rclk`` flops lie at 151.0 to
 202.8 ps, with a mean of 179.1 ps.
-On the finished block of the present RTL at aa3f5e6, which is not a
-release, the same check measured 254.4 to 342.6 ps with 88.1 ps of skew and
-a mean of 292.0 ps over the registers, the macro clock pins at 283.9 to
-319.4 ps, and the ``rclk`` flops at 149.3 to 172.2 ps, mean 161.1 ps
-(``runs/release_twelfth.rst``).
+On the finished block of the present RTL at 1ac4450, which is not a
+release, the same check measured 254.6 to 336.4 ps with 81.8 ps of skew and
+a mean of 292.6 ps over the registers, the macro clock pins at 283.9 to
+316.4 ps, and the ``rclk`` flops at 149.3 to 173.7 ps, mean 162.0 ps
+(``runs/release_thirteenth.rst``).
 
 The Liberty models of the release 1.1 block give the tree of ``clk`` as
 clock-tree arcs of 239.5 to 368.2 ps at the slow corner, 193.3 to 294.9 ps
@@ -296,7 +297,7 @@ Every check of the sign-off command passes on the release block. The
 clean-checkout run at 62b92b1 gave ``SIGNOFF PASS pdsc`` at one commit
 (``runs/release_seventh.rst``). One of the project's own checks stays open,
 and ``signoff/pending`` lists it. The stage margins, open at the release,
-are met over the runs of 8894e59, c1590fc and aa3f5e6 of the present RTL
+are met over the runs of c1590fc, aa3f5e6 and 1ac4450 of the present RTL
 (``runs/stage_margins.csv``).
 
 ========================  ==========================================================

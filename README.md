@@ -10,7 +10,7 @@ ASAP7 at a 1.0 GHz core clock, with 12 SRAM macros and one interpolator lane.
 
 ![Finished block](runs/pdsc_final.png)
 
-The finished block of the clean-checkout run at aa3f5e6, 271.6 x 182.5 um,
+The finished block of the clean-checkout run at 1ac4450, 271.6 x 182.5 um,
 drawn by `make picture PICTURE_STAGE=6_final PICTURE_OUT=runs/pdsc_final.png`
 with one colour per unit: compounding blue, rotation green, line memory
 purple, sequencer orange, lane red, output brown, tree and repair buffers
@@ -42,16 +42,21 @@ signoff` was run again in the same clone at the same commit.
 A clean-checkout run at 52498e7, whose clock-tree stage also moves late
 leaves through their clock gates, was stopped in its touch-up stage before
 sign-off (`runs/release_eleventh.rst`). Its tree estimate spans 56.3 ps at
-the clock-tree stage, against 99.4 ps at c1590fc. The clean-checkout run at
-aa3f5e6 (`runs/release_twelfth.rst`) carries that tree and an ECO clock-slew
-repair that moves a leaf's far loads to a clone of its driver, not to a
-buffer below it. Its block passes the electrical check and every item of
-the clock check, whose pending row `pdsc:clocks` is removed now, and
-`make clock-budget` measures 342.6 ps of insertion and 88.1 ps of skew at
-SS. It misses hold at FF by 5.2 ps on 7 endpoints, because the touch-up
-stage's block, which met hold, was rejected for 143 router violations after
-a ten-pass route; that route now runs to the router's own limit (9c23b13,
-not yet run).
+the clock-tree stage, against 99.4 ps at c1590fc. The clean-checkout run at 1ac4450
+(`runs/release_thirteenth.rst`) is the latest finished block of this RTL.
+It carries that tree, an ECO clock-slew repair that moves a leaf's far loads
+to a clone of its driver, and an ECO round that repairs the macros' inputs
+to a hold margin of 30 ps. The sign-off command passes it on slack (setup
++23.7 ps at SS, hold +10.6 ps at FF), on every item of the clock check and
+on every other check but electrical, which fails on three pins over the
+slew limit at SS (447, 367 and 326 ps against 320 ps), two of them at hold
+cells that the ECO round put before register-file inputs. `make
+clock-budget` measures 336.4 ps of insertion and 81.8 ps of skew at SS. The
+ECO round now repairs once more on the placement estimate of every net
+before its new route (231b818); no clean-checkout run has tested it yet.
+The touch-up stage, which is to mend what the ECO round leaves, stops on a
+router error (DRT-1231) at a pin that it did not touch even when it changes
+nothing, so it cannot finish a block yet.
 
 Two functional faults were found after release 1.1 (Pohang-DSC design
 review, R6-1 and R6-3), and both are fixed in the specification and the
@@ -93,7 +98,7 @@ of 271.62 x 182.52 um (49,576 um2) around a core of 267.30 x 178.20 um
 
 ![Routed GDS](runs/pdsc_routed.png)
 
-The routed GDS of the run at aa3f5e6 as KLayout draws it with the kit's layer
+The routed GDS of the run at 1ac4450 as KLayout draws it with the kit's layer
 colours (`make routed-picture`), the supply mesh on top.
 
 ## Targets
@@ -107,10 +112,10 @@ views, derated by 10%, and are estimates.
 
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at the slow corner | met, +13.9 ps at SS (+220.5 ps TT, +276.7 ps FF) | sign-off slack, c1590fc |
-| Hold | met at the fast corner | met, +10.8 ps at FF (+20.9 ps TT, +34.3 ps SS), c1590fc; **missed** by 5.2 ps at FF on 7 endpoints into line-memory bank 0 at aa3f5e6 | sign-off slack, c1590fc and aa3f5e6 |
-| Slew and capacitance | Liberty's limits | met, worst slew 315.4 ps against 320 ps at SS, worst load 11.6 fF against 23.0 fF | sign-off electrical, c1590fc |
-| Clock pins and port registers | at most 60 ps of clock-pin slew at TT, port registers within 50 ps of the mean clock arrival | met at aa3f5e6, every item of the sign-off clock check passes (at c1590fc 44 A-scan capture registers were up to 58.4 ps from the mean) | sign-off clocks, aa3f5e6 |
+| Core clock | 1.0 GHz at the slow corner | met, +23.7 ps at SS (+219.8 ps TT, +276.7 ps FF) at 1ac4450; +13.9 ps at SS at c1590fc | sign-off slack, 1ac4450 and c1590fc |
+| Hold | met at the fast corner | met, +10.6 ps at FF (+21.7 ps TT, +35.4 ps SS) at 1ac4450, worst into line-memory bank 0; +10.8 ps at FF at c1590fc; missed by 5.2 ps at aa3f5e6 | sign-off slack, 1ac4450, c1590fc and aa3f5e6 |
+| Slew and capacitance | Liberty's limits | slew **missed** at 1ac4450, 3 pins over at SS, worst 446.8 ps against 320 ps at a hold cell's output; worst load 19.25 fF against 23.04 fF; met at c1590fc (315.4 ps) and aa3f5e6 | sign-off electrical, 1ac4450 and c1590fc |
+| Clock pins and port registers | at most 60 ps of clock-pin slew at TT, port registers within 50 ps of the mean clock arrival | met at 1ac4450 and aa3f5e6, every item of the sign-off clock check passes (at c1590fc 44 A-scan capture registers were up to 58.4 ps from the mean) | sign-off clocks, 1ac4450 |
 | Workload pixel duty | at least 90% at one to three lanes | 97.86% at one lane, 96.41% at two, 91.69% at three | sign-off bench and `make lanes`, c1590fc |
 | Input stall inside an A-scan | 0 cycles | 0 at one to three lanes, and none in the close race swept over 201 offsets | sign-off bench and `make lanes`, c1590fc |
 | Testbench | every run passes | 12 of 12 on the RTL, the race sweep inside `close`, 12 of 12 on both netlists from four starts, and the ten cases of `make cases` | sign-off bench and gatesim, `make cases`, c1590fc |
@@ -120,7 +125,7 @@ views, derated by 10%, and are estimates.
 | Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, c1590fc |
 | Starting utilization | 53% in a 3:2 outline | 53.6%, core 267.3 x 178.2 um | `make fpcheck`, c1590fc |
 | SLVT share | at most 35% of instances | 6.8% | `make vt`, c1590fc |
-| Clock insertion and skew | 350 ps and 80 ps | insertion met, 342.6 ps; skew **missed**, 88.1 ps (slow, extracted); c1590fc 355.8 ps, 109.6 ps; release 1.2 358.3 ps, 99.9 ps | `make clock-budget`, aa3f5e6; c1590fc; 62b92b1 |
+| Clock insertion and skew | 350 ps and 80 ps | insertion met, 336.4 ps; skew **missed**, 81.8 ps (slow, extracted); aa3f5e6 342.6 ps, 88.1 ps; c1590fc 355.8 ps, 109.6 ps; release 1.2 358.3 ps, 99.9 ps | `make clock-budget`, 1ac4450; aa3f5e6; c1590fc; 62b92b1 |
 | Flops behind clock gates | at least 90% | 99.4% | `make gating`, c1590fc |
 | Scan | eight chains of every flop, shifted through | 20,851 flops in 8 chains, shift simulation passes on the final netlist | `make scan-shift`, c1590fc |
 | Idle power | at most 15% of full load | 12.3% of the standard-cell power (4.950 of 40.190 mW) | `make idle-power`, c1590fc |
@@ -128,7 +133,7 @@ views, derated by 10%, and are estimates.
 | Routing, DRC and LVS | no violation | 0 router violations, DRC clean on the sampled windows, LVS passes | sign-off routing, drc and lvs, c1590fc |
 | Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, c1590fc |
 | Correlation | capacitance within 10%, slack within 20 ps RMS | +1.0% and 16.7 ps RMS for the global-route estimate (placement estimate +7.5%, 27.8 ps) | `make correlation`, c1590fc |
-| Stage margins | within 30 ps of the extracted WNS on three runs | met, the runs of 8894e59, c1590fc and aa3f5e6 within 30 ps at every stage (largest 22.2 ps; placement +12.0 ps, clock tree -8.7 ps, routing -4.5 ps at aa3f5e6) | `make stage-margins`, aa3f5e6, `runs/stage_margins.csv` |
+| Stage margins | within 30 ps of the extracted WNS on three runs | met, the runs of c1590fc, aa3f5e6 and 1ac4450 within 30 ps at every stage (largest 22.2 ps; placement +12.4 ps, clock tree -8.3 ps, routing -3.8 ps at 1ac4450) | `make stage-margins`, 1ac4450, `runs/stage_margins.csv` |
 
 ## Using it
 
@@ -176,9 +181,10 @@ mends clock-pin slew, chain ends off the mean clock arrival and hold on the
 kept block, and routes only the nets that it touched, or every net from its
 guides after a router stop (`doc/flow.rst`).
 `ECO=0`
-finishes from the routed block directly. Each stage prints its peak memory. One detailed route needs about 43 GB at 8
-threads, the touch-up's partial one as much, so run one at a time on a 48 GB
-machine.
+finishes from the routed block directly. Each stage prints its peak memory. One detailed route needs about 46 GB at 14
+threads, the Makefile's default (1ac4450), the touch-up's partial one as
+much, so run one at a time on a 48 GB machine; the whole run took 4 h 14 min
+there.
 
 `make handoff` writes the views for chip integration from the finished
 block into `build/pdsc/handoff/` (`doc/integration.rst`), `make
