@@ -157,20 +157,6 @@ eco_repair_hold
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 eco_repair_hold
 eco_mend_hold_drivers
-proc eco_legalize {before} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
 eco_legalize $before
 
 # The repairs above time the nets that they create or change with no wire,

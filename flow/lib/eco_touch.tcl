@@ -458,3 +458,20 @@ proc eco_judge {old_misses old_violations new_misses new_violations} {
     }
     return $worse
 }
+
+# Legalize only the new and resized cells: every cell that kept its master
+# since the note in before (name to master and place) is locked meanwhile.
+proc eco_legalize {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}

@@ -79,18 +79,7 @@ flow_log "5_2_touch: $padded endpoints padded after hold repair"
 lappend changed {*}[eco_mend_hold_drivers]
 
 # legalize only new and resized cells
-set locked {}
-foreach inst [$db_block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+eco_legalize $before
 flow_report_timing 5_2_touch_repaired
 
 # list every net on a new, resized or moved cell, and the moved scan nets
