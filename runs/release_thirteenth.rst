@@ -196,11 +196,33 @@ Check              Result  Figure
 ``fourstate``      pass    no unknown control output in either reset order
 =================  ======  =====================================================
 
+Trial of 231b818 on this run's routed block
+--------------------------------------------
+
+Not a clean-checkout run: a clone at 231b818 was pointed at this run's build
+folder, so that the ECO round and every later stage ran again from the same
+routed block (``make gds`` and the sign-off command only). The round's
+second repair on the placement estimate found 2 pins over the slew limit
+there, repaired 7 nets and 167 hold endpoints (111 more hold buffers), and
+left none on the estimate. After its new route::
+
+  flow: 5_1_eco_after: setup 8.9 ps, hold 10.1 ps, 1 pins over the slew limit, 0 over the capacitance limit, 0 clock nets over 55 ps, 0 chain ends over 35 ps from the mean, 0 router violations
+
+The touch-up's route stopped on DRT-1231 again, at
+``u_rot/sector_sum[5][6]$_DFF_P_/SE``, and its full route in the same
+session held 310 violations, so the round's block was finished. The sign-off
+command on it passed slack (36 of 36) and failed electrical on one pin,
+``u_rot/_14583_/A2`` at 328.1 ps against 320 ps; the hold cells' pins were
+mended. The rest of that sign-off run had not finished when this record was
+written.
+
 What is open
 ------------
 
-- The three slew pins. The ECO round's second repair on the placement
-  estimate (231b818) aims at them and has not been run to a finished block.
+- The slew pins. The ECO round's second repair on the placement estimate
+  (231b818) mended the two hold cells in a trial on this run's routed block
+  and left ``u_rot/_14583_/A2`` at 328.1 ps; it has not been run from a
+  clean checkout.
 - The touch-up's partial route stops on DRT-1231 on an untouched pin even
   with no edit, and its full route in the same session does not clear; any
   miss that the ECO round leaves therefore stays in the finished block.

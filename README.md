@@ -53,7 +53,9 @@ slew limit at SS (447, 367 and 326 ps against 320 ps), two of them at hold
 cells that the ECO round put before register-file inputs. `make
 clock-budget` measures 336.4 ps of insertion and 81.8 ps of skew at SS. The
 ECO round now repairs once more on the placement estimate of every net
-before its new route (231b818); no clean-checkout run has tested it yet.
+before its new route (231b818); in a trial on the routed block of 1ac4450
+it mended the two hold cells and left one pin at 328.1 ps, and no
+clean-checkout run has tested it yet.
 The touch-up stage, which is to mend what the ECO round leaves, stops on a
 router error (DRT-1231) at a pin that it did not touch even when it changes
 nothing, so it cannot finish a block yet.
