@@ -121,7 +121,8 @@ $(BUILD)/5_2_touch.odb: $(BUILD)/5_2_touch.hash
 	$(STAGE) 5_2_touch flow/lib/touch.tcl
 
 # The block is finished from the touch-up stage's database, which mends
-# what the ECO round leaves with a route of the touched nets only.
+# what the ECO round leaves and routes every signal net again from its
+# guides.
 # TOUCH=0 finishes from the ECO round's database, and ECO=0 from the routed
 # database directly.
 ECO ?= 1

@@ -101,7 +101,11 @@ foreach inst [$db_block getInsts] {
 }
 flow_log "5_2_touch: [dict size $touched] nets touched"
 
-# Route the touched nets again and keep every other wire.
+# Give the touched nets new guides, then route every signal net again from
+# its guides, as the ECO round does. A detailed route that keeps the other
+# wires stops on pins without access (DRT-1231) on nets that it did not
+# touch, on this stage's block even with no edit at all; a route from the
+# guides has not stopped in any ECO round.
 foreach name [dict keys $touched] {
     set net [$db_block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -109,6 +113,14 @@ foreach name [dict keys $touched] {
     }
 }
 global_route -end_incremental -allow_congestion
+set destroyed 0
+foreach net [$db_block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+flow_log "5_2_touch: removed the wires of $destroyed nets, guides kept"
 set fillers {}
 foreach name $tech(fill) {
     foreach flavour {L R SL} {
@@ -119,35 +131,13 @@ filler_placement $fillers
 check_placement -verbose
 flow_check_supplies 5_2_touch
 
-# A detailed route can stop on a pin without access on a net that it did
-# not touch (DRT-1231). In the run of 8894e59 it stopped twice on scan
-# inputs of untouched flops, and each new route with those nets cleared
-# began with more violations (589, 1,016, 1,443). After a stop every signal
-# wire is removed and the block is routed again from its guides, as the ECO
-# round routes, and after a second stop the block before the touch-up is
-# kept. That full route runs up to the router's own pass limit, not ten
-# passes: in the run of aa3f5e6 it ended its tenth pass with 143
-# violations, and the touch-up's block, which met hold, was rejected.
-for {set attempt 1} {1} {incr attempt} {
-    set passes [expr {$attempt == 1 ? {-droute_end_iter 10} : {}}]
-    if {![catch {detailed_route -output_drc $flow(reports)/5_2_touch_drc.rpt {*}$passes -verbose 1} message]} {
-        break
-    }
+# A route that stops keeps the block before the touch-up.
+if {[catch {detailed_route -output_drc $flow(reports)/5_2_touch_drc.rpt -droute_end_iter 10 -verbose 1} message]} {
     flow_log "5_2_touch: detailed routing stopped: $message"
-    if {$attempt == 2} {
-        file copy -force $flow(build)/5_1_eco.odb $flow(build)/5_2_touch.odb
-        file mtime $flow(build)/5_2_touch.odb [clock seconds]
-        flow_log "5_2_touch: detailed routing stopped twice, the block before the touch-up is kept"
-        exit
-    }
-    set destroyed 0
-    foreach net [$db_block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
-        }
-    }
-    flow_log "5_2_touch: removed the wires of $destroyed nets, guides kept"
+    file copy -force $flow(build)/5_1_eco.odb $flow(build)/5_2_touch.odb
+    file mtime $flow(build)/5_2_touch.odb [clock seconds]
+    flow_log "5_2_touch: the block before the touch-up is kept"
+    exit
 }
 set violations [detailed_route_num_drvs]
 flow_log "5_2_touch: $violations violations after detailed routing"
