@@ -727,3 +727,11 @@ margin of 30 ps. Its block meets hold at FF by 10.6 ps and setup at SS by
 open. It fails the electrical check on three pins over the slew limit at
 SS, two of them at hold cells that the ECO round put before register-file
 inputs while it timed their new nets with no wire.
+
+The run at 728a4af (``runs/release_fourteenth.rst``; its stages up to the
+ECO round built at f4002eb on the same inputs) lays out the same RTL with a
+touch-up stage that routes every net again from its guides. The sign-off
+command passes its block (``SIGNOFF PASS pdsc``): setup +18.6 ps at SS,
+hold +11.1 ps at FF, no pin over the slew or capacitance limits, every item
+of the clock check. Its tree measures 336.8 ps of insertion and 82.0 ps of
+skew, so the skew part of DR8 stays open.

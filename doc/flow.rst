@@ -130,7 +130,8 @@ extraction (``5_1_eco.spef``) and violation count.
 
 The round first mends clock-pin slew and chain ends, the same way as the
 touch-up stage below, so that its new route carries them. The touch-up stage
-mends what is left on the kept block without a new route of every net. It
+mends what is left on the kept block, as the extraction of that block's own
+route shows it. It
 strengthens the driver of a clock net that has a register clock pin over
 55 ps of slew at the slow corner. Where the driver is already the strongest
 tree buffer or gate, the loads further than 30 um from it go to a clone of
@@ -143,18 +144,15 @@ the chain's end window clocked closer to the mean, when the end is more than
 35 ps from it, by taking that flop out of its place and putting it at the
 end. It then repairs
 the kinds that miss, and hold with its margin, pads an endpoint that hold
-repair leaves with one delay cell, legalizes the new and resized cells, and
-routes again only the nets on them. The same judgement decides whether the
-touched block is kept (a rejected one is saved as ``5_2_touch_rejected.odb``).
-The detailed route of the touched nets has stopped on a pin without access
-(DRT-1231) at the scan input of an untouched flop in every run in which it
-routed, up to 1ac4450. On the ECO database of 1ac4450 the same route with no
-edit at all (fill removed and placed again, incremental global route)
-stopped at the same pin, so the stop does not come from the touch-up's
-changes; its cause is not known yet. After such a stop the stage removes
-every signal wire and routes the block again from its guides, up to the
-router's own pass limit where the ECO round stops after ten passes, and
-after a second stop it keeps the ECO round's block. ``TOUCH=0`` finishes the block from the ECO round's
+repair leaves with one delay cell, and legalizes the new and resized cells.
+It gives the nets on them new guides and routes every signal net again from
+its guides with ten passes, as the ECO round does; a route that stops keeps
+the ECO round's block. A route of the touched nets alone, with every other
+wire kept, stops on a pin without access (DRT-1231) at the scan input of an
+untouched flop, and did so on the ECO database of 1ac4450 with no edit at
+all (fill removed and placed again, incremental global route); its cause is
+not known. The same judgement decides whether the touched block is kept (a
+rejected one is saved as ``5_2_touch_rejected.odb``). ``TOUCH=0`` finishes the block from the ECO round's
 database, and ``ECO=0`` from the routed database without either stage.
 
 The technology set-up is built from the installed ASAP7 kit at every build,

@@ -20,7 +20,12 @@ were not written. The clean-checkout run at 1ac4450
 placement, passes the slack and clock checks (hold +10.6 ps at FF) and
 measures 336.4 ps of insertion and 81.8 ps of skew at SS, but fails the
 electrical check on three pins over the slew limit at SS, so it is not a
-release either, and its views were not written.
+release either, and its views were not written. The run at 728a4af
+(``runs/release_fourteenth.rst``, its stages up to the ECO round built at
+f4002eb on the same inputs) has the same die, pins and macro placement and
+passes the sign-off command (``SIGNOFF PASS pdsc``), with hold +11.1 ps at
+FF, setup +18.6 ps at SS and 336.8 ps of insertion and 82.0 ps of skew at
+SS; its views have not been written.
 Figures on this page that name ee89ece are from release 1.1, the block of
 the RTL before design review findings R6-1 and R6-3
 (``runs/release_fifth.rst``).
@@ -56,7 +61,10 @@ On the finished block of the present RTL at 1ac4450, which is not a
 release, the same check measured 254.6 to 336.4 ps with 81.8 ps of skew and
 a mean of 292.6 ps over the registers, the macro clock pins at 283.9 to
 316.4 ps, and the ``rclk`` flops at 149.3 to 173.7 ps, mean 162.0 ps
-(``runs/release_thirteenth.rst``).
+(``runs/release_thirteenth.rst``). On the block of 728a4af it measured
+254.8 to 336.8 ps with 82.0 ps of skew and a mean of 292.9 ps, the macro
+clock pins at 284.9 to 316.7 ps, and the ``rclk`` flops at 149.0 to
+173.7 ps (``runs/release_fourteenth.rst``).
 
 The Liberty models of the release 1.1 block give the tree of ``clk`` as
 clock-tree arcs of 239.5 to 368.2 ps at the slow corner, 193.3 to 294.9 ps
@@ -297,7 +305,7 @@ Every check of the sign-off command passes on the release block. The
 clean-checkout run at 62b92b1 gave ``SIGNOFF PASS pdsc`` at one commit
 (``runs/release_seventh.rst``). One of the project's own checks stays open,
 and ``signoff/pending`` lists it. The stage margins, open at the release,
-are met over the runs of c1590fc, aa3f5e6 and 1ac4450 of the present RTL
+are met over the runs of aa3f5e6, 1ac4450 and 728a4af of the present RTL
 (``runs/stage_margins.csv``).
 
 ========================  ==========================================================

@@ -51,6 +51,7 @@ release_eleventh    ECO round, stopped  +25.9       0             +9.3 fast   0 
                     in the touch-up
 release_twelfth     GDS, sign-off       +24.1       0             -5.2 fast   0           0          \-               ``release_twelfth.rst``
 release_thirteenth  GDS, sign-off       +23.7       0             +10.6 fast  0           0          \-               ``release_thirteenth.rst``
+release_fourteenth  GDS, sign-off       +18.6       0             +11.1 fast  0           0          \-               ``release_fourteenth.rst``
 ==================  ==================  ==========  ============  ==========  ==========  =========  ==============  ================================
 
 The flow's own checks on bad inputs are recorded in ``flow_checks.rst``.

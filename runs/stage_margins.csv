@@ -13,3 +13,4 @@ ee89ece,2026-12-26 16:06 UTC,-23.0,-45.0,23.9,0.0,0.6,-15.0,26.3,-4.3,-2.4,-10.7
 c1590fc,2026-12-28 07:39 UTC,62.1,26.0,22.9,8.0,8.1,-11.0,13.9,22.2,1.0,5.2
 aa3f5e6,2026-12-28 22:20 UTC,62.1,26.0,23.4,8.0,8.6,-11.0,24.1,12.0,-8.7,-4.5
 1ac4450,2026-12-29 11:51 UTC,62.1,26.0,23.4,8.0,8.9,-11.0,23.7,12.4,-8.3,-3.8
+728a4af,2026-12-30 07:31 UTC,62.1,26.0,23.4,8.0,8.9,-11.0,18.6,17.5,-3.2,1.3

@@ -10,16 +10,20 @@ ASAP7 at a 1.0 GHz core clock, with 12 SRAM macros and one interpolator lane.
 
 ![Finished block](runs/pdsc_final.png)
 
-The finished block of the clean-checkout run at 1ac4450, 271.6 x 182.5 um,
+The finished block of the run at 728a4af, 271.6 x 182.5 um,
 drawn by `make picture PICTURE_STAGE=6_final PICTURE_OUT=runs/pdsc_final.png`
 with one colour per unit: compounding blue, rotation green, line memory
 purple, sequencer orange, lane red, output brown, tree and repair buffers
 grey, and the SRAM macros hatched.
 
-The block is **not signed off**. **Release 1.2**, the block of the
+The block of the run of `make signoff` at 728a4af
+(`runs/release_fourteenth.rst`) passes the sign-off command (`SIGNOFF PASS
+pdsc`, 27 checks); its stages up to the ECO round were built at f4002eb in
+the same build folder, on inputs that 728a4af does not change. One own
+check, the clock skew, stays pending (82.0 ps against 80 ps). Its hand-off
+views have not been written. **Release 1.2**, the block of the
 clean-checkout run of `make signoff` at 62b92b1 (`runs/release_seventh.rst`),
-is the latest block that the sign-off command passes (`SIGNOFF PASS pdsc`,
-27 checks). Its RTL has the four faults that design review findings R7-1 to
+is the latest release (`SIGNOFF PASS pdsc`, 27 checks). Its RTL has the four faults that design review findings R7-1 to
 R7-4 describe, which runs at its ports found: `s_axis_tready` could fall
 inside an A-scan that started as the timer closed the frame, pixels past
 r_N were dropped while the window held lines N-15 to N, a ring's line hold
@@ -43,22 +47,15 @@ A clean-checkout run at 52498e7, whose clock-tree stage also moves late
 leaves through their clock gates, was stopped in its touch-up stage before
 sign-off (`runs/release_eleventh.rst`). Its tree estimate spans 56.3 ps at
 the clock-tree stage, against 99.4 ps at c1590fc. The clean-checkout run at 1ac4450
-(`runs/release_thirteenth.rst`) is the latest finished block of this RTL.
-It carries that tree, an ECO clock-slew repair that moves a leaf's far loads
+(`runs/release_thirteenth.rst`) carries that tree, an ECO clock-slew repair that moves a leaf's far loads
 to a clone of its driver, and an ECO round that repairs the macros' inputs
-to a hold margin of 30 ps. The sign-off command passes it on slack (setup
-+23.7 ps at SS, hold +10.6 ps at FF), on every item of the clock check and
-on every other check but electrical, which fails on three pins over the
-slew limit at SS (447, 367 and 326 ps against 320 ps), two of them at hold
-cells that the ECO round put before register-file inputs. `make
-clock-budget` measures 336.4 ps of insertion and 81.8 ps of skew at SS. The
-ECO round now repairs once more on the placement estimate of every net
-before its new route (231b818); in a trial on the routed block of 1ac4450
-it mended the two hold cells and left one pin at 328.1 ps, and no
-clean-checkout run has tested it yet.
-The touch-up stage, which is to mend what the ECO round leaves, stops on a
-router error (DRT-1231) at a pin that it did not touch even when it changes
-nothing, so it cannot finish a block yet.
+to a hold margin of 30 ps; the sign-off command fails it on three pins over
+the slew limit at SS. The run at 728a4af carries the same RTL, tree and
+ECO round, and a touch-up stage that routes every net again from its guides
+after its repairs. The sign-off command passes it on slack (setup +18.6 ps
+at SS, hold +11.1 ps at FF), on the electrical limits (worst slew 291.8 ps
+against 320 ps at SS) and on every other check. `make clock-budget`
+measures 336.8 ps of insertion and 82.0 ps of skew at SS.
 
 Two functional faults were found after release 1.1 (Pohang-DSC design
 review, R6-1 and R6-3), and both are fixed in the specification and the
@@ -100,7 +97,7 @@ of 271.62 x 182.52 um (49,576 um2) around a core of 267.30 x 178.20 um
 
 ![Routed GDS](runs/pdsc_routed.png)
 
-The routed GDS of the run at 1ac4450 as KLayout draws it with the kit's layer
+The routed GDS of the run at 728a4af as KLayout draws it with the kit's layer
 colours (`make routed-picture`), the supply mesh on top.
 
 ## Targets
@@ -114,10 +111,10 @@ views, derated by 10%, and are estimates.
 
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
-| Core clock | 1.0 GHz at the slow corner | met, +23.7 ps at SS (+219.8 ps TT, +276.7 ps FF) at 1ac4450; +13.9 ps at SS at c1590fc | sign-off slack, 1ac4450 and c1590fc |
-| Hold | met at the fast corner | met, +10.6 ps at FF (+21.7 ps TT, +35.4 ps SS) at 1ac4450, worst into line-memory bank 0; +10.8 ps at FF at c1590fc; missed by 5.2 ps at aa3f5e6 | sign-off slack, 1ac4450, c1590fc and aa3f5e6 |
-| Slew and capacitance | Liberty's limits | slew **missed** at 1ac4450, 3 pins over at SS, worst 446.8 ps against 320 ps at a hold cell's output; worst load 19.25 fF against 23.04 fF; met at c1590fc (315.4 ps) and aa3f5e6 | sign-off electrical, 1ac4450 and c1590fc |
-| Clock pins and port registers | at most 60 ps of clock-pin slew at TT, port registers within 50 ps of the mean clock arrival | met at 1ac4450 and aa3f5e6, every item of the sign-off clock check passes (at c1590fc 44 A-scan capture registers were up to 58.4 ps from the mean) | sign-off clocks, 1ac4450 |
+| Core clock | 1.0 GHz at the slow corner | met, +18.6 ps at SS (+219.1 ps TT, +276.3 ps FF) at 728a4af; +23.7 ps at SS at 1ac4450; +13.9 ps at SS at c1590fc | sign-off slack, 728a4af, 1ac4450 and c1590fc |
+| Hold | met at the fast corner | met, +11.1 ps at FF (+21.3 ps TT, +35.2 ps SS) at 728a4af; +10.6 ps at FF at 1ac4450; +10.8 ps at FF at c1590fc; missed by 5.2 ps at aa3f5e6 | sign-off slack, 728a4af, 1ac4450, c1590fc and aa3f5e6 |
+| Slew and capacitance | Liberty's limits | met at 728a4af, worst slew 291.8 ps against 320 ps at SS, worst load 14.49 fF against 23.04 fF; missed at 1ac4450 (3 pins over, worst 446.8 ps) and f4002eb (1 pin, 328.1 ps); met at c1590fc (315.4 ps) and aa3f5e6 | sign-off electrical, 728a4af, 1ac4450 and c1590fc |
+| Clock pins and port registers | at most 60 ps of clock-pin slew at TT, port registers within 50 ps of the mean clock arrival | met at 728a4af, 1ac4450 and aa3f5e6, every item of the sign-off clock check passes (at c1590fc 44 A-scan capture registers were up to 58.4 ps from the mean) | sign-off clocks, 728a4af and 1ac4450 |
 | Workload pixel duty | at least 90% at one to three lanes | 97.86% at one lane, 96.41% at two, 91.69% at three | sign-off bench and `make lanes`, c1590fc |
 | Input stall inside an A-scan | 0 cycles | 0 at one to three lanes, and none in the close race swept over 201 offsets | sign-off bench and `make lanes`, c1590fc |
 | Testbench | every run passes | 12 of 12 on the RTL, the race sweep inside `close`, 12 of 12 on both netlists from four starts, and the ten cases of `make cases` | sign-off bench and gatesim, `make cases`, c1590fc |
@@ -127,7 +124,7 @@ views, derated by 10%, and are estimates.
 | Die outline | at most 49,577 um2 | 271.62 x 182.52 um, 49,576 um2 | sign-off goals, c1590fc |
 | Starting utilization | 53% in a 3:2 outline | 53.6%, core 267.3 x 178.2 um | `make fpcheck`, c1590fc |
 | SLVT share | at most 35% of instances | 6.8% | `make vt`, c1590fc |
-| Clock insertion and skew | 350 ps and 80 ps | insertion met, 336.4 ps; skew **missed**, 81.8 ps (slow, extracted); aa3f5e6 342.6 ps, 88.1 ps; c1590fc 355.8 ps, 109.6 ps; release 1.2 358.3 ps, 99.9 ps | `make clock-budget`, 1ac4450; aa3f5e6; c1590fc; 62b92b1 |
+| Clock insertion and skew | 350 ps and 80 ps | insertion met, 336.8 ps; skew **missed**, 82.0 ps (slow, extracted) at 728a4af; 1ac4450 336.4 ps, 81.8 ps; aa3f5e6 342.6 ps, 88.1 ps; c1590fc 355.8 ps, 109.6 ps; release 1.2 358.3 ps, 99.9 ps | `make clock-budget`, 728a4af; 1ac4450; aa3f5e6; c1590fc; 62b92b1 |
 | Flops behind clock gates | at least 90% | 99.4% | `make gating`, c1590fc |
 | Scan | eight chains of every flop, shifted through | 20,851 flops in 8 chains, shift simulation passes on the final netlist | `make scan-shift`, c1590fc |
 | Idle power | at most 15% of full load | 12.3% of the standard-cell power (4.950 of 40.190 mW) | `make idle-power`, c1590fc |
@@ -135,7 +132,7 @@ views, derated by 10%, and are estimates.
 | Routing, DRC and LVS | no violation | 0 router violations, DRC clean on the sampled windows, LVS passes | sign-off routing, drc and lvs, c1590fc |
 | Four-state reset | no control output unknown after reset | passes in both reset orders | `make fourstate`, c1590fc |
 | Correlation | capacitance within 10%, slack within 20 ps RMS | +1.0% and 16.7 ps RMS for the global-route estimate (placement estimate +7.5%, 27.8 ps) | `make correlation`, c1590fc |
-| Stage margins | within 30 ps of the extracted WNS on three runs | met, the runs of c1590fc, aa3f5e6 and 1ac4450 within 30 ps at every stage (largest 22.2 ps; placement +12.4 ps, clock tree -8.3 ps, routing -3.8 ps at 1ac4450) | `make stage-margins`, 1ac4450, `runs/stage_margins.csv` |
+| Stage margins | within 30 ps of the extracted WNS on three runs | met, the runs of aa3f5e6, 1ac4450 and 728a4af within 30 ps at every stage (largest 17.5 ps; placement +17.5 ps, clock tree -3.2 ps, routing +1.3 ps at 728a4af) | `make stage-margins`, 728a4af, `runs/stage_margins.csv` |
 
 ## Using it
 
@@ -179,14 +176,14 @@ hours. The ECO round after routing repairs the routed block on its own
 extraction and routes every net again. It keeps the routed block when that
 meets timing and the limits with no router violation, or when the new route
 fails as many kinds of check and is worse in one. The touch-up stage then
-mends clock-pin slew, chain ends off the mean clock arrival and hold on the
-kept block, and routes only the nets that it touched, or every net from its
-guides after a router stop (`doc/flow.rst`).
+mends clock-pin slew, chain ends off the mean clock arrival, hold and the
+electrical limits on the kept block, as the extraction of its route shows
+them, and routes every net again from its guides (`doc/flow.rst`).
 `ECO=0`
 finishes from the routed block directly. Each stage prints its peak memory. One detailed route needs about 46 GB at 14
-threads, the Makefile's default (1ac4450), the touch-up's partial one as
-much, so run one at a time on a 48 GB machine; the whole run took 4 h 14 min
-there.
+threads, the Makefile's default (45.8 GB at most at 728a4af), so run one at
+a time on a 48 GB machine. The run at 728a4af took 4 h 37 min there, the
+sign-off command and own checks included.
 
 `make handoff` writes the views for chip integration from the finished
 block into `build/pdsc/handoff/` (`doc/integration.rst`), `make
