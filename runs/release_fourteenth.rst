@@ -113,10 +113,6 @@ Sign-off command
 
 ::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
-  N/A   frozen       the configuration freezes nothing
-  N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   antenna      the kit has no antenna rules
   PASS  size         2 of 2 items passed, 49 s
   PASS  placement    4 of 4 items passed, 50 s
   PASS  structure    7 of 7 items passed, 60 s
