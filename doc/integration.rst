@@ -6,26 +6,16 @@ supply domain and two clocks. Its die is 271.62 x 182.52 um
 (``runs/place_first.rst``), and the block has no pin on its north edge. You
 build its views with ``make handoff`` and place it as a hard macro.
 
-The block is not signed off. The release block is that of the
-clean-checkout run at 62b92b1 (release 1.2, ``runs/release_seventh.rst``).
-Its RTL has the four faults of design review findings R7-1 to R7-4, which
-the present RTL mends. The clean-checkout run of the present RTL at c1590fc
-(``runs/release_tenth.rst``) has the same die, pins and macro placement,
-meets setup and hold and the electrical limits, and measures 355.8 ps of
-clock insertion and 109.6 ps of skew at SS. Its 44 A-scan input capture
-registers are up to 58.4 ps from the mean clock arrival against the 50 ps
-that sign-off allows port registers, so it is not a release, and its views
-were not written. The clean-checkout run at 1ac4450
-(``runs/release_thirteenth.rst``) has the same die, pins and macro
-placement, passes the slack and clock checks (hold +10.6 ps at FF) and
-measures 336.4 ps of insertion and 81.8 ps of skew at SS, but fails the
-electrical check on three pins over the slew limit at SS, so it is not a
-release either, and its views were not written. The run at 728a4af
-(``runs/release_fourteenth.rst``, its stages up to the ECO round built at
-f4002eb on the same inputs) has the same die, pins and macro placement and
-passes the sign-off command (``SIGNOFF PASS pdsc``), with hold +11.1 ps at
-FF, setup +18.6 ps at SS and 336.8 ps of insertion and 82.0 ps of skew at
-SS; its views have not been written.
+The block is not signed off, because ``make clock-budget`` fails on
+82.0 ps of skew at SS against 80 ps, which ``signoff/pending`` lists. The
+release block is that of the clean-checkout run at 62b92b1 (release 1.2,
+``runs/release_seventh.rst``). Its RTL has the four faults of design review
+findings R7-1 to R7-4, which the present RTL mends. The run of the present
+RTL at 728a4af (``runs/release_fourteenth.rst``, its stages up to the ECO
+round built at f4002eb on the same inputs) has the same die, pins and macro
+placement and passes every check of the sign-off command (``SIGNOFF PASS
+pdsc``), with setup +18.6 ps at SS and hold +11.1 ps at FF. Its views have
+not been written.
 Figures on this page that name ee89ece are from release 1.1, the block of
 the RTL before design review findings R6-1 and R6-3
 (``runs/release_fifth.rst``).
@@ -57,14 +47,10 @@ skew at the slow corner on extracted parasitics, with a mean of 310.9 ps
 over the registers (``runs/release_seventh.rst``). This misses the block's
 own budget of 350 ps and 80 ps. The 322 ``rclk`` flops lie at 151.0 to
 202.8 ps, with a mean of 179.1 ps.
-On the finished block of the present RTL at 1ac4450, which is not a
-release, the same check measured 254.6 to 336.4 ps with 81.8 ps of skew and
-a mean of 292.6 ps over the registers, the macro clock pins at 283.9 to
-316.4 ps, and the ``rclk`` flops at 149.3 to 173.7 ps, mean 162.0 ps
-(``runs/release_thirteenth.rst``). On the block of 728a4af it measured
-254.8 to 336.8 ps with 82.0 ps of skew and a mean of 292.9 ps, the macro
-clock pins at 284.9 to 316.7 ps, and the ``rclk`` flops at 149.0 to
-173.7 ps (``runs/release_fourteenth.rst``).
+On the block of the present RTL at 728a4af, the same check measured 254.8
+to 336.8 ps with 82.0 ps of skew and a mean of 292.9 ps over the registers,
+the macro clock pins at 284.9 to 316.7 ps, and the ``rclk`` flops at 149.0
+to 173.7 ps (``runs/release_fourteenth.rst``).
 
 The Liberty models of the release 1.1 block give the tree of ``clk`` as
 clock-tree arcs of 239.5 to 368.2 ps at the slow corner, 193.3 to 294.9 ps

@@ -16,46 +16,23 @@ with one colour per unit: compounding blue, rotation green, line memory
 purple, sequencer orange, lane red, output brown, tree and repair buffers
 grey, and the SRAM macros hatched.
 
-The block of the run of `make signoff` at 728a4af
-(`runs/release_fourteenth.rst`) passes the sign-off command (`SIGNOFF PASS
-pdsc`, 27 checks); its stages up to the ECO round were built at f4002eb in
-the same build folder, on inputs that 728a4af does not change. One own
-check, the clock skew, stays pending (82.0 ps against 80 ps). Its hand-off
-views have not been written. **Release 1.2**, the block of the
-clean-checkout run of `make signoff` at 62b92b1 (`runs/release_seventh.rst`),
-is the latest release (`SIGNOFF PASS pdsc`, 27 checks). Its RTL has the four faults that design review findings R7-1 to
-R7-4 describe, which runs at its ports found: `s_axis_tready` could fall
-inside an A-scan that started as the timer closed the frame, pixels past
-r_N were dropped while the window held lines N-15 to N, a ring's line hold
-could jump 15 lines ahead when its oldest line was released as its piece
-was judged, and a held first beat of a marked A-scan took a configuration
-committed after its transfer. The RTL of this checkout mends all four, and
-it meets the workload's 90% at two and three lanes as well (R7-5). The
-clean-checkout run of `make signoff` at c1590fc (`runs/release_tenth.rst`)
-lays out that RTL. Its block meets setup (+13.9 ps at SS) and hold
-(+10.8 ps at FF), has no pin over the slew or capacitance limits and no
-clock pin over 60 ps of slew, and its tree measures 355.8 ps of insertion
-and 109.6 ps of skew at SS (440.6 ps and 162.9 ps at 8894e59). The sign-off
-command still fails it on the clock check, because the 44 A-scan input
-capture registers, port registers of `clk`, are up to 58.4 ps from the mean
-clock arrival against 50 ps. It fails the electrical check only on that
-check's pending row, under which nothing failed any more, and the row is
-removed. The run's routing stage was
-killed by a memory limit of the shell it was started from, and `make
-signoff` was run again in the same clone at the same commit.
-A clean-checkout run at 52498e7, whose clock-tree stage also moves late
-leaves through their clock gates, was stopped in its touch-up stage before
-sign-off (`runs/release_eleventh.rst`). Its tree estimate spans 56.3 ps at
-the clock-tree stage, against 99.4 ps at c1590fc. The clean-checkout run at 1ac4450
-(`runs/release_thirteenth.rst`) carries that tree, an ECO clock-slew repair that moves a leaf's far loads
-to a clone of its driver, and an ECO round that repairs the macros' inputs
-to a hold margin of 30 ps; the sign-off command fails it on three pins over
-the slew limit at SS. The run at 728a4af carries the same RTL, tree and
-ECO round, and a touch-up stage that routes every net again from its guides
-after its repairs. The sign-off command passes it on slack (setup +18.6 ps
-at SS, hold +11.1 ps at FF), on the electrical limits (worst slew 291.8 ps
-against 320 ps at SS) and on every other check. `make clock-budget`
-measures 336.8 ps of insertion and 82.0 ps of skew at SS.
+The block is not signed off, because `make clock-budget` fails on 82.0 ps
+of skew against 80 ps, which `signoff/pending` lists. Every check of the
+sign-off command passes on the block of the run of `make signoff` at 728a4af
+(`runs/release_fourteenth.rst`, `SIGNOFF PASS pdsc`, 27 checks), whose
+stages up to the ECO round were built at f4002eb on inputs that 728a4af does
+not change. That block meets setup by 18.6 ps at SS and hold by 11.1 ps at
+FF, has no pin over the slew or capacitance limits, and measures 336.8 ps of
+clock insertion at SS. Its hand-off views have not been written. Release 1.2
+(62b92b1, `runs/release_seventh.rst`) has the four faults of design review
+findings R7-1 to R7-4 in its RTL, which runs at its ports found:
+`s_axis_tready` could fall inside an A-scan that started as the timer closed
+the frame, pixels past r_N were dropped while the window held lines N-15 to
+N, a ring's line hold could jump 15 lines ahead when its oldest line was
+released as its piece was judged, and a held first beat of a marked A-scan
+took a configuration committed after its transfer. The RTL of this checkout
+mends all four, and it meets the workload's 90% at two and three lanes as
+well (R7-5).
 
 Two functional faults were found after release 1.1 (Pohang-DSC design
 review, R6-1 and R6-3), and both are fixed in the specification and the
@@ -105,9 +82,8 @@ colours (`make routed-picture`), the supply mesh on top.
 Figures are from the clean-checkout run of `make signoff` at c1590fc
 (`runs/release_tenth.rst`), whose block carries the RTL of this checkout at
 one lane, unless another run is named. Release 1.2 (62b92b1,
-`runs/release_seventh.rst`) is the latest block that passes the sign-off
-command. Figures on paths through the SRAM macros rest on typical-only
-views, derated by 10%, and are estimates.
+`runs/release_seventh.rst`) is the latest release. Figures on paths through
+the SRAM macros rest on typical-only views, derated by 10%, and are estimates.
 
 | Target | Bar | Measured | Run and commit |
 |---|---|---|---|
